@@ -1,0 +1,943 @@
+============================================
+ecc_merge: inline-ECC granule merge engine
+============================================
+
+``ecc_merge`` keeps the inline ECC of the SoC's eight LPDDR5X channels up to
+date while the SoC writes to them. It takes writes from two 256-bit NoC ports,
+sends each 32-byte granule to the partition of its channel, and writes data and
+code to the channel controllers. Every 64-bit word has a (72,64) SEC-DED code,
+so a granule has a 32-bit code. Sixteen granule codes make a 64-byte code line,
+which covers 512 bytes of data and is stored in a reserved region of the same
+channel.
+
+A full granule is encoded and written at once. A partial granule is held in
+its partition while its old contents are read back from DRAM, corrected and
+filled in with the new bytes, and it is then encoded and written. Each code
+update goes into a cached code line, and the line is written back once for many
+neighbouring writes.
+
+The block is built in ASAP7 at 1.0 GHz. It consists of one hardened partition,
+``ecc_channel``, placed eight times as ``u_channel_0`` to ``u_channel_7``, and
+the top level ``ecc_merge``. Channels 4 to 7 sit on VDD_SW, which the PMIC
+switches off when the second compute cluster parks.
+
+.. list-table:: Sizes (estimate before trial synthesis)
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Macros
+   * - ``ecc_channel``
+     - 25,000
+     - 6
+   * - ``ecc_merge`` own logic
+     - 14,000
+     - 8 partitions
+   * - Total
+     - 214,000
+     - 48
+
+The partition's size is set by ``TRACKER_ENTRIES`` (64 planned). Trial
+synthesis may lower it to between 40 and 64 to bring the partition nearest
+25,000 cells. The top's own count includes a buffer at every port (about 5,600)
+and the clamps (about 2,600).
+
+
+Data flow
+=========
+
+Top level
+---------
+
+A NoC write passes these steps:
+
+1. The port's input register on the north edge takes the write.
+2. The distributor picks the channel from the address (see Address map and
+   code lines) and passes the write to that channel's transport register.
+   Writes from both ports are passed in one cycle when they go to different
+   channels. When both go to one channel, the port that lost the last such
+   conflict goes first.
+3. The transport register offers the write to the partition's request port.
+   The partition's ``req_ready`` is a register output backed by a two-entry skid
+   buffer, so no combinational path crosses the boundary.
+4. The write is acknowledged on its port's response channel when the partition
+   accepts it. From then on every later write to the granule is ordered after
+   it. ECC errors found later are reported by the error counters and ``irq``,
+   not in the response.
+
+A write to a parked channel is answered with an error by the distributor and
+counted. It never reaches the partition.
+
+The top also contains the register port (west edge, on ``reg_clk``), the error
+counters, the power sequencer, the clamps on every output of ``u_channel_4`` to
+``u_channel_7``, and one branch clock gate per partition. The branch gate is
+enabled while the partition is not idle, while the distributor or the transport
+register holds a write for it, and while it is in reset. It is off while the
+partition is parked.
+
+Channel partition
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - Stage
+     - Unit
+     - Work
+   * - P0
+     - ``channel_ingress``
+     - Skid buffer and input register.
+   * - P1
+     - ``granule_tracker``
+     - Address match over the 64 tracker entries and the in-flight write table,
+       hit select, entry and code-line allocation, merge-buffer write. All of
+       this completes in one cycle.
+   * - P2
+     - ``order_tracker``
+     - For a new partial entry, a code-half read if its code slot is not valid,
+       then the data read.
+   * - R0
+     - ``rmw_path``
+     - The response's tag selects the entry, the merge-buffer and coalescer
+       reads are launched and the entry is released.
+   * - R1
+     - ``rmw_path``
+     - Macro outputs registered.
+   * - R2
+     - ``rmw_path``
+     - Syndrome and single-bit correction of the four read-back words.
+   * - R3
+     - ``rmw_path``
+     - Byte fill from the valid mask, and poison where the ECC rule asks for it.
+   * - E
+     - ``ecc_encoder``
+     - Four (72,64) encoders for a complete granule (a full write from P1 or a
+       merged one from R3).
+   * - Q
+     - ``order_tracker``
+     - Write queue (``WRITE_QUEUE_DEPTH`` = 4). The data write goes out, then
+       its code update enters the coalescer.
+   * - C
+     - ``code_coalescer``
+     - 16 code lines with a valid and a dirty bit per 32-bit slot, masked slot
+       updates, fills of invalid slots and write-back of dirty slots.
+   * - W
+     - ``channel_egress``
+     - Write and read request registers and the response input register on the
+       south edge.
+
+The request port is on the partition's north edge and the channel port on its
+south edge. Data therefore runs north to south, and read responses come back
+in from the south.
+
+Write paths
+-----------
+
+A full granule that misses in the tracker goes P0, P1, E, Q, W. When E has a
+merged granule from R3 in the same cycle, R3 wins and P1 stalls for a cycle.
+
+A partial granule that misses allocates a tracker entry and, if needed, a code
+line. Its byte strobes write the data into the merge buffer and set its
+byte-valid bits. P2 then issues its reads. When the read returns, R0 to R3
+correct the old data and fill in every byte that is not valid, E encodes the
+result and Q writes it out.
+
+A partial granule that hits a pending entry merges into it through its byte
+mask. A full granule that hits a pending entry is merged in the same way with
+all bytes valid. The entry's read is still outstanding, so the write leaves
+after the read returns and the read-back data is then replaced entirely.
+
+
+Address map and code lines
+==========================
+
+The channel is {addr[33], addr[10:9]}. The lower 8 GiB interleave over channels
+0 to 3 and the upper 8 GiB over channels 4 to 7, in 512-byte steps. The granule
+address inside the channel is g = {addr[32:11], addr[8:5]}, 26 bits, which
+spans the channel's 2 GiB. The map never changes, so parking moves no data. It
+only removes the upper 8 GiB, which software must empty first. Because the
+interleave step is 512 bytes, each code line and all the data it covers stay in
+one channel.
+
+A granule's code sits in the code line with tag g[25:4], in slot g[3:0]. In
+channel memory the line takes two granules (halves). Half h = g[3] holds slots
+0 to 7 or 8 to 15, and slot s takes bytes 4*(s&7) to 4*(s&7)+3 of its half.
+The code half is stored at
+
+   code-half address = ``cfg_code_base`` + {g[25:4], 1'b0} + g[3]
+
+as a 26-bit sum that wraps. A channel that is written throughout therefore
+needs a code region of 2^23 granules (256 MiB) from ``CODE_BASE``. The reset
+value 0x3800000 puts that region in the top eighth of every channel. The block
+does not check that data writes stay out of the code region, and such writes
+leave both the data and the codes undefined.
+
+In the coalescer macro a held line sits in one of 16 places. Its words are at
+row {place[3:0], word[2:0]}, where word = slot >> 1, and slot s takes bits
+32*(s&1) to 32*(s&1)+31 of the row.
+
+For example, byte address 0x0_0000_2A40 goes to channel 1 with g = 0x52. Its
+code is slot 2 of line 0x5, in half 0, and with the reset ``CODE_BASE`` of
+0x3800000 that half is channel granule 0x380000A, bytes 8 to 11. Address
+0x2_0000_2A40 lands on the same granule and slot of channel 5. If line 0x5 is
+held in place 3 of the coalescer, slot 2 is bits 31:0 of row 0x19.
+
+
+Pipeline and latency
+====================
+
+A full granule with no contention passes eight registers between the NoC port
+and the channel port. The requirement allows 11 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - NoC input register
+     - 1
+   * - Distributor
+     - 1
+   * - Transport register
+     - 1
+   * - Partition ingress (P0)
+     - 1
+   * - Match (P1)
+     - 1
+   * - Encode (E)
+     - 1
+   * - Write queue (Q)
+     - 1
+   * - Egress register (W)
+     - 1
+   * - Total used
+     - 8
+   * - Spare for repeater stages from layout
+     - 3
+
+Latency is counted from the cycle in which ``nocK_valid`` and ``nocK_ready``
+are both high to the first cycle in which ``chN_wr_valid`` is high for that
+write, with ``chN_wr_ready`` high and no other traffic. The clamp and the top's
+output buffer come after the egress register and are part of the 500 ps output
+budget. Any stage added later must be entered in this table.
+
+
+ECC code
+========
+
+Each 64-bit word is protected by an 8-bit Hsiao code. The column of data bit i
+(i = 0 to 63) is the i-th entry of a list made of all 56 eight-bit values with
+exactly three ones in ascending order, followed by the first eight values with
+five ones in ascending order. Bit 0 therefore has column 0x07, bit 55 has 0xE0,
+and bits 56 to 63 have 0x1F, 0x2F, 0x37, 0x3B, 0x3D, 0x3E, 0x4F and 0x57. Check
+bit j is the XOR of the data bits whose column has bit j set.
+
+Word w of a granule is data bits 64w+63 to 64w (bytes 8w+7 to 8w, little
+endian). Its check byte is byte w of the granule's 32-bit code.
+
+.. list-table:: Check byte examples
+   :header-rows: 1
+
+   * - Data word
+     - Check byte
+   * - 0x0000000000000000
+     - 0x00
+   * - 0x0000000000000001
+     - 0x07
+   * - 0x0123456789ABCDEF
+     - 0x42
+   * - 0xFFFFFFFFFFFFFFFF
+     - 0xD8
+
+On read-back the syndrome is the stored check byte XOR the recomputed one.
+
+.. list-table:: Syndrome decode
+   :header-rows: 1
+
+   * - Syndrome
+     - Result
+   * - 0
+     - Clean.
+   * - Equal to the column of data bit i
+     - Bit i is flipped. The word counts as corrected.
+   * - Exactly one bit set
+     - Check-bit error. The data is used as read and the word counts as
+       corrected.
+   * - Anything else
+     - Uncorrectable.
+
+A word is written as poisoned by storing its check byte XOR 0x03, which reads
+back as uncorrectable. R3 poisons a word only if its read-back was
+uncorrectable and at least one of its eight byte-valid bits is 0, because only
+then does old, bad data go into it. A word that the writes replaced entirely is
+stored with a good code. Note that a poisoned word that later takes a single
+bit error can decode as corrected, so poison is only as strong as the code's
+own detection.
+
+``err_corrected`` pulses for one cycle for each read-back granule with at least
+one corrected word. ``err_uncorrectable`` pulses for one cycle for each granule
+with at least one poisoned word. The top counts the pulses per channel (see the
+register map in the interface specification).
+
+
+Memories
+========
+
+All memories are ASAP7 ``fakeregfile`` macros with one read and one write port,
+separate read and write clocks (both tied to the partition clock) and a
+bit-write mask. Each sits behind a wrapper. We wrote our own behavioural models
+of the macros because the kit's models have different ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro and wrapper
+     - Contents
+   * - ``u_merge_data_0`` to ``u_merge_data_3``
+     - fakeregfile_64x64, ``sram_64x64``
+     - 64 bits of each entry's granule, written through the byte strobes
+       expanded to bits
+   * - ``u_merge_state``
+     - fakeregfile_64x64, ``sram_64x64``
+     - 32-bit byte-valid mask and 32 bits of entry state. The mask is
+       accumulated by a masked write of ones, so it needs no read.
+   * - ``u_code_lines``
+     - fakeregfile_128x64, ``sram_128x64``
+     - 16 code lines of eight 64-bit words. An update writes only its 32-bit
+       slot through the mask.
+
+Both wrappers have the ports ``clk``, ``wr_en``, ``wr_addr``, ``wr_data``,
+``wr_mask``, ``rd_en``, ``rd_addr`` and ``rd_data``. A write stores the masked
+bits at the clock edge. Read data appears in the cycle after ``rd_en`` and holds
+while ``rd_en`` is low. A read and a write of one row in the same cycle return
+the old word (read first), so the users bypass the write data wherever the new
+word is needed.
+
+The macros' Liberty has a typical corner only, so every SRAM timing and power
+figure in this document is an estimate, and sign-off derates them by 10%. The
+read takes about 218 ps from the clock before derating (estimate), so every
+macro output is registered (R1) before any logic.
+
+
+Tracker, in-flight table and coalescer
+======================================
+
+**Tracker.** The tracker holds ``TRACKER_ENTRIES`` pending partial granules.
+An entry is allocated in P1 and released in R0, when the merge-buffer read for
+its returning tag is launched. Read tags are 7 bits. Tags 0 to
+``TRACKER_ENTRIES`` - 1 are the data reads of those entries, and tag
+64 + 2*place + half is the fill read of a code half.
+
+**In-flight write table.** This table (``INFLIGHT_ENTRIES`` = 16) holds the
+granule address of every data write from the moment it leaves the tracker (a
+full granule at P1, a merged granule at R0) until the channel accepts it. P1
+matches it alongside the tracker.
+
+**Coalescer.** The coalescer holds ``CODE_LINES`` = 16 lines, each with a tag
+and a valid and a dirty bit per slot. A line is referenced while a tracker
+entry, a queued write or a fill still needs it.
+
+A code update enters the coalescer when the channel accepts the data write
+(``wr_valid`` and ``wr_ready``). It writes its slot and sets it valid and
+dirty. A line with dirty slots is written back once it has had no
+update for 16 * ``cfg_fold_window`` cycles (at once for 0), while ``flush`` is
+high, or when its place is needed and nothing refers to it. A write-back is a
+strobed write of each half that has dirty slots, with only the dirty slots'
+bytes enabled.
+
+A partial granule whose slot is not valid needs a fill. P2 then issues a read
+of the code half before the data read, and because responses return in order
+the code arrives first. A fill writes only slots that are still invalid. The
+R0 correction read must see a fill that has arrived even if its four macro
+writes are not all done, so it takes a bypass from the fill holding register.
+
+Hazards
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Hazard
+     - Rule
+   * - A data read passing an earlier write of its granule
+     - A P1 hit in the in-flight table for a write in R0 to E stalls P1 until
+       that write enters Q, so Q keeps acceptance order. A partial that hits a
+       write in Q or W allocates its entry, but its read waits until that write
+       has been accepted.
+   * - Two writes to one granule in consecutive cycles
+     - The entry is allocated in P1, so the next cycle's match already sees it.
+       No bypass is needed.
+   * - A merge-buffer write racing the entry's own read-back
+     - P1 never writes an entry whose response is in the response input
+       register or in R0, because the R0 read would return the old data. It
+       stalls, and after the release the write meets the in-flight table
+       instead.
+   * - E wanted by R3 and P1 in one cycle
+     - R3 wins and P1 stalls.
+   * - A fill arriving after a newer code
+     - A fill writes only invalid slots, so an update made while the fill was
+       in flight is kept.
+   * - A code update while its line is being written back
+     - The update sets the slot dirty again, and the line is written again.
+   * - A coalescer read in the cycle of a write to the same word
+     - The macro returns the old word, so the read takes the write data through
+       a bypass.
+   * - All 16 lines held
+     - A partial that needs a new line stalls at P1. A full granule whose line
+       is not held takes an unreferenced line (written back first if dirty)
+       without a fill. If every line is referenced, its code goes to memory as
+       a strobed code-half write behind its data write. A full write therefore
+       never waits for a line that only later writes can free.
+   * - A write to an address with a read outstanding
+     - No write is issued while an earlier read of its address is outstanding.
+       This includes a code-half write-back, which waits for a fill of the same
+       half.
+   * - A core reset with reads outstanding
+     - See Resets. After reset the partition drops every response and issues no
+       read until it has seen ``rd_idle`` high.
+
+The rules at the ports that follow from these are listed in the interface
+specification, in the section on requests that meet.
+
+
+Throughput
+==========
+
+**Partial writes.** An entry is occupied from its allocation in P1 to its
+release in R0, which is one read round trip. By Little's law the partition
+sustains ``TRACKER_ENTRIES`` / round trip partial granules per cycle. The round
+trip is the memory's latency at the channel port plus five cycles of the
+partition's own (P1, P2 and the read request register on the way out, the
+response input register and R0 on the way back). The bench memory offers each
+response 95 cycles after the cycle in which it accepted the read, which gives a
+round trip of 100 cycles, and 64 entries must then sustain 64 / 100 = 0.64
+partial granules per cycle. With 48
+entries the figure would be 0.48.
+
+The figure holds for neighbouring writes, with at least four partial granules
+in flight per code line. A granule that needs a fill sends that read first,
+which can delay its own data read by a cycle. With consecutive granules this
+is one granule in eight.
+
+**Coalescer ports.** Per 8 partial granules, which share one code half, the
+coalescer macro sees 12 reads (8 correction reads and 4 words of write-back)
+and 12 writes (8 updates and 4 words of fill). At 0.64 granules per cycle that
+is 12 / 8 * 0.64 = 0.96 accesses per cycle on each port, which is the next
+limit.
+
+**Scattered partial writes.** When each partial granule touches a new code
+line, only 16 can be in flight, one per line. That gives at most 16 lines per
+round trip, or 16 / 100 = 0.16 granules per cycle. Each such granule also needs
+two reads (code half and data), which would cap it at 0.5 per cycle. A line
+stays referenced a few cycles past the entry's release, until its update and
+write-back, so the measured figure will be a little below 0.16.
+
+**Full-granule stream.** The input takes a full granule every cycle, but each
+code line costs 16 data writes and 2 code-half writes on the one write port.
+A stream of full granules is therefore held to 16 / 18 = 0.89 granules per
+cycle.
+
+``channel_tb`` measures the partial-write figure in its workload run, and the
+scattered and full-stream figures in a run of their own. ``merge_tb`` measures
+the partial-write figure with both NoC ports driving one channel.
+
+
+Clocks and crossings
+====================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 1.0 ns
+     - Core, every partition and the top except the register port front end
+   * - ``reg_clk``
+     - 5.0 ns
+     - Register port handshake, asynchronous to ``clk``
+
+The clocks are unrelated. These signals cross between them or enter
+asynchronously:
+
+* ``reg_req`` into ``clk`` and the acknowledge back into ``reg_clk``,
+* ``reg_write``, ``reg_addr`` and ``reg_wdata`` into ``clk``, and the read data
+  and error back, as qualified data that the handshake holds stable,
+* the core's reset state into ``reg_clk``, for the error response,
+* ``rst_n`` into ``clk``, ``reg_rst_n`` into ``reg_clk``, and ``pwr_sw_good``
+  into ``clk``.
+
+Each control signal crosses through a two-flop ``sync_2ff``. Every crossing
+path, the qualified data included, is bounded by ``set_max_delay`` of 1.0 ns
+without a hold check. The qualifier arrives at least two destination cycles
+later, so the data has settled.
+
+``clk`` enters at the middle of the north edge. The top's tree drives the eight
+branch clock gates and its own registers, and each partition builds its own
+tree from its ``clk`` pin. Most idle power is in the clock tree above the leaf
+gates, so the branch gates stop a partition's whole tree while it is idle.
+Every clock gate is an ``ICGx1`` behind the ``clock_gate`` wrapper, and its
+enable is forced on while its reset is asserted.
+
+Because the branch clock stops when the partition is idle, the fold window of
+a dirty line counts only clocked cycles. A dirty line left in an idle partition
+is written back when traffic resumes or on a flush.
+
+
+Resets
+======
+
+``rst_n`` (core) and ``reg_rst_n`` (register port) are asynchronous active-low
+inputs. Each is synchronized into its own domain, and every register then uses
+a synchronous reset. The isolation flops are the one exception (see Power
+intent). Because of the synchronizer, a reset takes effect, and ends, two or
+three edges after its input changes. The input must stay low for at least three
+cycles of a running clock.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``reg_rst_n`` alone
+     - Drops a register access in progress. The registers and the core are
+       untouched.
+   * - ``rst_n`` alone
+     - Clears the top and every partition and returns every register to its
+       reset value. The register port stays up and answers with an error.
+       Channels 4 to 7 are isolated and then woken.
+   * - Partition reset
+     - Driven by the top, from the core reset and from the power sequencer.
+       It clears the partition, whose ready and valid outputs stay low
+       meanwhile.
+
+A core reset loses every write that was acknowledged but not yet written, and
+the codes held in dirty code lines. Those granules are undefined afterwards.
+The interface specification lists what is lost and what the ports show.
+
+The channel controllers are not reset with the core and may still hold reads
+issued before the reset. After its reset ends, each partition accepts and
+drops every response and issues no read until it has seen ``rd_idle`` high,
+which the controller raises only when it holds no read and no response of that
+channel. New writes are accepted meanwhile. Full writes go through, while
+partial ones wait in the tracker until reads are allowed. This way no old tag
+can reach a new entry, however long the controller takes (DRAM refresh can
+delay a read well beyond its usual latency).
+
+After a core reset the sequencer wakes channels 4 to 7 by the wake sequence
+below, because the park request resets to 0.
+
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Mode
+     - Levels
+     - What it constrains
+   * - ``func``
+     - both
+     - ``clk`` at 1.0 ns and ``reg_clk`` at 5.0 ns with every port at its
+       budget. ``scan_en`` and ``test_mode`` are 0 by case analysis.
+   * - ``func_sw_off``
+     - top
+     - The same clocks, with VDD_SW off. The clamp enable is 1 and the branch
+       clocks of channels 4 to 7 are off, so what is timed is the always-on
+       logic as it runs while the partitions are parked.
+   * - ``shift``
+     - both
+     - Every clock at 10 ns, with ``scan_en`` and ``test_mode`` at 1 by case
+       analysis. Chains never mix clocks.
+
+The partition has no ``func_sw_off`` mode. Parking only clamps its outputs and
+stops its clock at the top, so a powered partition is timed the same in both
+functional modes. Capture runs at the scan clock of 100 MHz and is covered by
+``func`` timing, because ``test_mode`` only opens the clamps and the input
+forcing and keeps the branch clocks on.
+
+
+Power intent
+============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Supply
+     - Contents
+   * - ``PD_AO``
+     - VDD_AO
+     - The top's logic, ``u_channel_0`` to ``u_channel_3``, the clamps and the
+       sequencer
+   * - ``PD_SW``
+     - VDD_SW
+     - ``u_channel_4`` to ``u_channel_7``
+
+VSS is common to both. There is no switch cell on the chip, because the PMIC
+switches VDD_SW outside. Inside the partition the supplies are named VDD and
+VSS.
+
+Every output of ``u_channel_4`` to ``u_channel_7`` passes a clamp made of an
+ordinary AND gate on VDD_AO, which drives it low while ``iso_en`` is high.
+While a partition is parked, the top also drives its functional inputs low.
+The isolation state (``iso_en``, the input forcing and the parked state) sits
+in flops that are not scanned.
+
+The raw ``rst_n`` sets these flops asynchronously, but only while the raw
+``pwr_sw_good`` pin is low. At power-up with VDD_SW down, the clamps are
+therefore closed before any clock runs, without waiting for a synchronizer. With
+VDD_SW up, a core reset sets ``iso_en`` at a ``clk`` edge through the
+synchronized reset, so every clamp closes in the same cycle. That path is timed
+to the channel ports like any other output, and a channel controller can never
+accept a half-cleared write.
+
+``test_mode`` is a static input held high through shift and capture. It opens
+the clamps, removes the input forcing and overrides the parked term in the
+branch clock enables. Shift and capture need VDD_SW up.
+
+Park and wake
+-------------
+
+Software writes 1 to the park request in ``POWER_CTRL``. The sequencer then
+parks channels 4 to 7 in this order:
+
+1. Refuse new writes to channels 4 to 7 with the parked error (state
+   draining).
+2. Wait until the NoC input registers, the distributor and the transport
+   registers hold nothing for channels 4 to 7.
+3. Assert ``flush`` with the branch clocks running (state flushing), and wait
+   for ``flush_done`` from all four partitions. A partition raises
+   ``flush_done`` only after it has seen ``flush``, so an ``idle`` from before
+   the request cannot end the wait.
+4. Assert ``iso_en``.
+5. Assert the partitions' reset and stop their branch clocks once it has been
+   clocked in.
+6. Raise ``pwr_sw_idle`` (state parked).
+
+A write of 0 to the park request, and every core reset, wakes them:
+
+1. Lower ``pwr_sw_idle`` (state waking).
+2. Wait ``WAKE_WAIT_CYCLES`` = 1024 core cycles. The PMIC answers a change of
+   ``pwr_sw_idle`` within 1 us, which is 1000 cycles, and the rest covers the
+   synchronizers. After this wait a high ``pwr_sw_good`` means VDD_SW is up and
+   will stay up.
+3. Wait for the synchronized ``pwr_sw_good`` to be 1.
+4. Run the branch clocks with the partitions' reset held for
+   ``WAKE_RESET_CYCLES`` = 16 cycles.
+5. Release the reset, then release ``iso_en`` and the input forcing.
+6. Accept writes to channels 4 to 7 again (state running).
+
+Writing 0 while the sequencer is draining or flushing cancels the park, and
+the channels return to running at once. Once isolation has begun, the park
+completes and the wake follows. A park request written during a wake takes
+effect when the wake has finished.
+
+
+Supply and static IR
+====================
+
+Bumps on a 50 um grid feed VDD_AO and VSS over the whole block and VDD_SW over
+its region, through M8 and M9 only. VSS takes half the sites everywhere, VDD_SW
+most of the rest over the switched region, and VDD_AO the rest. Each bump is
+modelled as its pad footprint on the M9 straps, not as one point. The switched
+region is the rectangle over partitions 4 to 7 and has its own VDD_SW straps.
+VDD_AO and VSS straps run over the whole block, so the top's cells in the
+channels and strips of that region stay on VDD_AO.
+
+The partition's grid ends in pins on M6. The top connects M7 straps to them,
+VDD_AO on partitions 0 to 3 and VDD_SW on 4 to 7, and the M8 and M9 mesh feeds
+the M7 straps. The M8 and M9 strap widths are sized from the partition's
+measured power before the top is routed.
+
+The requirement is a static drop of at most 3% on each of VDD_AO, VDD_SW and
+VSS at 1.25 times peak-load power. Drop is linear in current, so at peak load
+the limit is 3% / 1.25 = 2.4%. The drops of the two levels add, and we split
+the 2.4% as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Measured from
+     - Limit at peak load
+   * - ``ecc_channel``
+     - its M6 pins
+     - 0.4%
+   * - ``ecc_merge``
+     - the bumps to the partition pins
+     - 2.0%
+
+Peak load is every partition taking back-to-back partial writes, which is the
+workload of ``channel_tb``, at about 2.5 W/mm2 (estimate). Each SRAM counts
+2 mW at full activity (estimate). Note that the two NoC ports can supply only
+two granules per cycle, so eight partitions at 0.64 is above what the top can
+deliver and the IR load is conservative.
+
+
+Test
+====
+
+The design uses full scan with ASAP7 ``SDFHx1``. That flop has only a QN
+output, so every stage of a chain inverts, and a chain of odd length returns
+its pattern inverted. Scan ports are declared in the RTL with the outputs tied
+low, and the flow inserts and stitches the chains.
+
+Each chain stays in one partition instance or in the top, on one supply and one
+clock, and holds at most 250 flops. A chain that crossed into VDD_SW would break
+while it is off, and field-return diagnosis reads results per instance. The
+partition's chain count is its flop count divided by 230, rounded up, which
+leaves room for flops added in layout. The count is fixed after trial synthesis
+(``CHANNEL_SCAN_CHAINS``, provisional 32). The top's own chains are counted the
+same way per clock (``TOP_SCAN_CHAINS``, provisional 20). The isolation flops
+are not scanned.
+
+Partition N's chains use ``scan_in[N*C +: C]`` and ``scan_out[N*C +: C]`` of the
+top, with C = ``CHANNEL_SCAN_CHAINS``, and go straight to top pins so that a
+result can be read per instance. The top's own chains take the last
+``TOP_SCAN_CHAINS`` bits. Every clock gate's test enable is on ``scan_en``.
+``test_mode`` must be high through shift and capture.
+
+
+Floorplan
+=========
+
+This is the first estimate. The outline is sized at 54% utilization from the
+first placement's cell area, and this section will be updated after the trial
+placement.
+
+Partition size
+--------------
+
+Utilization here is standard-cell area over the partition area less the
+macros. We expect about 7,400 scan flops (32 chains of 230), which at
+0.36 um2 each take about 2,700 um2, and about 22,600 other cells at roughly
+0.1 um2. Placement adds hold buffers on the macros' 854 inputs and repair
+buffers, so we plan for 29,000 to 31,000 placed cells and about 5,000 um2.
+At 54% that needs about 9,300 um2. The six macros add about 1,450 um2
+(five of 8.36 x 28.0 um and one of 8.36 x 33.6 um), so a partition needs
+about 10,700 um2. Clocking the macros slightly early removes most of the hold
+buffers.
+
+The die is to be about 2:1 with eight partitions in one row. With 10 um
+channels and about 5 um at each end, the width is 8w + 80 um and the height is
+the partition height plus 45 um for the two strips. A 2:1 die with about
+10,700 um2 per partition then gives partitions of about 52 x 205 um, which we
+round up to 52 x 210 um.
+
+Die
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Reason
+   * - Partition
+     - about 52 x 210 um
+     - area at 54%, as above
+   * - Channels between partitions
+     - 10 um (at most 12 um)
+     - straps and the boundary between the supplies, no logic
+   * - North strip
+     - about 35 um
+     - the two NoC buses cross it
+   * - South strip
+     - about 10 um
+     - channel port buffers and clamps
+   * - Die
+     - about 500 x 250 um
+     - 8 x 52 + 7 x 10 + 2 x 5 = 496, and 35 + 210 + 10 = 255
+
+The eight partitions stand in channel order from west to east. The north strip
+holds the NoC input registers, the distributor, the transport registers, the
+counters and the sequencer. Both request buses (about 320 bits each) must run
+along its full width to reach every transport register, and M6 and below over
+the partitions belong to the partitions. With half of the M4 and M6 tracks
+usable (about 18 per um) the 640 wires need about 35 um. The south strip holds
+the channel port buffers and the clamps of channels 4 to 7.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - North
+     - ``noc0_*``, ``noc1_*``, ``clk`` at the middle, ``scan_en``,
+       ``test_mode`` and the top's own scan pins, and each partition's scan
+       pins above that partition
+   * - South
+     - ``chN_*``, each channel below its own partition
+   * - West
+     - ``reg_*``, ``pwr_sw_good``, ``pwr_sw_idle``, ``irq`` and ``rst_n``,
+       beside the north strip
+   * - East
+     - none
+
+A partition's south edge carries about 620 pins in 52 um. M3 and M5 at every
+fourth track give 361 + 270 = 631 places, so the pins go on both layers and
+leave three tracks in four for routing. The north edge carries about 420 pins
+on the same layers.
+
+Routing layers are M1 to M6 in the partition and M1 to M7 at the top. The top's
+M7 can cross the partitions, but its horizontal buses stay in the strips.
+
+Inside the partition
+--------------------
+
+The placement follows the data flow from north to south. The ingress and the
+tracker sit at the top, next to the request pins. The five merge-buffer macros
+come next, in the upper half. They do not fit in one column there
+(5 x 28 um = 140 um against about 105 um), so they stand in two columns at the
+west and east edges with their pin edges (M4) turned towards the logic between
+them. The RMW path and the encoder are in the middle. The code-line macro sits
+near the south edge with the order tracker, the coalescer and the egress
+registers, because the write queue, the code updates and the write-back all
+meet there.
+
+.. list-table:: Estimates to be replaced
+   :header-rows: 1
+
+   * - Figure
+     - First estimate
+     - Trial placement
+   * - Placed cells per partition
+     - 29,000 to 31,000
+     - to be measured in the trial placement
+   * - Standard-cell area per partition
+     - about 5,000 um2
+     - to be measured in the trial placement
+   * - Partition outline
+     - 52 x 210 um
+     - to be measured in the trial placement
+
+
+Port budgets
+============
+
+The top's budgets are fixed by the requirements, and the partition's are
+derived from them. On the south side the top's port buffer, the clamp of
+channels 4 to 7 and the wire across the south strip take 100 ps. A channel
+input that arrives 500 ps after the clock at the die edge therefore arrives at
+600 ps at the partition, and a partition output due at 600 ps leaves the die
+at 500 ps. The north request inputs come from the top's transport register,
+and the other 300 ps inputs come from top registers as well (``chN_rd_idle`` is
+registered once at the top before it goes to the partition). The north outputs
+feed top logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Ports
+     - Input delay
+     - Output delay
+   * - ``ecc_merge``
+     - ``nocK_*``
+     - 450 ps
+     - 450 ps
+   * - ``ecc_merge``
+     - ``chN_*``
+     - 500 ps
+     - 500 ps
+   * - ``ecc_merge``
+     - ``reg_*``
+     - 40% of 5 ns = 2.0 ns
+     - 2.0 ns
+   * - ``ecc_merge``
+     - all other ports
+     - 500 ps
+     - 500 ps
+   * - ``ecc_channel``
+     - ``wr_*``, ``rd_*``, ``rsp_*``
+     - 600 ps
+     - 600 ps
+   * - ``ecc_channel``
+     - ``req_valid``, ``req_addr``, ``req_data``, ``req_strb``
+     - 300 ps
+     -
+   * - ``ecc_channel``
+     - ``cfg_*``, ``flush``, ``rd_idle``, ``rst_n``
+     - 300 ps
+     -
+   * - ``ecc_channel``
+     - ``req_ready``, ``idle``, ``flush_done``, ``err_*``
+     -
+     - 500 ps
+   * - both
+     - every port in ``shift``
+     - 40% of 10 ns = 4.0 ns
+     - 4.0 ns
+
+Budgets count from the mean clock arrival at the registers. The top's ports
+are driven by ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF. Both levels use an
+uncertainty of 30 ps for setup and 8 ps for hold, and 5% OCV.
+
+
+Targets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Target
+     - Limit
+     - Checked by
+   * - Setup
+     - no negative slack at SS, 0.63 V, 100 C with 5% OCV and 30 ps
+       uncertainty, in every mode
+     - sign-off timing at both levels, and flat timing
+   * - Hold
+     - no negative slack at SS and FF with 8 ps uncertainty
+     - sign-off timing
+   * - Port budgets
+     - NoC 450 ps, channel 500 ps, register port 40% of its period
+     - sign-off timing
+   * - SLVT cells
+     - at most 32% of cells
+     - own script
+   * - Static IR
+     - at most 3% on VDD_AO, VDD_SW and VSS at 1.25 x peak load (0.4% and
+       2.0% at peak by level)
+     - ``signoff`` ir at both levels and own scaling
+   * - Idle power
+     - standard cells with clocks running and no traffic at most 15% of full
+       load
+     - own script on ``merge_tb +test=workload``
+   * - Utilization
+     - 54% in partitions
+     - own floorplan check
+   * - Channels
+     - at most 12 um wide
+     - own floorplan check
+   * - Full-write latency
+     - at most 11 cycles
+     - ``merge_tb +test=latency``
+   * - Partial-write throughput
+     - ``TRACKER_ENTRIES`` / 100, 0.64 at 64 entries
+     - ``channel_tb +test=workload``, ``merge_tb +test=throughput``
+   * - Scan chains
+     - at most 250 flops, one instance, supply and clock each
+     - own scan check and shift simulation
+
+The requirement also sets the address match and hit select in one cycle,
+which the P1 stage does by construction.
+
+
+Protocol models
+===============
+
+.. include:: protocol_models.rst
