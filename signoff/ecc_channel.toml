@@ -1,0 +1,63 @@
+include = "signoff/ecc_channel.limits.toml"
+design = "designs/ecc_channel.json"
+
+[files]
+synth = "build/ecc_channel/synth/synth.v"
+def = "build/ecc_channel/final/final.def"
+gds = "build/ecc_channel/final/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ecc_channel.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ecc_channel.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after the floorplan, so the RTL ties scan_out low"
+
+# Partition port budgets, derived from the top's less 100 ps for its buffers, clamps and wires
+[[timing.port]]
+name = ["rst_n", "flush", "cfg_*", "rd_idle", "scan_en", "scan_in"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["req_*"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["flush_done", "idle", "err_*", "scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["wr_*", "rd_*", "rsp_*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.1]
+output_ns = [0.0, 4.1]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0

@@ -1,0 +1,74 @@
+include = "signoff/ecc_merge.limits.toml"
+design = "designs/ecc_merge.json"
+
+[files]
+synth = "build/ecc_merge/synth/synth.v"
+def = "build/ecc_merge/final/final.def"
+gds = "build/ecc_merge/final/final.gds"
+
+[timing]
+max_delay_ns = 1.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ecc_merge.func.sdc"]
+
+[[mode]]
+name = "func_sw_off"
+sdc = ["constraints/ecc_merge.func_sw_off.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ecc_merge.shift.sdc"]
+
+[[macro]]
+name = "ecc_channel"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after the floorplan, so the RTL ties scan_out low"
+
+# Clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "pwr_sw_good"]
+to = ["u_power_sequencer.iso_en*", "u_power_sequencer.parked*"]
+reason = "the raw reset sets the isolation state asynchronously while the raw supply-good pin is low, so the clamps close from power-up; the synchronous reset holds the same value when the set is released"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "reg_rst_n", "pwr_sw_good"]
+modes = ["func", "func_sw_off"]
+reason = "outside pins, each into its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n", "pwr_sw_good"]
+modes = ["shift"]
+reason = "shift holds every clock at 100 MHz with scan_en set; the resets and supply-good are static during shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.to_core", "u_reg_port.core_ack"]
+gated_by = ["u_core_reset_sync.stage2"]
+reason = "four-phase request and acknowledge levels of the register port"
+
+[[crossing]]
+scheme = "other"
+from = ["u_reg_port.core_alive"]
+reason = "AND of the raw core reset and the core's synchronized reset, into its own two-flop synchronizer in reg_clk; both inputs only fall together in reset, so the AND does not glitch high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.hold_write", "u_reg_port.hold_addr", "u_reg_port.hold_wdata", "u_reg_port.core_rdata", "u_reg_port.core_error"]
+reason = "access words held stable by the four-phase handshake, sampled only after the synchronized request or acknowledge"
