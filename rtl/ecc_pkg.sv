@@ -30,7 +30,7 @@ package ecc_pkg;
 
   // Code line write-back window, counted in ticks of 16 cycles
   localparam int FOLD_TICK_CYCLES = 16;
-  localparam int FOLD_AGE_BITS = 8;
+  localparam int FOLD_AGE_BITS = 9;
 
   // Source of a channel write
   typedef enum logic [1:0] {
@@ -53,7 +53,7 @@ package ecc_pkg;
   localparam int WAKE_RESET_CYCLES = 16;
   /* verilator lint_on UNUSEDPARAM */
 
-  // Read tags: {0, entry} for a data read, {1, 0, line, half} for a code-half fill
+  // Read tags are {0, entry} for a data read and {1, 0, line, half} for a code-half fill
   function automatic logic [TAG_BITS-1:0] fill_tag(input logic [LINE_BITS-1:0] line, input logic half);
     return {2'b10, line, half};
   endfunction
