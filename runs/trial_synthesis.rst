@@ -83,9 +83,11 @@ Choices
 -------
 
 TRACKER_ENTRIES
-    40 comes nearest 25,000 cells (33,115). Note that the partial-write rate is entries divided by the read
-    round trip, so 40 entries give 0.40 granules per cycle at the bench's 100-cycle round trip, below the
-    0.64 that the sign-off goal holds. Only 64 entries meet that goal at that round trip.
+    The parameter stays at 64. The rule of the plan (nearest 25,000 cells) would pick 40 (33,115 cells),
+    but no value in the range comes near 25,000, and the partial-write rate is entries divided by the read
+    round trip. At 40 entries the rate is 0.40 granules per cycle at the bench's 100-cycle round trip,
+    below the 0.64 that the specification's goal holds, for a saving of only 2,300 cells (7%). The size
+    estimate is revised instead, and the outline follows the first placement's cell area.
 
 Scan chains
     One chain for every 230 flops, rounded up: 50 chains at 40 entries (11,413 flops, at most 229 a
