@@ -325,7 +325,7 @@ partition through one register at the top.
      - 1
      - north
      - No tracker entry, no write queued or in the egress register, no read
-       outstanding, no fill or write-back in flight. Dirty lines may remain.
+       outstanding, no fill or write-back in flight, and no dirty code line.
    * - ``err_corrected``
      - out
      - 1

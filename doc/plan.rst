@@ -103,10 +103,11 @@ Channel partition
        reads are launched and the entry is released.
    * - R1
      - ``rmw_path``
-     - Macro outputs registered.
+     - Macro outputs registered, together with the syndrome of each read-back
+       word.
    * - R2
      - ``rmw_path``
-     - Syndrome and single-bit correction of the four read-back words.
+     - Syndrome decode and single-bit correction of the four read-back words.
    * - R3
      - ``rmw_path``
      - Byte fill from the valid mask, and poison where the ECC rule asks for it.
@@ -483,9 +484,13 @@ gates, so the branch gates stop a partition's whole tree while it is idle.
 Every clock gate is an ``ICGx1`` behind the ``clock_gate`` wrapper, and its
 enable is forced on while its reset is asserted.
 
-Because the branch clock stops when the partition is idle, the fold window of
-a dirty line counts only clocked cycles. A dirty line left in an idle partition
-is written back when traffic resumes or on a flush.
+A partition holding a dirty code line does not report ``idle``, so its branch
+clock keeps running until the fold window has written every dirty line back.
+The window therefore counts real cycles, and no code waits in a stopped
+partition. After the last code update the clock runs for at most
+16 * (``FOLD_WINDOW`` + 1) cycles plus the write-back itself, which is about
+150 cycles at the reset value of 8. A flush still writes every dirty line back
+at once.
 
 
 Resets
@@ -880,6 +885,11 @@ feed top logic.
      - every port in ``shift``
      - 40% of 10 ns = 4.0 ns
      - 4.0 ns
+
+The partition registers ``cfg_code_base``, ``cfg_fold_window`` and ``flush``
+before any logic, because they are static or slow and their 300 ps budget
+leaves too little time for the code-half address sums and the write-back
+choice. A change of these inputs therefore takes effect one cycle later.
 
 Budgets count from the mean clock arrival at the registers. The top's ports
 are driven by ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF. Both levels use an

@@ -11,8 +11,8 @@ module code_coalescer
   input  logic                            clk,
   input  logic                            rst_n,
   input  logic                            scan_en,
-  input  logic [GRANULE_ADDR_BITS-1:0]    cfg_code_base,
-  input  logic [7:0]                      cfg_fold_window,
+  input  logic [GRANULE_ADDR_BITS-1:0]    code_base,
+  input  logic [7:0]                      fold_window,
   input  logic                            flush,
 
   // Lookup and claims from P1
@@ -75,6 +75,7 @@ module code_coalescer
   logic [LINE_REF_BITS-1:0]       line_refs [CODE_LINES];
   logic [1:0]                     fill_wait [CODE_LINES];
   logic [FOLD_AGE_BITS-1:0]       line_age [CODE_LINES];
+  logic [CODE_LINES-1:0]          line_expired;
 
   logic [CODE_LINES-1:0]          tag_match;
   logic [CODE_LINES-1:0]          line_free;
@@ -162,13 +163,13 @@ module code_coalescer
   logic                           writeback_advance;
   logic                           writeback_last;
   logic [STRB_BITS-1:0]           code_write_strb_next;
-  logic [LINE_BITS-1:0]           writeback_pointer;
+  logic [CODE_LINES-1:0]          writeback_after;
   logic [CODE_LINES-1:0]          victim_eligible;
   logic [CODE_LINES-1:0]          writeback_pool;
-  logic [2*CODE_LINES-1:0]        writeback_pool_twice;
-  logic [CODE_LINES-1:0]          writeback_rotated;
-  logic [CODE_LINES-1:0]          writeback_rotated_onehot;
-  logic [LINE_BITS-1:0]           writeback_rotated_index;
+  logic [CODE_LINES-1:0]          writeback_pool_after;
+  logic [CODE_LINES-1:0]          writeback_candidates;
+  logic [CODE_LINES-1:0]          writeback_onehot;
+  logic [LINE_BITS-1:0]           writeback_index;
   logic                           capture_valid;
   logic [1:0]                     capture_word;
   logic                           code_write_addr_clk;
@@ -176,7 +177,6 @@ module code_coalescer
 
   logic [3:0]                     fold_prescale;
   logic                           fold_tick;
-  logic                           fold_window_zero;
 
   // Line state updates
   logic [CODE_LINES-1:0]          claim_here;
@@ -186,6 +186,9 @@ module code_coalescer
   logic [SLOTS_PER_LINE-1:0]      clean_bits [CODE_LINES];
   logic [1:0]                     request_bits [CODE_LINES];
   logic [1:0]                     done_bits [CODE_LINES];
+  logic [FOLD_AGE_BITS-1:0]       age_next [CODE_LINES];
+  logic [LINE_REF_BITS-1:0]       refs_kept [CODE_LINES];
+  logic [LINE_REF_BITS-1:0]       refs_taken [CODE_LINES];
 
   // Lookup for P1
   always_comb begin
@@ -383,9 +386,9 @@ module code_coalescer
   // line is unreferenced. A half with a fill outstanding waits for it, because no write may pass an earlier
   // read of its address. The line under write-back is left out, so we never pick the half just cleaned.
   // The age counts ticks of 16 cycles from a free-running prescaler, so it must pass the window by one tick
-  // before a line has surely gone 16 * cfg_fold_window cycles without an update.
+  // before a line has surely gone 16 * fold_window cycles without an update. The window compare is made on
+  // the next age and registered, which keeps it out of the write-back choice.
   assign fold_tick = fold_prescale == 4'(FOLD_TICK_CYCLES - 1);
-  assign fold_window_zero = cfg_fold_window == 8'd0;
 
   always_comb begin
     for (int l = 0; l < CODE_LINES; l++) begin
@@ -394,21 +397,27 @@ module code_coalescer
       victim_eligible[l] = (half0_ready[l] || half1_ready[l]) && no_free_line && (line_refs[l] == '0)
                         && !line_writeback_busy[l];
       writeback_eligible[l] = (half0_ready[l] || half1_ready[l]) && !line_writeback_busy[l]
-                           && (flush || fold_window_zero || (line_age[l] > FOLD_AGE_BITS'(cfg_fold_window)) || victim_eligible[l]);
+                           && (flush || line_expired[l] || victim_eligible[l]);
     end
   end
 
-  // Round robin over the eligible lines, victims first when no line is free
+  // Round robin over the eligible lines, victims first when no line is free. The lowest eligible line above
+  // the last one started wins, else the lowest of all, and the mask of the lines above is a register.
   assign writeback_pool = (|victim_eligible) ? victim_eligible : writeback_eligible;
-  assign writeback_pool_twice = {writeback_pool, writeback_pool};
-  assign writeback_rotated = writeback_pool_twice[{1'b0, writeback_pointer} +: CODE_LINES];
-  assign writeback_rotated_onehot = writeback_rotated & (~writeback_rotated + CODE_LINES'(1));
+  assign writeback_pool_after = writeback_pool & writeback_after;
+  assign writeback_candidates = (|writeback_pool_after) ? writeback_pool_after : writeback_pool;
+
+  assign writeback_onehot[0] = writeback_candidates[0];
+
+  for (genvar l = 1; l < CODE_LINES; l++) begin : g_lowest
+    assign writeback_onehot[l] = writeback_candidates[l] && !(|writeback_candidates[l-1:0]);
+  end
 
   always_comb begin
-    writeback_rotated_index = '0;
+    writeback_index = '0;
     for (int l = 0; l < CODE_LINES; l++) begin
-      if (writeback_rotated_onehot[l]) begin
-        writeback_rotated_index = writeback_rotated_index | LINE_BITS'(l);
+      if (writeback_onehot[l]) begin
+        writeback_index = writeback_index | LINE_BITS'(l);
       end
     end
   end
@@ -430,10 +439,10 @@ module code_coalescer
   assign choice_ready = half0_ready[choice_line] || half1_ready[choice_line];
 
   always_ff @(posedge clk) begin
-    choice_line <= writeback_rotated_index + writeback_pointer;
+    choice_line <= writeback_index;
     next_line <= choice_line;
     next_half <= !half0_ready[choice_line];
-    next_addr <= code_half_address(cfg_code_base, line_tag[choice_line], !half0_ready[choice_line]);
+    next_addr <= code_half_address(code_base, line_tag[choice_line], !half0_ready[choice_line]);
   end
 
   // A fill requested since the choice was made holds the start, so no write-back passes its read.
@@ -465,13 +474,15 @@ module code_coalescer
       writeback_closing <= 1'b0;
       capture_valid <= 1'b0;
       code_write_valid <= 1'b0;
-      writeback_pointer <= '0;
+      writeback_after <= '1;
     end else begin
       capture_valid <= writeback_read;
       writeback_closing <= writeback_last;
       writeback_reading <= writeback_active && !writeback_last;
       if (writeback_start) begin
-        writeback_pointer <= next_line + LINE_BITS'(1);
+        for (int l = 0; l < CODE_LINES; l++) begin
+          writeback_after[l] <= LINE_BITS'(l) > next_line;
+        end
       end
       if (writeback_closing) begin
         code_write_valid <= 1'b1;
@@ -543,6 +554,21 @@ module code_coalescer
       end
       request_bits[l] = (line_fill_request && claim_here[l]) ? (2'b01 << lookup_slot[3]) : 2'b00;
       done_bits[l] = (fill_done && (fill_current_line == LINE_BITS'(l))) ? (2'b01 << fill_current_half) : 2'b00;
+      if (update_here[l]) begin
+        age_next[l] = '0;
+      end else if (fold_tick && (line_age[l] != '1)) begin
+        age_next[l] = line_age[l] + FOLD_AGE_BITS'(1);
+      end else begin
+        age_next[l] = line_age[l];
+      end
+    end
+  end
+
+  // The P1 claim decides late, so both reference counts are formed ahead and the claim only selects one.
+  always_comb begin
+    for (int l = 0; l < CODE_LINES; l++) begin
+      refs_kept[l] = update_here[l] ? line_refs[l] - LINE_REF_BITS'(1) : line_refs[l];
+      refs_taken[l] = update_here[l] ? line_refs[l] : line_refs[l] + LINE_REF_BITS'(1);
     end
   end
 
@@ -555,6 +581,7 @@ module code_coalescer
         line_refs[l] <= '0;
         fill_wait[l] <= '0;
         line_age[l] <= '0;
+        line_expired[l] <= 1'b0;
       end
     end else begin
       for (int l = 0; l < CODE_LINES; l++) begin
@@ -565,16 +592,14 @@ module code_coalescer
           line_refs[l] <= LINE_REF_BITS'(1);
           fill_wait[l] <= request_bits[l];
           line_age[l] <= '0;
+          line_expired[l] <= fold_window == 8'd0;
         end else begin
           slot_valid[l] <= slot_valid[l] | update_bits[l] | fill_bits[l];
           slot_dirty[l] <= (slot_dirty[l] & ~clean_bits[l]) | update_bits[l];
-          line_refs[l] <= line_refs[l] + LINE_REF_BITS'(line_take && claim_here[l]) - LINE_REF_BITS'(update_here[l]);
+          line_refs[l] <= (line_take && claim_here[l]) ? refs_taken[l] : refs_kept[l];
           fill_wait[l] <= (fill_wait[l] & ~done_bits[l]) | request_bits[l];
-          if (update_here[l]) begin
-            line_age[l] <= '0;
-          end else if (fold_tick && (line_age[l] != '1)) begin
-            line_age[l] <= line_age[l] + FOLD_AGE_BITS'(1);
-          end
+          line_age[l] <= age_next[l];
+          line_expired[l] <= (fold_window == 8'd0) || (age_next[l] > FOLD_AGE_BITS'(fold_window));
         end
       end
     end
@@ -590,7 +615,7 @@ module code_coalescer
   end
 
   // Status
-  assign read_line_addr = code_half_address(cfg_code_base, line_tag[read_line], read_half);
+  assign read_line_addr = code_half_address(code_base, line_tag[read_line], read_half);
 
   always_comb begin
     any_dirty = 1'b0;

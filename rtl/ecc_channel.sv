@@ -176,7 +176,18 @@ module ecc_channel
   write_route_t                   encoded_route;
 
   logic                           partition_quiet;
-  logic                           flush_seen;
+
+  // Configuration and flush registered at the boundary
+  logic [GRANULE_ADDR_BITS-1:0]   code_base;
+  logic [7:0]                     fold_window;
+  logic                           flush_request;
+
+  // The code-half sums and the write-back choice start from these flops, not from the 300 ps input budget.
+  // The configuration is static in operation, so the extra cycle changes nothing.
+  always_ff @(posedge clk) begin
+    code_base <= cfg_code_base;
+    fold_window <= cfg_fold_window;
+  end
 
   channel_ingress u_ingress (
     .clk        (clk),
@@ -252,7 +263,7 @@ module ecc_channel
     .clk                   (clk),
     .rst_n                 (rst_n),
     .scan_en               (scan_en),
-    .cfg_code_base         (cfg_code_base),
+    .code_base             (code_base),
     .rd_idle               (rd_idle),
     .lookup_addr           (head_addr),
     .lookup_valid          (head_valid),
@@ -317,9 +328,9 @@ module ecc_channel
     .clk                 (clk),
     .rst_n               (rst_n),
     .scan_en             (scan_en),
-    .cfg_code_base       (cfg_code_base),
-    .cfg_fold_window     (cfg_fold_window),
-    .flush               (flush),
+    .code_base           (code_base),
+    .fold_window         (fold_window),
+    .flush               (flush_request),
     .lookup_tag          (head_addr[GRANULE_ADDR_BITS-1:4]),
     .lookup_slot         (head_addr[3:0]),
     .line_hit            (line_hit),
@@ -559,17 +570,18 @@ module ecc_channel
                         && !r0_valid && !r1_valid && !route1_valid && !route2_valid && !route3_valid
                         && !encoded_route_valid;
 
+  // A dirty code line holds idle low, so the branch clock runs until the fold window has written it back.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       idle <= 1'b0;
-      flush_seen <= 1'b0;
+      flush_request <= 1'b0;
       flush_done <= 1'b0;
       err_corrected <= 1'b0;
       err_uncorrectable <= 1'b0;
     end else begin
-      idle <= partition_quiet;
-      flush_seen <= flush;
-      flush_done <= flush && flush_seen && partition_quiet && !any_dirty;
+      idle <= partition_quiet && !any_dirty;
+      flush_request <= flush;
+      flush_done <= flush && flush_request && partition_quiet && !any_dirty;
       err_corrected <= rmw_corrected;
       err_uncorrectable <= rmw_uncorrectable;
     end

@@ -1,23 +1,14 @@
 // Syndrome decode and single-bit correction of one (72,64) word
 module ecc_correct_word (
   input  logic [63:0] data,
-  input  logic [7:0]  check,
+  input  logic [7:0]  syndrome,
   output logic [63:0] corrected_data,
   output logic        corrected,
   output logic        uncorrectable
 );
 
-  logic [7:0]  recomputed;
-  logic [7:0]  syndrome;
   logic [63:0] flip;
   logic        check_bit_error;
-
-  ecc_encode_word u_encode (
-    .data  (data),
-    .check (recomputed)
-  );
-
-  assign syndrome = check ^ recomputed;
 
   // Data bit errors
   for (genvar bit_index = 0; bit_index < 64; bit_index++) begin : gen_flip

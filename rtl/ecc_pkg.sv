@@ -8,8 +8,8 @@ package ecc_pkg;
   localparam int READ_QUEUE_DEPTH = 32;
   localparam int FILL_BUFFERS = 2;
 
-  // Scan chains, from the flop counts of the trial synthesis
-  localparam int CHANNEL_SCAN_CHAINS = 53;
+  // Scan chains, one per 230 flops of the synthesized partition, rounded up
+  localparam int CHANNEL_SCAN_CHAINS = 54;
   localparam int TOP_SCAN_CHAINS = 26;
   /* verilator lint_off UNUSEDPARAM */
   localparam int SCAN_CHAINS_TOTAL = 8 * CHANNEL_SCAN_CHAINS + TOP_SCAN_CHAINS;
@@ -58,12 +58,29 @@ package ecc_pkg;
     return {2'b10, line, half};
   endfunction
 
+  // Synthesis maps a plain 26-bit sum to a ripple of full adders, which is too slow behind the line and read
+  // queue lookups. The sum is therefore split in two, and the upper half is formed for both carries.
+  localparam int ADDRESS_LOW_BITS = GRANULE_ADDR_BITS / 2;
+  localparam int ADDRESS_HIGH_BITS = GRANULE_ADDR_BITS - ADDRESS_LOW_BITS;
+
   function automatic logic [GRANULE_ADDR_BITS-1:0] code_half_address(
     input logic [GRANULE_ADDR_BITS-1:0] base,
     input logic [LINE_TAG_BITS-1:0]     line_tag,
     input logic                         half
   );
-    return base + GRANULE_ADDR_BITS'({line_tag, half});
+    logic [GRANULE_ADDR_BITS-1:0]  offset;
+    logic [ADDRESS_LOW_BITS:0]     low_sum;
+    logic [ADDRESS_HIGH_BITS-1:0]  high_sum;
+    logic [ADDRESS_HIGH_BITS-1:0]  high_sum_carry;
+    offset = GRANULE_ADDR_BITS'({line_tag, half});
+    low_sum = {1'b0, base[ADDRESS_LOW_BITS-1:0]} + {1'b0, offset[ADDRESS_LOW_BITS-1:0]};
+    high_sum = base[GRANULE_ADDR_BITS-1:ADDRESS_LOW_BITS] + offset[GRANULE_ADDR_BITS-1:ADDRESS_LOW_BITS];
+    high_sum_carry = base[GRANULE_ADDR_BITS-1:ADDRESS_LOW_BITS] + offset[GRANULE_ADDR_BITS-1:ADDRESS_LOW_BITS]
+                   + ADDRESS_HIGH_BITS'(1);
+    if (low_sum[ADDRESS_LOW_BITS]) begin
+      return {high_sum_carry, low_sum[ADDRESS_LOW_BITS-1:0]};
+    end
+    return {high_sum, low_sum[ADDRESS_LOW_BITS-1:0]};
   endfunction
 
   // Hsiao (72,64) column of data bit i: weight-3 bytes in ascending order, then the first eight weight-5 bytes

@@ -9,7 +9,7 @@ module order_tracker
   input  logic                            clk,
   input  logic                            rst_n,
   input  logic                            scan_en,
-  input  logic [GRANULE_ADDR_BITS-1:0]    cfg_code_base,
+  input  logic [GRANULE_ADDR_BITS-1:0]    code_base,
   input  logic                            rd_idle,
 
   // P1 lookup and full writes
@@ -110,8 +110,9 @@ module order_tracker
   logic [WRITE_QUEUE_DEPTH-1:0]   queue_clk;
   logic [QUEUE_BITS-1:0]          queue_write_ptr;
   logic [QUEUE_BITS-1:0]          queue_read_ptr;
-  logic [QUEUE_BITS:0]            queue_count;
-  logic [QUEUE_BITS:0]            credit_count;
+  logic [WRITE_QUEUE_DEPTH-1:0]   queue_fill;
+  logic [WRITE_QUEUE_DEPTH-1:0]   credit_fill;
+  logic [WRITE_QUEUE_DEPTH-1:0]   credit_merged;
   logic                           queue_pop;
 
   // Straight code-half writes
@@ -134,8 +135,10 @@ module order_tracker
   logic [TAG_BITS-1:0]            read_queue [READ_QUEUE_DEPTH];
   logic [READ_QUEUE_DEPTH-1:0]    read_queue_clk;
   logic [READ_BITS-1:0]           read_write_ptr;
-  logic [READ_BITS-1:0]           read_read_ptr;
+  logic [READ_QUEUE_DEPTH-1:0]    read_head_onehot;
   logic [READ_BITS:0]             read_count;
+  logic [READ_BITS:0]             read_count_if_load;
+  logic [READ_BITS:0]             read_count_if_hold;
   logic [1:0]                     read_push_count;
   logic [TAG_BITS-1:0]            read_first_tag;
   logic [TAG_BITS-1:0]            read_head_tag;
@@ -255,12 +258,14 @@ module order_tracker
     assign queue_route[i] = route;
   end
 
+  // Queue and credit counts are thermometer codes, with bit i set while the count exceeds i. The late wr_ready
+  // and P1 decision then only pick a shift, and each room check is one bit.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_write_ptr <= '0;
       queue_read_ptr <= '0;
-      queue_count <= '0;
-      credit_count <= '0;
+      queue_fill <= '0;
+      credit_fill <= '0;
     end else begin
       if (encoded_valid) begin
         queue_write_ptr <= (queue_write_ptr == QUEUE_BITS'(WRITE_QUEUE_DEPTH - 1)) ? '0 : queue_write_ptr + QUEUE_BITS'(1);
@@ -268,20 +273,30 @@ module order_tracker
       if (queue_pop) begin
         queue_read_ptr <= (queue_read_ptr == QUEUE_BITS'(WRITE_QUEUE_DEPTH - 1)) ? '0 : queue_read_ptr + QUEUE_BITS'(1);
       end
-      queue_count <= queue_count + (QUEUE_BITS+1)'(encoded_valid) - (QUEUE_BITS+1)'(queue_pop);
-      credit_count <= credit_count + (QUEUE_BITS+1)'(full_commit) + (QUEUE_BITS+1)'(merged_commit)
-                    - (QUEUE_BITS+1)'(queue_pop);
+      if (encoded_valid && !queue_pop) begin
+        queue_fill <= {queue_fill[WRITE_QUEUE_DEPTH-2:0], 1'b1};
+      end else if (queue_pop && !encoded_valid) begin
+        queue_fill <= {1'b0, queue_fill[WRITE_QUEUE_DEPTH-1:1]};
+      end
+      case ({full_commit, queue_pop})
+        2'b00: credit_fill <= credit_merged;
+        2'b01: credit_fill <= {1'b0, credit_merged[WRITE_QUEUE_DEPTH-1:1]};
+        2'b10: credit_fill <= {credit_merged[WRITE_QUEUE_DEPTH-2:0], 1'b1};
+        default: credit_fill <= credit_merged;
+      endcase
     end
   end
 
+  assign credit_merged = merged_commit ? {credit_fill[WRITE_QUEUE_DEPTH-2:0], 1'b1} : credit_fill;
+
   // A data response takes its queue place six cycles before its granule arrives, and the RMW path cannot
   // stall, so we take a credit at commit and return it only when the granule leaves the queue.
-  assign queue_room_merged = credit_count <= (QUEUE_BITS+1)'(WRITE_QUEUE_DEPTH - 1);
-  assign queue_room_full = credit_count <= (QUEUE_BITS+1)'(WRITE_QUEUE_DEPTH - 2);
+  assign queue_room_merged = !credit_fill[WRITE_QUEUE_DEPTH-1];
+  assign queue_room_full = !credit_fill[WRITE_QUEUE_DEPTH-2];
 
   // Straight code-half writes
   assign acc_straight = acc_data_valid && acc_straight_owed;
-  assign acc_straight_addr = code_half_address(cfg_code_base, acc_addr[GRANULE_ADDR_BITS-1:4], acc_addr[3]);
+  assign acc_straight_addr = code_half_address(code_base, acc_addr[GRANULE_ADDR_BITS-1:4], acc_addr[3]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -300,20 +315,19 @@ module order_tracker
   assign select_straight_reg = straight_valid;
   assign select_straight_acc = !straight_valid && acc_straight;
   assign select_writeback = !straight_valid && !acc_straight && code_write_valid;
-  assign select_queue = !straight_valid && !acc_straight && !code_write_valid && (queue_count != '0);
+  assign select_queue = !straight_valid && !acc_straight && !code_write_valid && queue_fill[0];
 
   assign offer_valid = select_straight_reg || select_straight_acc || select_writeback || select_queue;
   assign write_take = offer_valid && write_slot_free;
   assign queue_pop = write_take && select_queue;
   assign code_write_take = write_take && select_writeback;
 
+  // A straight write owed is always the offer, so it stays until the write slot takes it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       straight_valid <= 1'b0;
-    end else if (acc_straight && !(write_take && select_straight_acc)) begin
-      straight_valid <= 1'b1;
-    end else if (write_take && select_straight_reg) begin
-      straight_valid <= 1'b0;
+    end else begin
+      straight_valid <= (straight_valid || acc_straight) && !write_slot_free;
     end
   end
 
@@ -383,21 +397,48 @@ module order_tracker
     assign read_queue[i] = tag;
   end
 
-  assign read_head_tag = read_queue[read_read_ptr];
+  // The head pointer is one-hot, so the head tag is a plain AND-OR ahead of the address lookups.
+  always_comb begin
+    read_head_tag = '0;
+    for (int i = 0; i < READ_QUEUE_DEPTH; i++) begin
+      if (read_head_onehot[i]) begin
+        read_head_tag = read_head_tag | read_queue[i];
+      end
+    end
+  end
+
   assign candidate_load = (read_count != '0) && (!candidate_valid || read_issue);
+
+  // rd_ready and the P1 pushes arrive late, so the count is formed ahead for both cases of the load
+  always_comb begin
+    case (read_push_count)
+      2'd0: begin
+        read_count_if_load = read_count - (READ_BITS+1)'(1);
+        read_count_if_hold = read_count;
+      end
+      2'd1: begin
+        read_count_if_load = read_count;
+        read_count_if_hold = read_count + (READ_BITS+1)'(1);
+      end
+      default: begin
+        read_count_if_load = read_count + (READ_BITS+1)'(1);
+        read_count_if_hold = read_count + (READ_BITS+1)'(2);
+      end
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_write_ptr <= '0;
-      read_read_ptr <= '0;
+      read_head_onehot <= READ_QUEUE_DEPTH'(1);
       read_count <= '0;
       candidate_valid <= 1'b0;
     end else begin
       read_write_ptr <= read_write_ptr + READ_BITS'(read_push_count);
       if (candidate_load) begin
-        read_read_ptr <= read_read_ptr + READ_BITS'(1);
+        read_head_onehot <= {read_head_onehot[READ_QUEUE_DEPTH-2:0], read_head_onehot[READ_QUEUE_DEPTH-1]};
       end
-      read_count <= read_count + (READ_BITS+1)'(read_push_count) - (READ_BITS+1)'(candidate_load);
+      read_count <= candidate_load ? read_count_if_load : read_count_if_hold;
       if (candidate_load) begin
         candidate_valid <= 1'b1;
       end else if (read_issue) begin
@@ -453,12 +494,12 @@ module order_tracker
   assign read_offer_tag = candidate_tag;
   assign read_issue = read_offer_valid && read_slot_free;
 
-  assign empty = !(|inflight_valid) && (credit_count == '0) && (queue_count == '0) && !straight_valid
+  assign empty = !(|inflight_valid) && !credit_fill[0] && !queue_fill[0] && !straight_valid
               && (straight_count == '0) && (read_count == '0) && !candidate_valid;
 
   // Checks
   queue_no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
-    encoded_valid |-> (queue_count < (QUEUE_BITS+1)'(WRITE_QUEUE_DEPTH)) || queue_pop);
+    encoded_valid |-> !queue_fill[WRITE_QUEUE_DEPTH-1] || queue_pop);
   inflight_room : assert property (@(posedge clk) disable iff (!rst_n)
     (full_commit && merged_insert) |-> (first_free_onehot != last_free_onehot));
   inflight_insert_free : assert property (@(posedge clk) disable iff (!rst_n)

@@ -1,7 +1,8 @@
 // This is the read-modify-write path of a partial granule, stages R1 to R3. We register the merge-buffer
-// outputs and the DRAM read-back first, correct single-bit errors in each of the four (72,64) words in R2,
-// and in R3 take every byte whose valid bit is set from the merge buffer and the rest from the corrected
-// read-back. A word that read back uncorrectable and still keeps an old byte is marked for poison.
+// outputs and the DRAM read-back first, together with the syndrome of each of the four (72,64) words, correct
+// single-bit errors in R2, and in R3 take every byte whose valid bit is set from the merge buffer and the rest
+// from the corrected read-back. A word that read back uncorrectable and still keeps an old byte is marked for
+// poison.
 module rmw_path (
   input  logic         clk,
   input  logic         rst_n,
@@ -24,7 +25,7 @@ module rmw_path (
   logic [255:0] r1_buffer_data;
   logic [31:0]  r1_valid_mask;
   logic [255:0] r1_read_data;
-  logic [31:0]  r1_code;
+  logic [31:0]  r1_syndrome;
   logic [25:0]  r1_addr;
 
   // R2 registers
@@ -36,7 +37,8 @@ module rmw_path (
   logic [3:0]   r2_uncorrectable;
   logic [25:0]  r2_addr;
 
-  // R2 and R3 logic
+  // R1, R2 and R3 logic
+  logic [31:0]  read_check;
   logic [255:0] corrected_data;
   logic [3:0]   corrected;
   logic [3:0]   uncorrectable;
@@ -56,20 +58,28 @@ module rmw_path (
     end
   end
 
-  // The macro outputs arrive late in the cycle, so R1 takes them with no logic in front.
+  // The macro outputs arrive late in the cycle, so R1 takes them with no logic in front. The read-back and
+  // its code come from flops, so their syndrome is formed here and R2 keeps only the decode.
+  for (genvar word = 0; word < 4; word++) begin : gen_check
+    ecc_encode_word u_check (
+      .data  (in_read_data[64*word +: 64]),
+      .check (read_check[8*word +: 8])
+    );
+  end
+
   always_ff @(posedge clk) begin
     r1_buffer_data <= in_buffer_data;
     r1_valid_mask <= in_valid_mask;
     r1_read_data <= in_read_data;
-    r1_code <= in_code;
+    r1_syndrome <= in_code ^ read_check;
     r1_addr <= in_addr;
   end
 
-  // R2 syndrome and correction
+  // R2 correction
   for (genvar word = 0; word < 4; word++) begin : gen_correct
     ecc_correct_word u_correct (
       .data           (r1_read_data[64*word +: 64]),
-      .check          (r1_code[8*word +: 8]),
+      .syndrome       (r1_syndrome[8*word +: 8]),
       .corrected_data (corrected_data[64*word +: 64]),
       .corrected      (corrected[word]),
       .uncorrectable  (uncorrectable[word])

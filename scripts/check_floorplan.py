@@ -13,7 +13,7 @@ TOP_LAYER = 6
 UTILIZATION_TARGET = 54.0
 UTILIZATION_TOLERANCE = 3.0
 MAX_CHAIN_LENGTH = 250
-PATH_CELLS = ("BUF", "HB", "INV")
+PATH_CELLS = ("BUF", "HB", "INV", "CKINV")
 ROW_HEIGHT = 0.27
 CHECK_GROUPS = ("settings", "utilization", "macros", "pins", "layers", "chains")
 
