@@ -672,9 +672,11 @@ Resets
 ======
 
 Each reset input is synchronized, so it takes effect two or three edges of its
-clock after it falls and ends two or three edges after it rises. It must stay
-low for at least three cycles of its running clock. No port accepts a transfer
-while the logic behind it is in reset.
+clock after it falls and ends two or three edges after it rises. The partitions
+get the core reset through one more register at the top, so the channel ports
+(``chN_*``) follow one edge later, three or four edges after ``rst_n`` changes.
+It must stay low for at least four cycles of its running clock. No port accepts
+a transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1

@@ -500,7 +500,9 @@ Resets
 inputs. Each is synchronized into its own domain, and every register then uses
 a synchronous reset. The isolation flops are the one exception (see Power
 intent). Because of the synchronizer, a reset takes effect, and ends, two or
-three edges after its input changes. The input must stay low for at least three
+three edges after its input changes. The partitions' reset passes one more
+register at the top (it is timed to 300 ps at the partition's pin), so their
+channel ports follow one edge later. The input must stay low for at least four
 cycles of a running clock.
 
 No port accepts a transfer while the logic behind it is in reset.

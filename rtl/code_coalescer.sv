@@ -632,11 +632,11 @@ module code_coalescer
   end
 
   // Checks
-  correction_finds_code : assert property (@(posedge clk) disable iff (!rst_n)
+  correction_finds_code : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     correction_valid |-> (correction_slot_valid || correction_same_write || (correction_fill_match != '0)));
-  update_on_referenced_line : assert property (@(posedge clk) disable iff (!rst_n)
+  update_on_referenced_line : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     update_valid |-> (line_present[update_line] && (line_refs[update_line] != '0)));
-  fill_expected : assert property (@(posedge clk) disable iff (!rst_n)
+  fill_expected : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     fill_valid |-> (fill_ready && fill_wait[fill_line][fill_half]));
 
 endmodule

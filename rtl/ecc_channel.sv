@@ -591,8 +591,8 @@ module ecc_channel
   assign scan_out = '0;
 
   // Checks
-  rmw_in_step : assert property (@(posedge clk) disable iff (!rst_n) rmw_valid == route3_valid);
-  encoder_in_step : assert property (@(posedge clk) disable iff (!rst_n) encoded_valid == encoded_route_valid);
-  encoder_single : assert property (@(posedge clk) disable iff (!rst_n) !(route3_valid && full_valid));
+  rmw_in_step : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rmw_valid == route3_valid);
+  encoder_in_step : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) encoded_valid == encoded_route_valid);
+  encoder_single : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(route3_valid && full_valid));
 
 endmodule

@@ -263,8 +263,8 @@ module granule_tracker
   assign empty = !(|entry_valid) && !merge_pending && !full_valid;
 
   // Checks
-  hit_unique : assert property (@(posedge clk) disable iff (!rst_n) $onehot0(entry_hit));
-  release_of_valid : assert property (@(posedge clk) disable iff (!rst_n)
+  hit_unique : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(entry_hit));
+  release_of_valid : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     release_valid |-> entry_valid[release_entry]);
 
 endmodule

@@ -498,13 +498,13 @@ module order_tracker
               && (straight_count == '0) && (read_count == '0) && !candidate_valid;
 
   // Checks
-  queue_no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+  queue_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     encoded_valid |-> !queue_fill[WRITE_QUEUE_DEPTH-1] || queue_pop);
-  inflight_room : assert property (@(posedge clk) disable iff (!rst_n)
+  inflight_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (full_commit && merged_insert) |-> (first_free_onehot != last_free_onehot));
-  inflight_insert_free : assert property (@(posedge clk) disable iff (!rst_n)
+  inflight_insert_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     merged_insert |-> (first_free_onehot != '0));
-  straight_single : assert property (@(posedge clk) disable iff (!rst_n)
+  straight_single : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(straight_valid && acc_straight));
 
 endmodule
