@@ -153,11 +153,11 @@ Second review
        and data already 0, and write an unrelated granule. Zero-delay
        simulation and timing analysis both miss it.
      - high
-     - The raw reset sets the isolation flops only while the synchronized
-       ``pwr_sw_good`` is low. With VDD_SW up, the synchronized reset sets
-       ``iso_en`` at a clock edge and that path is timed to the channel ports.
-       The ``pwr_sw_good`` synchronizer is cleared by ``rst_n`` while the raw
-       input is low, so case 9 at power-up stays covered.
+     - The raw reset sets the isolation flops only while the raw
+       ``pwr_sw_good`` pin is low, so case 9 at power-up stays covered
+       without waiting for a synchronizer. With VDD_SW up, the synchronized
+       reset sets ``iso_en`` at a clock edge and that path is timed to the
+       channel ports.
      - ``merge_tb +test=resets``, sign-off timing of ``ecc_merge`` in
        ``func`` on the clamp enable
    * - 2.2

@@ -1,0 +1,39 @@
+# Calientra-ECM inline-ECC granule merge engine
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include tools/layout.mk
+include flow/flow.mk
+include model/model.mk
+include tb/bench.mk
+
+SIGNOFF ?= signoff
+
+.PHONY: help
+help:
+	@echo "make test        what CI runs: lock, design and benches at both levels, partition flow to global"
+	@echo "                 placement with its checks, equivalence, early sign-off, floorplan check"
+	@echo "make model       protocol models (outside CI)"
+	@echo "make signoff     every level from a clean checkout to GDS, then the sign-off command and own checks"
+
+# Unit checks of the project's own Python
+.PHONY: unit
+unit:
+	python3 tests/test_ecc_code.py
+
+# Sign-off command, by group
+.PHONY: signoff-function
+signoff-function:
+	$(SIGNOFF) lock
+	$(SIGNOFF) run signoff/ecc_channel.toml --only lock,design,bench --out build/signoff/ecc_channel.function
+	$(SIGNOFF) run signoff/ecc_merge.toml --only lock,design,bench --out build/signoff/ecc_merge.function
+
+.PHONY: signoff-early
+signoff-early: $(CHANNEL_PLACE)/placed.odb $(MERGE_SYNTH)/synth.v
+	$(SIGNOFF) run signoff/ecc_channel.toml --early $(CHANNEL_PLACE)/placed.def
+	$(SIGNOFF) run signoff/ecc_merge.toml --early $(MERGE_SYNTH)/synth.v
+
+.PHONY: test
+test: unit signoff-function place-channel check-floorplan check-floorplan-case equiv-channel signoff-early
