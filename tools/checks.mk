@@ -1,0 +1,168 @@
+# Own four-state and scan shift checks in the simulator, included by the Makefile
+
+POPPY ?= poppy
+LAYPNR ?= laypnr
+FLOW_HOME ?= /opt/orfs/flow
+KIT_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+CHANNEL_SYNTH ?= build/ecc_channel/synth
+MERGE_SYNTH ?= build/ecc_merge/synth
+CHANNEL_PLACE ?= build/ecc_channel/place
+
+CHECKS := build/checks
+CHECK_THREADS ?= 4
+CHECK_SIM = $(POPPY) sim --seed 1 --threads $(CHECK_THREADS)
+
+# Sources
+check_rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+CHECK_CHANNEL_RTL = $(call check_rtl_files,designs/ecc_channel.json)
+CHECK_MERGE_RTL = $(call check_rtl_files,designs/ecc_merge.json)
+CHECK_RTL_MODELS := $(wildcard tb/models/*.v) $(wildcard rtl/macros/*.v)
+CHECK_KIT_MODELS = $(sort $(wildcard $(KIT_PLATFORM)/verilog/stdcell/asap7sc7p5t_*.v)) $(KIT_PLATFORM)/verilog/stdcell/empty.v
+CHECK_NETLIST_MODELS = rtl/ecc_pkg.sv $(CHECK_KIT_MODELS) $(wildcard rtl/macros/*.v)
+SWITCHED = $(foreach channel,4 5 6 7,--wrap 'u_channel_$(channel)=switched_channel(CHANNEL=$(channel))')
+
+# $(1) file list, $(2) sources and options, one a line
+define check_list
+	@mkdir -p $(dir $(1))
+	@printf '%s\n' $(2) > $(1)
+endef
+
+# $(1) run name, $(2) file list, $(3) bench, $(4) more options. A run passes when the simulator exits 0 and the
+# bench's last line says CHECK PASS.
+define check_run
+	@if $(CHECK_SIM) -f $(2) --top $(3) $(4) > $(CHECKS)/$(1).log 2>&1 \
+	    && tail -1 $(CHECKS)/$(1).log | grep -q '^CHECK PASS'; then \
+	  echo "$(1): $$(tail -1 $(CHECKS)/$(1).log)"; \
+	else \
+	  grep -m 8 -h '^ERROR' $(CHECKS)/$(1).log; tail -1 $(CHECKS)/$(1).log; \
+	  echo "$(1): FAIL, see $(CHECKS)/$(1).log"; exit 1; \
+	fi
+endef
+
+# $(1) netlist that a run needs, which these checks read but never build
+define need_netlist
+	@test -f $(1) || { echo "$(1) is missing: build it first"; exit 1; }
+endef
+
+.PHONY: check-isolation check-reset check-scan-shift check-faults
+.PHONY: check-isolation-rtl check-isolation-netlist
+.PHONY: check-reset-channel-rtl check-reset-channel-netlist check-reset-channel-placed
+.PHONY: check-reset-merge-rtl check-reset-merge-netlist
+.PHONY: check-netlists check-scan-netlist
+.PHONY: check-fault-isolation check-fault-reset check-fault-scan
+
+# Netlists for simulation, with the switched partitions of the top wrapped
+check-netlists:
+	$(call need_netlist,$(CHANNEL_SYNTH)/synth.v)
+	$(call need_netlist,$(MERGE_SYNTH)/synth.v)
+	@mkdir -p $(CHECKS)/netlist
+	python3 scripts/sim_netlist.py $(CHANNEL_SYNTH)/synth.v $(CHECKS)/netlist/ecc_channel.v
+	python3 scripts/sim_netlist.py $(MERGE_SYNTH)/synth.v $(CHECKS)/netlist/ecc_merge.v $(SWITCHED)
+
+# Isolation
+check-isolation: check-isolation-rtl check-isolation-netlist
+
+check-isolation-rtl:
+	$(call check_list,$(CHECKS)/isolation_rtl.f,$(CHECK_MERGE_RTL) $(CHECK_RTL_MODELS) +incdir+tb tb/isolation_tb.sv)
+	$(call check_run,isolation_rtl,$(CHECKS)/isolation_rtl.f,isolation_tb)
+
+check-isolation-netlist: check-netlists
+	$(call check_list,$(CHECKS)/isolation_netlist.f,$(CHECK_NETLIST_MODELS) $(CHECKS)/netlist/ecc_channel.v \
+	  $(CHECKS)/netlist/ecc_merge.v tb/switched_channel.sv +incdir+tb +define+NETLIST tb/isolation_tb.sv)
+	$(call check_run,isolation_netlist,$(CHECKS)/isolation_netlist.f,isolation_tb,-nospecify)
+
+# Reset
+check-reset: check-reset-channel-rtl check-reset-channel-netlist check-reset-channel-placed \
+  check-reset-merge-rtl check-reset-merge-netlist
+
+check-reset-channel-rtl:
+	$(call check_list,$(CHECKS)/reset_channel_rtl.f,$(CHECK_CHANNEL_RTL) $(CHECK_RTL_MODELS) tb/channel_reset_tb.sv)
+	$(call check_run,reset_channel_rtl,$(CHECKS)/reset_channel_rtl.f,channel_reset_tb)
+
+check-reset-channel-netlist: check-netlists
+	$(call check_list,$(CHECKS)/reset_channel_netlist.f,$(CHECK_NETLIST_MODELS) $(CHECKS)/netlist/ecc_channel.v \
+	  tb/channel_reset_tb.sv)
+	$(call check_run,reset_channel_netlist,$(CHECKS)/reset_channel_netlist.f,channel_reset_tb,-nospecify)
+
+check-reset-channel-placed: check-scan-netlist
+	$(call check_list,$(CHECKS)/reset_channel_placed.f,$(CHECK_NETLIST_MODELS) $(CHECKS)/scan/ecc_channel_sim.v \
+	  tb/channel_reset_tb.sv)
+	$(call check_run,reset_channel_placed,$(CHECKS)/reset_channel_placed.f,channel_reset_tb,-nospecify)
+
+check-reset-merge-rtl:
+	$(call check_list,$(CHECKS)/reset_merge_rtl.f,$(CHECK_MERGE_RTL) $(CHECK_RTL_MODELS) +incdir+tb tb/reset_tb.sv)
+	$(call check_run,reset_merge_rtl,$(CHECKS)/reset_merge_rtl.f,reset_tb)
+
+check-reset-merge-netlist: check-netlists
+	$(call check_list,$(CHECKS)/reset_merge_netlist.f,$(CHECK_NETLIST_MODELS) $(CHECKS)/netlist/ecc_channel.v \
+	  $(CHECKS)/netlist/ecc_merge.v tb/switched_channel.sv +incdir+tb +define+NETLIST tb/reset_tb.sv)
+	$(call check_run,reset_merge_netlist,$(CHECKS)/reset_merge_netlist.f,reset_tb,-nospecify)
+
+# Scan shift of the placed partition
+# The netlist is written from the placed database, and its chains are traced against the flow's chain list
+# before they are shifted.
+CHECK_SCAN_DB ?= $(CHANNEL_PLACE)/placed.odb
+CHECK_SCAN_CHAINS ?= $(CHANNEL_PLACE)/scan_chains.txt
+CHECK_SCAN_PORTS = $(shell sed -n 's/.*CHANNEL_SCAN_CHAINS = \([0-9]*\);.*/\1/p' rtl/ecc_pkg.sv)
+
+check-scan-netlist:
+	$(call need_netlist,$(CHECK_SCAN_DB))
+	@mkdir -p $(CHECKS)/scan
+	DATABASE=$(CHECK_SCAN_DB) NETLIST=$(CHECKS)/scan/ecc_channel.v \
+	  $(LAYPNR) -no_splash -exit scripts/write_netlist.tcl > $(CHECKS)/scan/write_netlist.log 2>&1 \
+	  || { tail -5 $(CHECKS)/scan/write_netlist.log; exit 1; }
+	python3 scripts/sim_netlist.py $(CHECKS)/scan/ecc_channel.v $(CHECKS)/scan/ecc_channel_sim.v
+
+check-scan-shift: check-scan-netlist
+	$(call check_list,$(CHECKS)/scan_shift.f,$(CHECK_NETLIST_MODELS) $(CHECKS)/scan/ecc_channel_sim.v tb/scan_shift_tb.sv)
+	python3 scripts/scan_chains.py --chains $(CHECK_SCAN_CHAINS) --ports $(CHECK_SCAN_PORTS) \
+	  --table $(CHECKS)/scan/chains.hex --netlist $(CHECKS)/scan/ecc_channel.v
+	$(call check_run,scan_shift,$(CHECKS)/scan_shift.f,scan_shift_tb,-nospecify +chains=$(CHECKS)/scan/chains.hex)
+
+# Bad inputs: each check must fail on a copy with one planted fault, and for the planted reason
+CHECK_FAULTS := $(CHECKS)/faults
+# The clamp bit of err_corrected, whose unknown shows only in the counters behind the clamps
+FAULT_CLAMP_BIT = $(shell echo $$(( $(CHECK_SCAN_PORTS) + 351 )))
+FAULT_RESET_FILE = rtl/channel_egress.sv
+FAULT_RESET_SIGNAL = response_skid_valid
+FAULT_SCAN_CHAIN = $(shell echo $$(( $(CHECK_SCAN_PORTS) - 1 )))
+
+# $(1) fault name, $(2) command, $(3) text that the failure must contain
+define expect_failure
+	@if $(2) > $(CHECK_FAULTS)/$(1).log 2>&1; then \
+	  echo "$(1): the check passed on a bad input, see $(CHECK_FAULTS)/$(1).log"; exit 1; \
+	fi
+	@grep -q '$(3)' $(CHECK_FAULTS)/$(1).log \
+	  || { echo "$(1): failed, but without '$(3)', see $(CHECK_FAULTS)/$(1).log"; exit 1; }
+	@echo "$(1): failed as expected: $$(grep -m 1 '$(3)' $(CHECK_FAULTS)/$(1).log | sed 's/^ERROR: //')"
+endef
+
+check-faults: check-fault-isolation check-fault-reset check-fault-scan
+
+check-fault-isolation:
+	@mkdir -p $(CHECK_FAULTS)/clamp
+	python3 scripts/rtl_fault.py rtl/iso_clamp.sv $(CHECK_FAULTS)/clamp --bypass-clamp-bit $(FAULT_CLAMP_BIT)
+	$(call check_list,$(CHECK_FAULTS)/isolation.f,$(subst rtl/iso_clamp.sv,$(CHECK_FAULTS)/clamp/iso_clamp.sv,$(CHECK_MERGE_RTL)) \
+	  $(CHECK_RTL_MODELS) +incdir+tb tb/isolation_tb.sv)
+	$(call expect_failure,isolation,$(CHECK_SIM) -f $(CHECK_FAULTS)/isolation.f --top isolation_tb,unknown past clamp 4)
+
+check-fault-reset:
+	@mkdir -p $(CHECK_FAULTS)/reset
+	python3 scripts/rtl_fault.py $(FAULT_RESET_FILE) $(CHECK_FAULTS)/reset --drop-reset $(FAULT_RESET_SIGNAL)
+	$(call check_list,$(CHECK_FAULTS)/reset.f,$(subst $(FAULT_RESET_FILE),$(CHECK_FAULTS)/reset/$(notdir $(FAULT_RESET_FILE)),$(CHECK_CHANNEL_RTL)) \
+	  $(CHECK_RTL_MODELS) tb/channel_reset_tb.sv)
+	$(call expect_failure,reset,$(CHECK_SIM) -f $(CHECK_FAULTS)/reset.f --top channel_reset_tb,control output unknown)
+
+# The cut is in the middle of the last chain: the flop there takes a constant in place of its predecessor.
+check-fault-scan: check-scan-netlist
+	@mkdir -p $(CHECK_FAULTS)/scan
+	python3 scripts/scan_chains.py --chains $(CHECK_SCAN_CHAINS) --ports $(CHECK_SCAN_PORTS) \
+	  --table $(CHECK_FAULTS)/scan/chains.hex
+	python3 scripts/sim_netlist.py $(CHECKS)/scan/ecc_channel.v $(CHECK_FAULTS)/scan/ecc_channel_cut.v --tie \
+	  "$$(python3 scripts/scan_chains.py --chains $(CHECK_SCAN_CHAINS) --ports $(CHECK_SCAN_PORTS) \
+	  --middle $(FAULT_SCAN_CHAIN))/SI=0"
+	$(call expect_failure,scan_trace,python3 scripts/scan_chains.py --chains $(CHECK_SCAN_CHAINS) \
+	  --ports $(CHECK_SCAN_PORTS) --netlist $(CHECK_FAULTS)/scan/ecc_channel_cut.v,chain $(FAULT_SCAN_CHAIN) is broken)
+	$(call check_list,$(CHECK_FAULTS)/scan.f,$(CHECK_NETLIST_MODELS) $(CHECK_FAULTS)/scan/ecc_channel_cut.v tb/scan_shift_tb.sv)
+	$(call expect_failure,scan_shift,$(CHECK_SIM) -f $(CHECK_FAULTS)/scan.f --top scan_shift_tb -nospecify \
+	  +chains=$(CHECK_FAULTS)/scan/chains.hex,chain $(FAULT_SCAN_CHAIN): output)
