@@ -8,6 +8,7 @@ include tools/layout.mk
 include flow/flow.mk
 include model/model.mk
 include tb/bench.mk
+include tools/checks.mk
 
 SIGNOFF ?= signoff
 
