@@ -463,8 +463,10 @@ module code_coalescer
 
   always_comb begin
     code_write_strb_next = writeback_start ? '0 : code_write_strb;
-    if (writeback_read) begin
-      code_write_strb_next[8*writeback_current_word +: 8] = {{4{writeback_word_dirty[1]}}, {4{writeback_word_dirty[0]}}};
+    for (int word = 0; word < 4; word++) begin
+      if (writeback_read && (writeback_current_word == 2'(word))) begin
+        code_write_strb_next[8*word +: 8] = {{4{writeback_word_dirty[1]}}, {4{writeback_word_dirty[0]}}};
+      end
     end
   end
 

@@ -19,7 +19,7 @@ module ecc_correct_word (
   assign corrected_data = data ^ flip;
 
   // Status
-  assign check_bit_error = $onehot(syndrome);
+  assign check_bit_error = (syndrome != 8'h00) && ((syndrome & (syndrome - 8'h01)) == 8'h00);
   assign corrected = check_bit_error | (|flip);
   assign uncorrectable = (|syndrome) & ~corrected;
 
