@@ -407,21 +407,48 @@ specification, in the section on requests that meet.
 Throughput
 ==========
 
-**Partial writes.** An entry is occupied from its allocation in P1 to its
-release in R0, which is one read round trip. By Little's law the partition
-sustains ``TRACKER_ENTRIES`` / round trip partial granules per cycle. The round
-trip is the memory's latency at the channel port plus five cycles of the
-partition's own (P1, P2 and the read request register on the way out, the
-response input register and R0 on the way back). The bench memory offers each
-response 95 cycles after the cycle in which it accepted the read, which gives a
-round trip of 100 cycles, and 64 entries must then sustain 64 / 100 = 0.64
-partial granules per cycle. With 48
+**Partial writes.** A tracker entry is held from its allocation in P1 to its
+release at the end of R1, and it can be allocated again in the next cycle. That
+time is one read round trip, and by Little's law the partition sustains
+``TRACKER_ENTRIES`` / round trip partial granules per cycle. The round trip is
+the memory's latency at the channel port plus seven cycles of the partition's
+own.
+
+.. list-table:: Read round trip of a tracker entry
+   :header-rows: 1
+
+   * - Part
+     - Stages
+     - Cycles
+   * - Issue
+     - P1, read queue (P2), read candidate, read request register
+     - 4
+   * - Memory
+     - From the read's handshake to the response's handshake at the channel
+       port
+     - latency
+   * - Response
+     - Response input register, R0, R1
+     - 3
+   * - Code-half read ahead
+     - The data read leaves one cycle behind it
+     - 1
+
+At the ports, the issue part is the time from a request taken at the request
+port to its data read taken at the channel port. The issue and response parts
+together are the time from a response taken to the next data read of the same
+tag, when a partial granule waits for an entry. The bench memory answers 93
+cycles after it takes a read, which gives a round trip of 100 cycles, and 64
+entries must then sustain 64 / 100 = 0.64 partial granules per cycle. With 48
 entries the figure would be 0.48.
 
-The figure holds for neighbouring writes, with at least four partial granules
-in flight per code line. A granule that needs a fill sends that read first,
-which can delay its own data read by a cycle. With consecutive granules this
-is one granule in eight.
+A granule that needs a fill sends the code-half read first, and its own data
+read leaves a cycle later. In a stream of neighbouring partial granules the
+reads leave back to back, so every data read queued behind the code-half read
+is late by the same cycle, not only the one granule in eight that needed the
+fill. Nearly every entry then takes 101 cycles, and the stream reaches
+64 / 101 = 0.634 partial granules per cycle. Either figure holds only with at
+least four partial granules in flight per code line.
 
 **Coalescer ports.** Per 8 partial granules, which share one code half, the
 coalescer macro sees 12 reads (8 correction reads and 4 words of write-back)
@@ -441,8 +468,9 @@ code line costs 16 data writes and 2 code-half writes on the one write port.
 A stream of full granules is therefore held to 16 / 18 = 0.89 granules per
 cycle.
 
-``channel_tb`` measures the partial-write figure in its workload run, and the
-scattered and full-stream figures in a run of their own. ``merge_tb`` measures
+``channel_tb`` measures the partial-write figure and the parts of the round
+trip in its workload run, and the scattered and full-stream figures in a run of
+their own. ``merge_tb`` measures
 the partial-write figure with both NoC ports driving one channel.
 
 

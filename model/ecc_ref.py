@@ -11,7 +11,7 @@ PARKED_CHANNELS = range(4, 8)
 
 # Code region: two halves per 16-granule line, so one eighth of the channel's space
 CODE_REGION_GRANULES = GRANULE_SPACE // 8
-CODE_BASE_RESET = 0x3F00000
+CODE_BASE_RESET = 0x3800000
 SLOTS_PER_HALF = 8
 SLOT_BITS = 32
 

@@ -47,9 +47,9 @@ READ_OFFERED = 2
 READ_ACCEPTED = 3
 RESPONSE_TAKEN = 4
 
-# Every case has its own 1024 code lines in the data region of the reset CODE_BASE. The
-# specification's case addresses (0x100 and up) are offsets into this region, because those
-# granules themselves lie in the wrapped code region.
+# Every case has its own 1024 code lines from REGION_BASE on, far below the code region of the
+# reset CODE_BASE. The case addresses of the specification (0x100 and up) are offsets into the
+# case's own lines, so that two cases never share a code line.
 REGION_BASE = 0x0800000
 REGION_GRANULES = 0x4000
 LOW_BYTES = 0x0000000F
@@ -316,14 +316,16 @@ def hold_sixteen_lines(case, first_line=0x10, count=16):
 
 
 def all_lines_held(case):
-    case.mark()
-    hold_sixteen_lines(case)
-    case.full(case.granule(0x200))
-    case.wait_event(event(WRITE_ACCEPTED, case.granule(0x200)))
-    case.wait_event(event(WRITE_ACCEPTED, case.code_half(0x200)))
-    case.check_strobe(case.code_half(0x200), LOW_BYTES)
-    case.hold_responses(0)
-    case.wait_idle()
+    # Repeated far up, so that the code-half sum of the direct write sees the high address bits set
+    for far in (0, 0x1540000, 0x2A80000):
+        case.mark()
+        hold_sixteen_lines(case, first_line=0x10 + (far >> 4))
+        case.full(case.granule(far + 0x200))
+        case.wait_event(event(WRITE_ACCEPTED, case.granule(far + 0x200)))
+        case.wait_event(event(WRITE_ACCEPTED, case.code_half(far + 0x200)))
+        case.check_strobe(case.code_half(far + 0x200), LOW_BYTES)
+        case.hold_responses(0)
+        case.wait_idle()
 
 
 def straight_then_fill(case):
@@ -414,6 +416,43 @@ def write_after_stale_read(case):
 
 
 # Further cases of our own
+
+def fill_after_writeback(case):
+    # A line taken by a full write has one valid slot, so a partial write beside it reads the same code
+    # half that the write-back sends. The partial comes before, during and after the write-back, and in
+    # the second round mostly while the write-back waits in the egress register. Either order is allowed
+    # at the port, as long as the read and the write of the half never overlap.
+    case.fold_window(0)
+    for run, delay in enumerate(list(range(16)) + [40]):
+        offset = 0x100 + 0x40 * run
+        case.full(case.granule(offset))
+        case.gap(delay)
+        case.write(case.granule(offset + 1), LOW_BYTES)
+        case.wait_idle()
+    for run in range(4):
+        offset = 0x800 + 0x40 * run
+        case.full(case.granule(offset))
+        case.wait_event(event(WRITE_ACCEPTED, case.granule(offset)))
+        case.hold_writes(40)
+        case.gap(4 * run)
+        case.write(case.granule(offset + 1), LOW_BYTES)
+        case.wait_idle()
+    case.fold_window(8)
+
+
+def partials_behind_held_writes(case):
+    # Merged writes held at the channel port fill the in-flight table past its middle, and each granule
+    # then takes a second partial write, whose read must wait for the first write
+    for run in range(2):
+        offset = 0x100 + 0x100 * run
+        case.hold_writes(400)
+        for slot in range(12):
+            case.write(case.granule(offset + slot))
+        case.gap(150 + 10 * run)
+        for slot in range(12):
+            case.write(case.granule(offset + slot))
+        case.wait_idle()
+
 
 def response_offsets(case):
     # A full write meeting the merged write of its granule in R0 to E
@@ -619,6 +658,8 @@ CHANNEL_CASES = [
     ("random_hot", lambda case: random_traffic(case, 400, 3, 0.3)),
     ("random_wide", lambda case: random_traffic(case, 400, 24, 0.5)),
     ("errors", errors),
+    ("fill_after_writeback", fill_after_writeback),
+    ("partials_behind_held_writes", partials_behind_held_writes),
 ]
 
 # The top's cases also move the code region away from its reset place

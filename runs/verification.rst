@@ -1,0 +1,239 @@
+Verification runs of the partition and the top
+==============================================
+
+Both benches were run on commit f8b8b29 with uncommitted bench changes. The
+RTL is unchanged since 09981f2. The bench package and the reference model now
+take ``CODE_BASE`` at its reset value of 0x3800000, and the cases were written
+again from the model. Every directed case writes granules between 0x0800000 and
+0x085FFFF, except the far rounds of ``all_lines_held`` at 0x1D5C200 and
+0x329C200, so all of them lie below the code region (0x3800000 to 0x3FFFFFF).
+The top's own case moves the region to 0x2000000 and writes below it.
+
+Reset at the top
+----------------
+
+``merge_tb +test=resets`` failed before, because the memory models judged the
+channel ports one edge too early::
+
+    core reset from cycle 2041
+    ERROR: channel 3 cycle 2044: port active in reset: wr_valid 0 rd_valid 1 rsp_ready 1
+
+The partitions' reset passes one more register at the top, so their ports are
+low only after the fourth edge that follows the fall of ``rst_n``. The models
+now judge them from the fifth edge on, which is the earliest edge the interface
+allows. The reset history they read is updated with nonblocking assignments, so
+the result no longer depends on which process runs first at an edge.
+
+Read round trip
+---------------
+
+We measured the partition's own share of the round trip at its ports with the
+workload run of ``channel_tb``. A single read is timed from the request's
+handshake to the read's handshake, and a reused tag from its response's
+handshake to the next read of that tag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measurement
+     - Cycles
+   * - Request taken to data read taken, no code-half read ahead
+     - 4
+   * - The same behind the code-half read of a new line
+     - 5
+   * - Response taken to the next read of its tag, lines held
+     - 7
+   * - The same in the workload stream, for 1,582 of its reads
+     - 8
+
+The entry is released at the end of R1, so the partition's share is 7 cycles
+and not 5. The memory latency of the bench is now 93 cycles, which gives the
+round trip of 100 cycles that the specification assumes. The bench fails if
+any of the first three values changes. In a stream of neighbouring granules
+the code-half read of each new half delays every read queued behind it, so
+nearly every entry takes 101 cycles there.
+
+Figures
+-------
+
+"Before" is commit 09981f2 with the bench as committed (memory latency 95).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - channel_tb before
+     - channel_tb now
+     - merge_tb before
+     - merge_tb now
+   * - ``partial_granules_per_cycle``
+     - 0.6175
+     - 0.6370
+     - 0.6160
+     - 0.6360
+   * - ``partial_granules_per_cycle_latency95``
+     -
+     - 0.6175
+     -
+     - 0.6160
+   * - ``read_round_trip_cycles``
+     -
+     - 100
+     -
+     -
+   * - ``scatter_granules_per_cycle``
+     - 0.1370
+     - 0.1395
+     -
+     -
+   * - ``full_stream_granules_per_cycle``
+     - 0.8883
+     - 0.8883
+     -
+     -
+   * - ``full_write_latency_cycles``
+     -
+     -
+     - 8
+     - 8
+
+The partial-write goal of 0.64 is still not met at either level. At 101 cycles
+per entry the stream can reach 64 / 101 = 0.634 in the long run, and the
+2,000-cycle window happens to read a little higher. The scatter figure rose
+with the shorter memory latency.
+
+Both sign-off runs of ``lock,design,bench`` pass. The four-state simulator
+passes every run of both benches with the same figures as the two-state runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Time
+   * - ``ch_bench``
+     - PASS, 8 of 8 bench items
+     - 50 s
+   * - ``top_bench``
+     - PASS, 10 of 10 bench items
+     - 2 min 24 s
+   * - Partition runs, four-state
+     - 5 of 5 pass
+     - 1.7 s
+   * - Top runs, four-state
+     - 6 of 6 pass
+     - 4.5 s
+
+Mutants
+-------
+
+The mutant check cannot read the committed RTL::
+
+    rtl/ecc_correct_word.sv:22:28: error: unsupported system task '$onehot'
+
+We ran it on a copy outside the checkout in which that line reads
+``(syndrome != 8'h00) && ((syndrome & (syndrome - 8'h01)) == 8'h00)``. The
+run with no mutant then failed in all five runs, with wrong codes after the
+flush. The check simulates the RTL as Yosys writes it back out, and Yosys
+writes the variable part-select at ``code_coalescer.sv`` line 467 as a select
+with a negative base, which the simulator returns as 0. The write-back strobes
+of words 1 to 3 were therefore lost. With that assignment also written as a
+loop over the four words in the copy, the outputs of Yosys's reading equal
+those of the RTL in every cycle of all five runs. The figures below come from
+that copy, so the mutant check of the committed RTL is still open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - All modules
+     - Control logic
+     - Verdict
+     - Time
+   * - Benches as above, without the new tests
+     - 25 of 30
+     - 17 of 20
+     - FAIL
+     - 2 min 26 s
+   * - With ``fill_after_writeback`` and ``partials_behind_held_writes``
+     - 27 of 30
+     - 18 of 20
+     - PASS
+     - 2 min 15 s
+   * - With the odd code base and direct code writes in the scatter run
+     - 28 of 30
+     - 18 of 20
+     - PASS
+     - 2 min 41 s
+
+The check used about six cores, 13 to 16 minutes of CPU a round.
+
+These tests were added for the survivors of the first round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Test that catches it
+   * - 6, ``egress_code_valid`` high while the egress register is empty
+     - ``fill_after_writeback``, where a fill of a half follows its accepted
+       write-back with nothing else written, so the read is held for good
+   * - 20, a write-back that is being read does not hold a fill
+     - ``fill_after_writeback``, with the fill requested 0 to 15 cycles
+       after the full write
+   * - 95, a code-half write in the egress register does not hold a fill
+     - ``fill_after_writeback``, second round, with ``wr_ready`` low
+   * - 4, bit 21 lost in the carry half of the direct code-half sum
+     - ``scatter`` run, with ``CODE_BASE`` 0x2AB5FFF and full writes among
+       scattered partial ones
+
+Four mutants survive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Reason
+   * - 11, clock gate of in-flight address 8 always on
+     - Entry 8 is used in the hazards and reset runs (at most nine writes in
+       flight), but no later write to its granule arrives while it is valid.
+       ``partials_behind_held_writes`` was written for it and does not reach
+       entry 8, because the write-queue credits keep fewer merged writes in
+       flight.
+   * - 26, no bypass of a coalescer write to the row under correction
+     - Unreachable. An update of the slot being corrected needs a data write
+       of the same granule accepted while a later partial write of it is in
+       R0, which the read-after-write rule excludes. A fill of that slot takes
+       the invalid-slot path instead.
+   * - 96, the write-back advances only over clean words
+     - Each dirty word is read again after it is cleaned, so only the length
+       of a write-back changes. Nothing at the ports is wrong.
+   * - 107, in-flight address 1 never loads a full write's address
+     - Full writes take the highest free entry, and entry 1 would need 14
+       writes in flight.
+
+Coverage
+--------
+
+Coverage was run on the committed RTL with the final benches and passes in
+58 s (61 s in all).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Covered
+   * - Lines
+     - 593 of 593 (100%)
+   * - Branches
+     - 228 of 228 (100%)
+
+``coverage/uncovered.txt`` is empty. Three points in constant functions, or in
+code that constants switch off, are not counted.
+
+Not run
+-------
+
+The mutant check of the top was not run. It reads the same
+``ecc_correct_word.sv`` and stops in the same way. Coverage of the top, gate
+simulation and the goals check were not run either.
