@@ -348,11 +348,24 @@ high, or when its place is needed and nothing refers to it. A write-back is a
 strobed write of each half that has dirty slots, with only the dirty slots'
 bytes enabled.
 
-A partial granule whose slot is not valid needs a fill. P2 then issues a read
-of the code half before the data read, and because responses return in order
-the code arrives first. A fill writes only slots that are still invalid. The
-R0 correction read must see a fill that has arrived even if its four macro
-writes are not all done, so it takes a bypass from the fill holding register.
+A partial granule whose slot is not valid needs a fill. Data reads wait in the
+read queue (P2) and pass one at a time through the read candidate to the read
+request register. The code-half read does not use the queue. P1 loads it into
+a code-half read register of its own, with the address summed from the request
+and ``cfg_code_base``, and it is issued in the first cycle in which the read
+candidate is empty. The candidate does not load from the queue while the
+code-half read waits, so the code-half read still leaves before its data read.
+Because responses return in order, the code arrives first. The register holds
+one read, and a partial that needs a fill stalls in P1 while it is full.
+
+The code-half read is held while a write-back or a direct code write of the
+same half has not been accepted. That covers a write-back that is being read
+out of the coalescer or waits for the egress, and a code write that sits in the
+egress register.
+
+A fill writes only slots that are still invalid. The R0 correction read must
+see a fill that has arrived even if its four macro writes are not all done, so
+it takes a bypass from the fill holding register.
 
 Hazards
 -------
@@ -430,25 +443,42 @@ own.
    * - Response
      - Response input register, R0, R1
      - 3
-   * - Code-half read ahead
-     - The data read leaves one cycle behind it
-     - 1
 
-At the ports, the issue part is the time from a request taken at the request
-port to its data read taken at the channel port. The issue and response parts
-together are the time from a response taken to the next data read of the same
-tag, when a partial granule waits for an entry. The bench memory answers 93
-cycles after it takes a read, which gives a round trip of 100 cycles, and 64
-entries must then sustain 64 / 100 = 0.64 partial granules per cycle. With 48
-entries the figure would be 0.48.
+The testbench measures these parts at the ports, and it fails if any of them
+changes.
 
-A granule that needs a fill sends the code-half read first, and its own data
-read leaves a cycle later. In a stream of neighbouring partial granules the
-reads leave back to back, so every data read queued behind the code-half read
-is late by the same cycle, not only the one granule in eight that needed the
-fill. Nearly every entry then takes 101 cycles, and the stream reaches
-64 / 101 = 0.634 partial granules per cycle. Either figure holds only with at
-least four partial granules in flight per code line.
+.. list-table:: Partition's share of the round trip at the ports
+   :header-rows: 1
+
+   * - From
+     - To
+     - Cycles
+   * - Request taken at the request port
+     - Its data read taken at the channel port, no fill
+     - 4
+   * - Request taken at the request port
+     - Its data read taken, behind its code-half read
+     - 4
+   * - Request taken at the request port
+     - Its code-half read taken
+     - 3
+   * - Data response taken at the channel port
+     - Next data read of the same tag, while partials wait for an entry
+     - 7
+
+The code-half read goes through P1, the code-half read register and the read
+request register. It is therefore taken one cycle before its data read, and
+that data read leaves as early as one that needs no fill. The bench memory
+answers 93 cycles after it takes a read, which gives a round trip of 100
+cycles, and 64 entries must then sustain 64 / 100 = 0.64 partial granules per
+cycle. With 48 entries the figure would be 0.48.
+
+In a stream of neighbouring partial granules one granule in eight needs a
+code-half read, so the read port carries nine reads for eight granules, or 0.72
+reads per cycle at 0.64 granules per cycle. The code-half read takes a cycle in
+which the candidate is empty. Nearly every data read then keeps the 100-cycle
+round trip, and the stream reaches 0.64 partial granules per cycle. This holds
+only with at least four partial granules in flight per code line.
 
 **Coalescer ports.** Per 8 partial granules, which share one code half, the
 coalescer macro sees 12 reads (8 correction reads and 4 words of write-back)

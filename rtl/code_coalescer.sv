@@ -48,11 +48,6 @@ module code_coalescer
   input  logic [3:0]                      correction_slot,
   output logic [CODE_BITS-1:0]            correction_code,
 
-  // Address of a code-half read
-  input  logic [LINE_BITS-1:0]            read_line,
-  input  logic                            read_half,
-  output logic [GRANULE_ADDR_BITS-1:0]    read_line_addr,
-
   // Code-half write-back
   output logic                            code_write_valid,
   output logic [GRANULE_ADDR_BITS-1:0]    code_write_addr,
@@ -617,8 +612,6 @@ module code_coalescer
   end
 
   // Status
-  assign read_line_addr = code_half_address(code_base, line_tag[read_line], read_half);
-
   always_comb begin
     any_dirty = 1'b0;
     for (int l = 0; l < CODE_LINES; l++) begin

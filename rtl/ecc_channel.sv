@@ -69,9 +69,9 @@ module ecc_channel
   logic                           queue_room_merged;
   logic                           straight_pending;
   logic                           read_queue_room;
+  logic                           fill_read_room;
   logic                           read_push_fill;
   logic                           read_push_data;
-  logic                           read_first_fill;
   logic [TAG_BITS-1:0]            read_fill_tag;
   logic [TAG_BITS-1:0]            read_data_tag;
   logic [3:0]                     closing_valid;
@@ -118,9 +118,6 @@ module ecc_channel
   logic [GRANULE_ADDR_BITS-1:0]   acc_addr;
   logic [CODE_BITS-1:0]           acc_code;
   write_route_t                   acc_route;
-  logic [LINE_BITS-1:0]           read_line;
-  logic                           read_half;
-  logic [GRANULE_ADDR_BITS-1:0]   read_line_addr;
   logic                           read_offer_valid;
   logic [GRANULE_ADDR_BITS-1:0]   read_offer_addr;
   logic [TAG_BITS-1:0]            read_offer_tag;
@@ -231,9 +228,9 @@ module ecc_channel
     .encoder_free_next     (!route2_valid),
     .straight_pending      (straight_pending),
     .read_queue_room       (read_queue_room),
+    .fill_read_room        (fill_read_room),
     .read_push_fill        (read_push_fill),
     .read_push_data        (read_push_data),
-    .read_first_fill       (read_first_fill),
     .read_fill_tag         (read_fill_tag),
     .read_data_tag         (read_data_tag),
     .closing_valid         (closing_valid),
@@ -274,9 +271,9 @@ module ecc_channel
     .queue_room_full       (queue_room_full),
     .straight_pending      (straight_pending),
     .read_queue_room       (read_queue_room),
+    .fill_read_room        (fill_read_room),
     .read_push_fill        (read_push_fill),
     .read_push_data        (read_push_data),
-    .read_first_fill       (read_first_fill),
     .read_fill_tag         (read_fill_tag),
     .read_data_tag         (read_data_tag),
     .merged_commit         (take_data),
@@ -313,9 +310,6 @@ module ecc_channel
     .acc_straight_owed     (acc_route.straight),
     .read_entry            (read_entry),
     .read_entry_addr       (read_entry_addr),
-    .read_line             (read_line),
-    .read_half             (read_half),
-    .read_line_addr        (read_line_addr),
     .read_offer_valid      (read_offer_valid),
     .read_offer_addr       (read_offer_addr),
     .read_offer_tag        (read_offer_tag),
@@ -356,9 +350,6 @@ module ecc_channel
     .correction_line     (response_line),
     .correction_slot     (response_slot),
     .correction_code     (correction_code),
-    .read_line           (read_line),
-    .read_half           (read_half),
-    .read_line_addr      (read_line_addr),
     .code_write_valid    (code_write_valid),
     .code_write_addr     (code_write_addr),
     .code_write_data     (code_write_data),

@@ -38,11 +38,11 @@ module granule_tracker
   input  logic                            encoder_free_next,
   input  logic                            straight_pending,
   input  logic                            read_queue_room,
+  input  logic                            fill_read_room,
 
-  // Read queue
+  // Reads of a new entry
   output logic                            read_push_fill,
   output logic                            read_push_data,
-  output logic                            read_first_fill,
   output logic [TAG_BITS-1:0]             read_fill_tag,
   output logic [TAG_BITS-1:0]             read_data_tag,
 
@@ -161,6 +161,7 @@ module granule_tracker
   assign stall = inflight_hit_unqueued
               || (any_hit && hit_closing)
               || (alloc_case && (!free_available || !(line_hit || line_new_ok) || !read_queue_room))
+              || (need_fill && !fill_read_room)
               || (full_case && (!queue_room_full || !encoder_free_next));
 
   assign go = head_valid && !stall;
@@ -172,10 +173,9 @@ module granule_tracker
   assign line_allocate = go && !any_hit && !line_hit && line_new_ok;
   assign line_fill_request = go && need_fill;
 
-  // Reads of a new entry, code half first
+  // Reads of a new entry
   assign read_push_fill = go && need_fill;
   assign read_push_data = go && alloc_case;
-  assign read_first_fill = need_fill;
   assign read_fill_tag = fill_tag(line_index, head_addr[3]);
   assign read_data_tag = {1'b0, free_index};
 

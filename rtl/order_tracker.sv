@@ -1,8 +1,9 @@
 // The order tracker keeps the writes to a granule, and the reads of it, in acceptance order. Its in-flight
 // table holds the address of each data write from the moment it leaves the tracker until the channel accepts
 // it, and the write queue hands encoded granules to the egress in encoder order, after any pending code-half
-// write. Reads wait in one queue in the order P1 pushed them, so a code-half read always goes out before the
-// data reads that need it, and the head read is held while an earlier write to its address is still ours.
+// write. Data reads wait in one queue in the order P1 pushed them, and the head read is held while an earlier
+// write to its address is still ours. A code-half read skips the queue through a register of its own and goes
+// out as soon as no data read is waiting in the candidate, so it still leaves ahead of the data read that needs it.
 module order_tracker
   import ecc_pkg::*;
 (
@@ -22,11 +23,11 @@ module order_tracker
   output logic                            queue_room_full,
   output logic                            straight_pending,
   output logic                            read_queue_room,
+  output logic                            fill_read_room,
 
-  // Read queue pushes from P1
+  // Reads from P1
   input  logic                            read_push_fill,
   input  logic                            read_push_data,
-  input  logic                            read_first_fill,
   input  logic [TAG_BITS-1:0]             read_fill_tag,
   input  logic [TAG_BITS-1:0]             read_data_tag,
 
@@ -75,9 +76,6 @@ module order_tracker
   // Read issue
   output logic [ENTRY_BITS-1:0]           read_entry,
   input  logic [GRANULE_ADDR_BITS-1:0]    read_entry_addr,
-  output logic [LINE_BITS-1:0]            read_line,
-  output logic                            read_half,
-  input  logic [GRANULE_ADDR_BITS-1:0]    read_line_addr,
   output logic                            read_offer_valid,
   output logic [GRANULE_ADDR_BITS-1:0]    read_offer_addr,
   output logic [TAG_BITS-1:0]             read_offer_tag,
@@ -139,8 +137,6 @@ module order_tracker
   logic [READ_BITS:0]             read_count;
   logic [READ_BITS:0]             read_count_if_load;
   logic [READ_BITS:0]             read_count_if_hold;
-  logic [1:0]                     read_push_count;
-  logic [TAG_BITS-1:0]            read_first_tag;
   logic [TAG_BITS-1:0]            read_head_tag;
   logic                           candidate_valid;
   logic [TAG_BITS-1:0]            candidate_tag;
@@ -148,8 +144,17 @@ module order_tracker
   logic                           candidate_clk;
   logic                           candidate_load;
   logic                           candidate_hold;
+  logic                           candidate_issue;
   logic                           read_issue;
   logic                           rd_idle_seen;
+
+  // Code-half read
+  logic                           fill_read_valid;
+  logic [TAG_BITS-1:0]            fill_read_tag;
+  logic [GRANULE_ADDR_BITS-1:0]   fill_read_addr;
+  logic                           fill_read_hold;
+  logic                           fill_read_offer;
+  logic                           fill_read_issue;
 
   // In-flight lookup
   always_comb begin
@@ -369,21 +374,12 @@ module order_tracker
   end
 
   // Read queue
-  assign read_push_count = 2'(read_push_fill) + 2'(read_push_data);
-  assign read_first_tag = read_first_fill ? read_fill_tag : read_data_tag;
-
-  // The two places after the tail are free whenever P1 may push, so they take the P1 tags every cycle and
-  // only the pointer waits for the late go decision.
+  // The place after the tail is free whenever P1 may push, so it takes the P1 tag every cycle and only the
+  // pointer waits for the late go decision.
   for (genvar i = 0; i < READ_QUEUE_DEPTH; i++) begin : g_read_queue
-    logic first_place;
-    logic second_place;
-
-    assign first_place = read_write_ptr == READ_BITS'(i);
-    assign second_place = (read_write_ptr + READ_BITS'(1)) == READ_BITS'(i);
-
     clock_gate u_read_gate (
       .clk         (clk),
-      .enable      ((lookup_valid && read_queue_room && (first_place || second_place)) || !rst_n),
+      .enable      ((lookup_valid && read_queue_room && (read_write_ptr == READ_BITS'(i))) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (read_queue_clk[i])
     );
@@ -391,7 +387,7 @@ module order_tracker
     logic [TAG_BITS-1:0] tag;
 
     always_ff @(posedge read_queue_clk[i]) begin
-      tag <= first_place ? read_first_tag : read_data_tag;
+      tag <= read_data_tag;
     end
 
     assign read_queue[i] = tag;
@@ -407,24 +403,19 @@ module order_tracker
     end
   end
 
-  assign candidate_load = (read_count != '0) && (!candidate_valid || read_issue);
+  // A waiting code-half read keeps the candidate from loading until it has gone
+  assign candidate_load = (read_count != '0) && (!candidate_valid || candidate_issue)
+                       && (!fill_read_valid || fill_read_issue);
 
   // rd_ready and the P1 pushes arrive late, so the count is formed ahead for both cases of the load
   always_comb begin
-    case (read_push_count)
-      2'd0: begin
-        read_count_if_load = read_count - (READ_BITS+1)'(1);
-        read_count_if_hold = read_count;
-      end
-      2'd1: begin
-        read_count_if_load = read_count;
-        read_count_if_hold = read_count + (READ_BITS+1)'(1);
-      end
-      default: begin
-        read_count_if_load = read_count + (READ_BITS+1)'(1);
-        read_count_if_hold = read_count + (READ_BITS+1)'(2);
-      end
-    endcase
+    if (read_push_data) begin
+      read_count_if_load = read_count;
+      read_count_if_hold = read_count + (READ_BITS+1)'(1);
+    end else begin
+      read_count_if_load = read_count - (READ_BITS+1)'(1);
+      read_count_if_hold = read_count;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -434,25 +425,23 @@ module order_tracker
       read_count <= '0;
       candidate_valid <= 1'b0;
     end else begin
-      read_write_ptr <= read_write_ptr + READ_BITS'(read_push_count);
+      read_write_ptr <= read_write_ptr + READ_BITS'(read_push_data);
       if (candidate_load) begin
         read_head_onehot <= {read_head_onehot[READ_QUEUE_DEPTH-2:0], read_head_onehot[READ_QUEUE_DEPTH-1]};
       end
       read_count <= candidate_load ? read_count_if_load : read_count_if_hold;
       if (candidate_load) begin
         candidate_valid <= 1'b1;
-      end else if (read_issue) begin
+      end else if (candidate_issue) begin
         candidate_valid <= 1'b0;
       end
     end
   end
 
-  assign read_queue_room = read_count <= (READ_BITS+1)'(READ_QUEUE_DEPTH - 2);
+  assign read_queue_room = read_count != (READ_BITS+1)'(READ_QUEUE_DEPTH);
 
   // The candidate holds the resolved address, so the hold checks below start from registers.
   assign read_entry = read_head_tag[ENTRY_BITS-1:0];
-  assign read_line = read_head_tag[LINE_BITS:1];
-  assign read_half = read_head_tag[0];
 
   clock_gate u_candidate_gate (
     .clk         (clk),
@@ -463,7 +452,7 @@ module order_tracker
 
   always_ff @(posedge candidate_clk) begin
     candidate_tag <= read_head_tag;
-    candidate_addr <= read_head_tag[TAG_BITS-1] ? read_line_addr : read_entry_addr;
+    candidate_addr <= read_entry_addr;
   end
 
   // A data read waits until every earlier write to its granule is accepted, a code-half read waits for a
@@ -480,22 +469,42 @@ module order_tracker
     end
   end
 
-  always_comb begin
-    if (candidate_tag[TAG_BITS-1]) begin
-      candidate_hold = (writeback_pending && (writeback_addr == candidate_addr))
-                    || (egress_code_valid && (issued_code_addr == candidate_addr));
-    end else begin
-      candidate_hold = |inflight_read_match;
+  assign candidate_hold = |inflight_read_match;
+  assign fill_read_hold = (writeback_pending && (writeback_addr == fill_read_addr))
+                       || (egress_code_valid && (issued_code_addr == fill_read_addr));
+
+  // Code-half read register. We sum its address from the P1 request, because a new coalescer line only takes
+  // its tag at the end of that cycle. P1 holds a request that needs a fill while the register is full.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_read_valid <= 1'b0;
+    end else if (read_push_fill) begin
+      fill_read_valid <= 1'b1;
+    end else if (fill_read_issue) begin
+      fill_read_valid <= 1'b0;
     end
   end
 
-  assign read_offer_valid = candidate_valid && reads_allowed && !candidate_hold;
-  assign read_offer_addr = candidate_addr;
-  assign read_offer_tag = candidate_tag;
+  always_ff @(posedge clk) begin
+    if (read_push_fill) begin
+      fill_read_tag <= read_fill_tag;
+      fill_read_addr <= code_half_address(code_base, lookup_addr[GRANULE_ADDR_BITS-1:4], lookup_addr[3]);
+    end
+  end
+
+  assign fill_read_room = !fill_read_valid;
+
+  // Read offer
+  assign fill_read_offer = fill_read_valid && !candidate_valid;
+  assign read_offer_valid = reads_allowed && (fill_read_offer ? !fill_read_hold : (candidate_valid && !candidate_hold));
+  assign read_offer_addr = fill_read_offer ? fill_read_addr : candidate_addr;
+  assign read_offer_tag = fill_read_offer ? fill_read_tag : candidate_tag;
   assign read_issue = read_offer_valid && read_slot_free;
+  assign fill_read_issue = read_issue && fill_read_offer;
+  assign candidate_issue = read_issue && !fill_read_offer;
 
   assign empty = !(|inflight_valid) && !credit_fill[0] && !queue_fill[0] && !straight_valid
-              && (straight_count == '0) && (read_count == '0) && !candidate_valid;
+              && (straight_count == '0) && (read_count == '0) && !candidate_valid && !fill_read_valid;
 
   // Checks
   queue_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)

@@ -237,3 +237,109 @@ Not run
 The mutant check of the top was not run. It reads the same
 ``ecc_correct_word.sv`` and stops in the same way. Coverage of the top, gate
 simulation and the goals check were not run either.
+
+Code-half read ahead of the read queue
+--------------------------------------
+
+The partial-write rate stayed at 0.6370 with 64 entries and a 100-cycle round
+trip. Every code-half read went out of the single read queue ahead of a data
+read, and in a stream of neighbouring granules each one delayed every read
+queued behind it by a cycle. We now load the code-half read from P1 into a
+register of its own, with its address summed from the request and
+``cfg_code_base``. It is issued when the read candidate is empty, and the
+candidate does not load from the queue while it waits, so the reads still
+reach the channel port in the same order. The hold against a write-back or a
+code write of the same half moved with it. The read queue now takes at most
+one push a cycle, and the coalescer no longer forms a code-half address for
+the read path.
+
+The bench's turnaround check now expects the data read behind a code-half read
+4 cycles after its request, as without a fill, and the code-half read itself
+after 3 cycles. A copy of the order tracker with one more cycle on the
+code-half path fails it::
+
+    read turnaround: request to data read 4 cycles, 5 behind a code-half read, 4 to the code-half read
+    ERROR: cycle 1164: read turnaround 4, 5, 4 and 7 cycles, expected 4, 4, 3 and 7
+
+The runs below are on commit d16464b with uncommitted changes. "Before" is
+d16464b as committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - ``partial_granules_per_cycle``, ``channel_tb``
+     - 0.6370
+     - 0.6400
+   * - ``partial_granules_per_cycle``, ``merge_tb``
+     - 0.6360
+     - 0.6400
+   * - ``partial_granules_per_cycle_latency95``, ``channel_tb``
+     - 0.6175
+     - 0.6265
+   * - ``partial_granules_per_cycle_latency95``, ``merge_tb``
+     - 0.6160
+     - 0.6255
+   * - ``read_round_trip_cycles``
+     - 100
+     - 100
+   * - Request to data read behind a code-half read
+     - 5
+     - 4
+   * - Request to code-half read
+     -
+     - 3
+   * - Most common response to next read of a tag, workload stream
+     - 8 (1,582 reads)
+     - 7 (1,567 reads)
+   * - ``scatter_granules_per_cycle``
+     - 0.1395
+     - 0.1395
+   * - ``full_stream_granules_per_cycle``
+     - 0.8883
+     - 0.8883
+   * - Synthesis cells, of them flops
+     - 36,023, 12,349
+     - 35,628, 12,383
+   * - Placed setup WNS at SS, TNS
+     - +21.5 ps, 0
+     - +7.8 ps, 0
+   * - Placed hold WNS at SS and FF, ideal clocks
+     - -8.8 ps, -10.6 ps
+     - -7.4 ps, -9.9 ps
+   * - Placed cells
+     - 39,008
+     - 38,752
+
+The first placement of the change reached -24.7 ps, TNS -178.6 ps, on coalescer
+paths from ``response_tag`` to ``correction1_code`` that it does not touch.
+That version loaded the code-half read register from every P1 request while it
+was empty. Loading it only on the push gave the figures above, so we kept that.
+The placement was run in a copy of the checkout with its own build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Time
+   * - Partition runs in the four-state simulator
+     - 5 of 5 pass
+     - 1.6 s
+   * - ``ch_func2``: lock, design, bench, mutants, coverage
+     - PASS
+     - 2 min 56 s
+   * - ``top_bench2``: lock, design, bench
+     - PASS, 10 of 10 bench items
+     - 1 min 40 s
+   * - Equivalence of the synthesized netlist with the RTL
+     - Equivalent
+     - 22 s
+
+Mutants are caught at 28 of 30 and 18 of 20, as before. The survivors are the
+same four, renumbered 11, 27, 97 and 107, for the reasons given above. Coverage
+is 596 of 596 lines and 229 of 229 branches. The protocol models were not run
+again, since the order of reads at the channel port is unchanged. The top was
+not synthesized or placed.
