@@ -58,6 +58,116 @@ $(CHANNEL_PLACE)/placed.png: $(CHANNEL_PLACE)/placed.odb flow/common/picture.tcl
 .PHONY: place-channel
 place-channel: $(CHANNEL_PLACE)/placed.odb $(CHANNEL_PLACE)/placed.png
 
+# Partition clock tree and timing repair
+# The constraints source the clock-arrival helper, whose port budgets follow the tree from here on.
+CHANNEL_CTS := build/ecc_channel/cts
+CHANNEL_CTS_INPUTS = $(CHANNEL_PLACE)/placed.odb $(CHANNEL_SDC) /opt/signoff/sdc.tcl \
+  $(addprefix $(CHANNEL_FLOW)/,settings.tcl setup.tcl cts.tcl report.tcl)
+
+$(CHANNEL_CTS)/inputs.sha256: FORCE $(CHANNEL_PLACE)/placed.odb
+	$(call input_stamp,$@,$(CHANNEL_CTS_INPUTS),$(LAYOUT_VERSION) $(TREE_OPTIONS))
+
+$(CHANNEL_CTS)/cts.odb: $(CHANNEL_CTS)/inputs.sha256 | $$(LAYOUT_LIBS)
+	$(call run_layout,$(CHANNEL_FLOW)/cts.tcl,$(@D)/cts.log,$(layout_env) TREE_OPTIONS="$(TREE_OPTIONS)" \
+	  PLACED_DB=$(CHANNEL_PLACE)/placed.odb SDC=$(CHANNEL_SDC) RESULT_DIR=$(@D))
+	@grep -h "^tree:\|^setup WNS\|utilization" $(@D)/cts.log
+
+.PHONY: cts-channel
+cts-channel: $(CHANNEL_CTS)/cts.odb
+
+# Partition global routing
+CHANNEL_GLOBAL := build/ecc_channel/global_route
+CHANNEL_GLOBAL_INPUTS = $(CHANNEL_CTS)/cts.odb $(CHANNEL_SDC) /opt/signoff/sdc.tcl \
+  $(addprefix $(CHANNEL_FLOW)/,settings.tcl setup.tcl global_route.tcl report.tcl)
+
+$(CHANNEL_GLOBAL)/inputs.sha256: FORCE $(CHANNEL_CTS)/cts.odb
+	$(call input_stamp,$@,$(CHANNEL_GLOBAL_INPUTS),$(LAYOUT_VERSION))
+
+$(CHANNEL_GLOBAL)/global.odb: $(CHANNEL_GLOBAL)/inputs.sha256 | $$(LAYOUT_LIBS)
+	$(call run_layout,$(CHANNEL_FLOW)/global_route.tcl,$(@D)/global_route.log,$(layout_env) \
+	  CTS_DB=$(CHANNEL_CTS)/cts.odb SDC=$(CHANNEL_SDC) RESULT_DIR=$(@D))
+	@grep -h "^global route:\|^setup WNS\|utilization\|overflow" $(@D)/global_route.log
+
+.PHONY: global-route-channel
+global-route-channel: $(CHANNEL_GLOBAL)/global.odb
+
+# Partition detailed routing
+CHANNEL_ROUTE := build/ecc_channel/route
+CHANNEL_ROUTE_INPUTS = $(CHANNEL_GLOBAL)/global.odb $(CHANNEL_SDC) /opt/signoff/sdc.tcl \
+  $(addprefix $(CHANNEL_FLOW)/,settings.tcl setup.tcl route.tcl report.tcl)
+
+$(CHANNEL_ROUTE)/inputs.sha256: FORCE $(CHANNEL_GLOBAL)/global.odb
+	$(call input_stamp,$@,$(CHANNEL_ROUTE_INPUTS),$(LAYOUT_VERSION))
+
+$(CHANNEL_ROUTE)/routed.odb: $(CHANNEL_ROUTE)/inputs.sha256 | $$(LAYOUT_LIBS)
+	$(call run_layout,$(CHANNEL_FLOW)/route.tcl,$(@D)/route.log,$(layout_env) \
+	  GLOBAL_DB=$(CHANNEL_GLOBAL)/global.odb SDC=$(CHANNEL_SDC) RESULT_DIR=$(@D))
+	@grep -h "^route:\|^setup WNS\|utilization" $(@D)/route.log
+
+.PHONY: route-channel
+route-channel: $(CHANNEL_ROUTE)/routed.odb
+
+# Partition sign-off repairs on the routed database
+CHANNEL_ECO := build/ecc_channel/eco
+CHANNEL_ECO_INPUTS = $(CHANNEL_ROUTE)/routed.odb $(CHANNEL_SDC) /opt/signoff/sdc.tcl \
+  $(addprefix $(CHANNEL_FLOW)/,settings.tcl setup.tcl eco.tcl report.tcl)
+
+$(CHANNEL_ECO)/inputs.sha256: FORCE $(CHANNEL_ROUTE)/routed.odb
+	$(call input_stamp,$@,$(CHANNEL_ECO_INPUTS),$(LAYOUT_VERSION))
+
+$(CHANNEL_ECO)/eco.odb: $(CHANNEL_ECO)/inputs.sha256 | $$(LAYOUT_LIBS)
+	$(call run_layout,$(CHANNEL_FLOW)/eco.tcl,$(@D)/eco.log,$(layout_env) \
+	  ROUTED_DB=$(CHANNEL_ROUTE)/routed.odb SDC=$(CHANNEL_SDC) RESULT_DIR=$(@D))
+	@grep -h "^setup WNS\|utilization" $(@D)/eco.log
+
+.PHONY: eco-channel
+eco-channel: $(CHANNEL_ECO)/eco.odb
+
+# Partition fill and final views
+CHANNEL_FINAL := build/ecc_channel/final
+CHANNEL_FINAL_INPUTS = $(CHANNEL_ECO)/eco.odb $(CHANNEL_SDC) /opt/signoff/sdc.tcl \
+  $(addprefix $(CHANNEL_FLOW)/,settings.tcl setup.tcl finish.tcl report.tcl)
+
+$(CHANNEL_FINAL)/inputs.sha256: FORCE $(CHANNEL_ECO)/eco.odb
+	$(call input_stamp,$@,$(CHANNEL_FINAL_INPUTS),$(LAYOUT_VERSION))
+
+$(CHANNEL_FINAL)/final.odb: $(CHANNEL_FINAL)/inputs.sha256 | $$(LAYOUT_LIBS)
+	$(call run_layout,$(CHANNEL_FLOW)/finish.tcl,$(@D)/finish.log,$(layout_env) \
+	  ROUTED_DB=$(CHANNEL_ECO)/eco.odb SDC=$(CHANNEL_SDC) RESULT_DIR=$(@D))
+	@grep -h "^setup WNS\|utilization\|PSM-0040" $(@D)/finish.log
+
+# The router writes no GDS, so the cell layouts are merged into the final DEF. The register files stay empty
+# cells, since the kit has no layout for them.
+CHANNEL_GDS_INPUTS = $(CHANNEL_FINAL)/final.def flow/common/merge_gds.py $(KIT_LEFS) \
+  $(KIT_PLATFORM)/KLayout/asap7.lyt $(wildcard $(KIT_PLATFORM)/gds/asap7sc7p5t_28_*_220121a.gds)
+
+$(CHANNEL_FINAL)/gds.sha256: FORCE $(CHANNEL_FINAL)/final.odb
+	$(call input_stamp,$@,$(CHANNEL_GDS_INPUTS),$(shell python3 -c "import klayout; print(klayout.__version__)"))
+
+$(CHANNEL_FINAL)/final.gds: $(CHANNEL_FINAL)/gds.sha256
+	python3 flow/common/merge_gds.py $(KIT_PLATFORM) $(CHANNEL_FINAL)/final.def $@.part $(KIT_LEFS) \
+	  > $(@D)/gds.log 2>&1 || { tail -5 $(@D)/gds.log; exit 1; }
+	mv $@.part $@
+	@grep -h "^gds:" $(@D)/gds.log
+
+$(CHANNEL_FINAL)/final.png: $(CHANNEL_FINAL)/final.odb flow/common/picture.tcl
+	$(picture_env) DEF_FILE=$(CHANNEL_FINAL)/final.def IMAGE_FILE=$@ \
+	  $(PICTURE_TCL) flow/common/picture.tcl > $(@D)/picture.log 2>&1 || { tail -5 $(@D)/picture.log; exit 1; }
+
+.PHONY: finish-channel gds-channel
+finish-channel: $(CHANNEL_FINAL)/final.odb $(CHANNEL_FINAL)/final.png
+gds-channel: $(CHANNEL_FINAL)/final.gds
+
+# Picture for the README, committed
+doc/images/ecc_channel.png: $(CHANNEL_FINAL)/final.odb flow/common/picture.tcl
+	@mkdir -p $(@D)
+	$(picture_env) IMAGE_WIDTH=300 DEF_FILE=$(CHANNEL_FINAL)/final.def IMAGE_FILE=$@ \
+	  $(PICTURE_TCL) flow/common/picture.tcl > $(CHANNEL_FINAL)/readme_picture.log 2>&1 \
+	  || { tail -5 $(CHANNEL_FINAL)/readme_picture.log; exit 1; }
+
+.PHONY: readme-picture
+readme-picture: doc/images/ecc_channel.png
+
 # Floorplan and scan targets of the placed partition
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py $(addprefix --lef ,$(KIT_LEFS)) \
   --settings $(CHANNEL_FLOW)/settings.tcl --package $(ECC_PKG)

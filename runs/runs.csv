@@ -11,3 +11,14 @@ bench_channel,2026-12-20,f8b8b29,ecc_channel,bench,,,,,,,,partial_granules_per_c
 bench_merge,2026-12-20,f8b8b29,ecc_merge,bench,,,,,,,,partial_granules_per_cycle 0.6360 at memory latency 93; 0.6160 at latency 95; full_write_latency_cycles 8; uncommitted bench changes
 mutants_channel,2026-12-20,f8b8b29,ecc_channel,mutants,,,,,,,,28 of 30 and 18 of 20 caught on a copy with two RTL lines rewritten; the committed RTL does not read in ($onehot); uncommitted bench changes
 coverage_channel,2026-12-20,f8b8b29,ecc_channel,coverage,,,,,,,,lines 593 of 593 and branches 228 of 228; uncommitted bench changes
+fill_read_synthesis,2026-12-20,d16464b,ecc_channel,synthesis,,,,,,35628,7503.0,code-half read register ahead of the read queue; 12383 flops; netlist proved equal to the RTL; with uncommitted changes
+fill_read_placement,2026-12-20,d16464b,ecc_channel,placement,7.8,0.0,-9.9,,,38752,8673.3,"code-half read register ahead of the read queue; placed in a copy of the checkout; hold -7.4 at SS, -9.9 at FF with ideal clocks; +21.5 before the change; with uncommitted changes"
+bench_channel_fill_read,2026-12-20,d16464b,ecc_channel,bench,,,,,,,,partial_granules_per_cycle 0.6400 (0.6370 before); 0.6265 at latency 95; data read behind a code-half read 4 cycles after its request (5 before); code-half read 3; with uncommitted changes
+bench_merge_fill_read,2026-12-20,d16464b,ecc_merge,bench,,,,,,,,partial_granules_per_cycle 0.6400 (0.6360 before); 0.6255 at latency 95; full_write_latency_cycles 8; with uncommitted changes
+mutants_channel_fill_read,2026-12-20,d16464b,ecc_channel,mutants,,,,,,,,"28 of 30 and 18 of 20 caught; survivors 11, 27, 97 and 107 as before; coverage lines 596 of 596, branches 229 of 229; with uncommitted changes"
+partition_route_cts,2026-12-20,559d477,ecc_channel,clock tree,2.9,0.0,10.0,,,45345,9355.3,BUFx12 tree of 994 buffers in 7 levels with skew bounded at 40 ps; register files one buffer ahead of the free-running flops; 1073 port buffers; 4510 hold buffers to 10 ps beyond the uncertainty at SS and FF; placement estimates; -132.9 before repair; with uncommitted changes
+partition_route_global,2026-12-20,559d477,ecc_channel,global route,21.8,0.0,10.0,0,,46455,9469.6,a quarter of each layer held back; 2 gcell edges over that with free tracks; -8.3 before repair; 1039 hold buffers; with uncommitted changes
+partition_route_detail,2026-12-20,559d477,ecc_channel,detailed route,41.4,0.0,10.2,0,0,47242,9527.6,extracted wires read from SPEF at both corners; first route +41.4 with hold +7.2; 787 hold buffers and a second route; 376620 um of wire; with uncommitted changes
+partition_route_eco,2026-12-20,559d477,ecc_channel,eco,41.4,0.0,10.2,0,0,47244,9527.8,scan enable tree repaired with its case analysis lifted (2 nets); 167738 filler cells; grid passes check_power_grid; utilization 61.1%; with uncommitted changes
+partition_route_signoff_first,2026-12-20,09981f2,ecc_channel,sign-off timing,40.6,,5.3,,,,,first layout after the scan enable repair; all six timing groups pass; before it electrical failed on 12 scan enable pins (366 ps against 320) and hold was +4.8; with uncommitted changes
+partition_route_signoff,2026-12-20,559d477,ecc_channel,sign-off timing,30.5,,9.6,,,,,slack clocks electrical sdc constrained and exceptions pass; placement macros grid routing drc and lvs pass; latency 288 ps at SS and 169 at FF; skew 39.9; port skew 20.0; clock slew 29.4 ps at TT; with uncommitted changes

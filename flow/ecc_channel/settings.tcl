@@ -30,3 +30,27 @@ set scan_band_height 1.08
 set min_routing_layer M2
 set max_routing_layer M6
 set placement_density 0.62
+
+# Port buffers
+set port_buffer BUFx2_ASAP7_75t_R
+
+# Clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L}
+set clock_cluster_size 24
+
+# Timing repair
+# Hold is repaired to 10 ps beyond the 8 ps uncertainty, for the few ps that extracted wires and the top's
+# flat timing take from paths inside the partition.
+set setup_margin 10
+set hold_margin 10
+
+# Routing
+# Clock trunks stay on M4 and above, and every layer keeps a quarter of its global-routing capacity in hand for
+# the detailed router.
+set min_clock_routing_layer M4
+set route_adjustment 0.25
+
+# Fill
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
