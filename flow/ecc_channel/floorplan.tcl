@@ -119,6 +119,7 @@ foreach inst [macro_instances *] {
 
 # Scan flops
 swap_scan_flops
+connect_gate_test_enables
 
 # Power grid
 source $flow_dir/pdn.tcl

@@ -55,6 +55,28 @@ proc swap_scan_flops {} {
   }
 }
 
+# Clock gate test enables
+# Synthesis ties the test pin of the gates it adds low, so in shift their flops would stop whenever the
+# gate's enable, which comes from scan data, is 0. Every gate's test pin goes to scan_en.
+proc connect_gate_test_enables {} {
+  set block [ord::get_db_block]
+  set scan_enable [[$block findBTerm scan_en] getNet]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set test_pin [$inst findITerm SE]
+    if {[$test_pin getNet] eq $scan_enable} {
+      continue
+    }
+    $test_pin disconnect
+    $test_pin connect $scan_enable
+    incr moved
+  }
+  puts "scan: $moved clock gate test enables moved to scan_en"
+}
+
 # Clock root
 # Walks from a clock pin up through clock gates, buffers and inverters to the port that drives it.
 proc clock_root {iterm} {
