@@ -1,4 +1,4 @@
-# Picture of a placed or floorplanned layout from its DEF
+# Picture of a layout from its DEF
 
 set platform_dir $::env(PLATFORM_DIR)
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
