@@ -761,8 +761,8 @@ clock, and holds at most 250 flops. A chain that crossed into VDD_SW would break
 while it is off, and field-return diagnosis reads results per instance. The
 partition's chain count is its flop count divided by 230, rounded up, which
 leaves room for flops added in layout. The count is fixed after trial synthesis
-(``CHANNEL_SCAN_CHAINS``, provisional 32). The top's own chains are counted the
-same way per clock (``TOP_SCAN_CHAINS``, provisional 20). The isolation flops
+(``CHANNEL_SCAN_CHAINS``, 54 for 12,383 flops). The top's own chains are counted the
+same way per clock (``TOP_SCAN_CHAINS``, 26 for about 5,800 flops). The isolation flops
 are not scanned.
 
 Partition N's chains use ``scan_in[N*C +: C]`` and ``scan_out[N*C +: C]`` of the
@@ -775,28 +775,27 @@ result can be read per instance. The top's own chains take the last
 Floorplan
 =========
 
-This is the first estimate. The outline is sized at 54% utilization from the
-first placement's cell area, and this section will be updated after the trial
-placement.
+The outline was fixed after the trial placement (see the run record "Trial
+placement of ecc_channel"). The first estimate from the plan's cell count was
+52 x 210 um per partition. Trial synthesis gave 35,394 cells instead of
+25,000, so the outline was sized from the placed cell area as planned.
 
 Partition size
 --------------
 
-Utilization here is standard-cell area over the partition area less the
-macros. We expect about 7,400 scan flops (32 chains of 230), which at
-0.36 um2 each take about 2,700 um2, and about 22,600 other cells at roughly
-0.1 um2. Placement adds hold buffers on the macros' 854 inputs and repair
-buffers, so we plan for 29,000 to 31,000 placed cells and about 5,000 um2.
-At 54% that needs about 9,300 um2. The six macros add about 1,450 um2
-(five of 8.36 x 28.0 um and one of 8.36 x 33.6 um), so a partition needs
-about 10,700 um2. Clocking the macros slightly early removes most of the hold
-buffers.
+Utilization here is standard-cell area, taps included, over the partition's
+core less the macros. The first placement of the full netlist held
+7,125.5 um2 of standard cells, buffers included, and taps take about 0.48% of
+the core. The six macros take 1,451.3 um2 (five of 8.36 x 28.0 um and one of
+8.36 x 33.6 um). For 54% the core area A must satisfy
 
-The die is to be about 2:1 with eight partitions in one row. With 10 um
-channels and about 5 um at each end, the width is 8w + 80 um and the height is
-the partition height plus 45 um for the two strips. A 2:1 die with about
-10,700 um2 per partition then gives partitions of about 52 x 205 um, which we
-round up to 52 x 210 um.
+   7,125.5 + 0.0048 A = 0.54 (A - 1,451.3),  so A = 14,779 um2.
+
+The die is to be 2:1 with eight partitions in one row. With channels of
+9.936 um, 5.184 um at each end and 45.36 um of strips, a partition of width w
+gives a die of 8w + 79.92 by h + 45.36, so 2:1 needs h = 4w - 5.4. With the
+area above this gives w = 61.7 um, rounded to whole steps of 0.432 um (where
+sites and the M3 and M5 tracks repeat together) and whole rows.
 
 Die
 ---
@@ -807,11 +806,14 @@ Die
    * - Item
      - Size
      - Reason
-   * - Partition
-     - about 52 x 210 um
+   * - Partition core
+     - 61.344 x 241.11 um (1136 sites x 893 rows)
      - area at 54%, as above
+   * - Partition
+     - 61.776 x 241.65 um
+     - core plus its margin
    * - Channels between partitions
-     - 10 um (at most 12 um)
+     - 9.936 um (at most 12 um)
      - straps and the boundary between the supplies, no logic
    * - North strip
      - about 35 um
@@ -820,8 +822,14 @@ Die
      - about 10 um
      - channel port buffers and clamps
    * - Die
-     - about 500 x 250 um
-     - 8 x 52 + 7 x 10 + 2 x 5 = 496, and 35 + 210 + 10 = 255
+     - 574.13 x 287.01 um, 2.00:1
+     - 8 x 61.776 + 7 x 9.936 + 2 x 5.184, and the strips
+
+Hold repair after the clock tree added about 6,300 buffers to the partition,
+mostly on port inputs, so the routed partition stands at 61% (run record
+"Clock tree and routing of ecc_channel"). The top's own logic also came out
+larger than planned (about 24,800 cells before port buffers), so the strips are
+sized again when the top is placed.
 
 The eight partitions stand in channel order from west to east. The north strip
 holds the NoC input registers, the distributor, the transport registers, the
@@ -851,10 +859,10 @@ Pins
    * - East
      - none
 
-A partition's south edge carries about 620 pins in 52 um. M3 and M5 at every
-fourth track give 361 + 270 = 631 places, so the pins go on both layers and
-leave three tracks in four for routing. The north edge carries about 420 pins
-on the same layers.
+A partition's south edge carries 617 pins. M3 and M5 at every fourth track
+give one pin per 0.144 um on M3 and one per 0.192 um on M5, so the pins need
+50.8 um of the 59.8 um between the corner margins and leave three tracks in
+four for routing. The north edge carries 466 pins on the same layers.
 
 Routing layers are M1 to M6 in the partition and M1 to M7 at the top. The top's
 M7 can cross the partitions, but its horizontal buses stay in the strips.
