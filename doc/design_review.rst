@@ -158,8 +158,9 @@ Second review
        without waiting for a synchronizer. With VDD_SW up, the synchronized
        reset sets ``iso_en`` at a clock edge and that path is timed to the
        channel ports.
-     - ``merge_tb +test=resets``, sign-off timing of ``ecc_merge`` in
-       ``func`` on the clamp enable
+     - ``merge_tb +test=resets``, ``make check-isolation`` (clamped ports
+       change only at clock edges with VDD_SW up), sign-off timing of
+       ``ecc_merge`` in ``func`` on the clamp enable
    * - 2.2
      - A 16 Gb LPDDR5 all-bank refresh takes about 280 ns. A read with tag 5
        is accepted just before one and a short core reset follows. Its
@@ -215,5 +216,6 @@ Second review
      - A static ``test_mode`` input, high through shift and capture, opens the
        clamps, removes the input forcing and overrides the parked term in the
        branch clock enables. Shift and capture need VDD_SW up.
-     - Scan shift simulation with ``test_mode`` high and a capture cycle in
-       channels 4 to 7
+     - ``make check-test-mode`` (capture and shift with the isolation state
+       forced unknown; fails with ``test_mode`` low), and the scan shift
+       simulation of the top once its chains are stitched

@@ -143,3 +143,14 @@ N times 54). Its netlist trace does not yet follow a chain through a partition i
 and reset checks have not run on a routed netlist, and the partitions' internal state is not made unknown
 when VDD_SW goes off in the middle of a run, so after the second wake the partitions start from their
 state before the park (only the power-up start is unknown).
+
+Capture in test mode
+--------------------
+
+``make check-test-mode`` brings the top up with VDD_SW on, raises ``test_mode`` and forces the unscanned
+isolation state (``iso_en`` and ``parked`` of the sequencer) unknown, as it is after a shift. In capture
+(``scan_en`` low) the clocks of channels 4 to 7 stay known and get the same edges as channel 0, and their
+channel ports pass the partitions' outputs (``rsp_ready`` 1). In shift every partition gets every edge. It
+passes on the RTL. ``make check-fault-test-mode`` runs it with ``test_mode`` low, where the unknown
+isolation state reaches the channel ports of channels 4 to 7 and the clocks, and it fails with 8 errors as
+it should. The netlist run waits for the top's scan stitching.
