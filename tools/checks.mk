@@ -44,7 +44,7 @@ define need_netlist
 	@test -f $(1) || { echo "$(1) is missing: build it first"; exit 1; }
 endef
 
-.PHONY: check-isolation check-reset check-scan-shift check-faults
+.PHONY: check-isolation check-reset check-scan-shift check-faults check-test-mode check-fault-test-mode
 .PHONY: check-isolation-rtl check-isolation-netlist
 .PHONY: check-reset-channel-rtl check-reset-channel-netlist check-reset-channel-placed
 .PHONY: check-reset-merge-rtl check-reset-merge-netlist
@@ -70,6 +70,20 @@ check-isolation-netlist: check-netlists
 	$(call check_list,$(CHECKS)/isolation_netlist.f,$(CHECK_NETLIST_MODELS) $(CHECKS)/netlist/ecc_channel.v \
 	  $(CHECKS)/netlist/ecc_merge.v tb/switched_channel.sv +incdir+tb +define+NETLIST tb/isolation_tb.sv)
 	$(call check_run,isolation_netlist,$(CHECKS)/isolation_netlist.f,isolation_tb,-nospecify)
+
+# Capture in test mode, with the unscanned isolation state unknown
+check-test-mode:
+	$(call check_list,$(CHECKS)/test_mode.f,$(CHECK_MERGE_RTL) $(CHECK_RTL_MODELS) tb/test_mode_tb.sv)
+	$(call check_run,test_mode,$(CHECKS)/test_mode.f,test_mode_tb)
+
+# The bad input holds test_mode low, so the unknown parked and clamp state must show
+check-fault-test-mode:
+	$(call check_list,$(CHECKS)/test_mode.f,$(CHECK_MERGE_RTL) $(CHECK_RTL_MODELS) tb/test_mode_tb.sv)
+	@if $(CHECK_SIM) -f $(CHECKS)/test_mode.f --top test_mode_tb +define+TEST_MODE_LEVEL=1\'b0 \
+	    > $(CHECKS)/test_mode_fault.log 2>&1 && tail -1 $(CHECKS)/test_mode_fault.log | grep -q '^CHECK PASS'; then \
+	  echo "check-fault-test-mode: the check passed with test_mode low"; exit 1; \
+	fi
+	@grep -q "port not passed through" $(CHECKS)/test_mode_fault.log && echo "check-fault-test-mode: failed as expected"
 
 # Reset
 check-reset: check-reset-channel-rtl check-reset-channel-netlist check-reset-channel-placed \
@@ -137,7 +151,7 @@ define expect_failure
 	@echo "$(1): failed as expected: $$(grep -m 1 '$(3)' $(CHECK_FAULTS)/$(1).log | sed 's/^ERROR: //')"
 endef
 
-check-faults: check-fault-isolation check-fault-reset check-fault-scan
+check-faults: check-fault-isolation check-fault-reset check-fault-scan check-fault-test-mode
 
 check-fault-isolation:
 	@mkdir -p $(CHECK_FAULTS)/clamp
