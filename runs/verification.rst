@@ -343,3 +343,18 @@ same four, renumbered 11, 27, 97 and 107, for the reasons given above. Coverage
 is 596 of 596 lines and 229 of 229 branches. The protocol models were not run
 again, since the order of reads at the channel port is unchanged. The top was
 not synthesized or placed.
+
+Park behind a single write
+--------------------------
+
+``merge_tb +test=park`` now ends with a sweep for the second review's case 2.5: with the traffic stopped and
+channel 4 idle, one full write to channel 4 is offered 8 to 23 cycles after the park request starts, one
+offset per park and wake. The request is taken about 16 cycles after it starts. In the simulator on the
+RTL of commit 559d477, writes offered up to 15 cycles after it were answered and found in DRAM once parked,
+and later ones were refused; none was answered and lost, and none was left without an answer.
+
+We tried two bad sequencers in a copy of the RTL. Without the wait for the top's registers to drain, the
+run still passes, because ``flush_done`` cannot rise until a write that has passed the distributor has
+reached the partition (the flush takes three cycles to act there). So the sweep does not show that wait
+to be needed; the wait stays because nothing else bounds it. With the wait for ``flush_done`` removed as
+well, the run fails at the park with traffic (data and codes of channel 4 differ from the expected image).
