@@ -154,3 +154,30 @@ IR drop and power were not run in this work. The partition's timing views for th
 and the top floorplan still uses the abstract from placement. The final netlist was not checked for
 equivalence with the RTL, although repair rebuilt 161 logic cones after the tree and 60 on the global
 routes. The scan chains were not simulated after the hold buffers went in.
+
+Rerun with the clock-gate test enables on scan_en
+-------------------------------------------------
+
+The scan step now connects the test pin of every clock gate to ``scan_en`` (172 gates that synthesis added
+had it tied low, and 27 of 54 chains failed the shift simulation). The whole chain ran again from the
+floorplan on the RTL of commit 559d477 with the flow of commit 8cde739::
+
+    make place-channel LAYOUT_THREADS=8
+    make finish-channel gds-channel readme-picture LAYOUT_THREADS=8
+    signoff run signoff/ecc_channel.toml --only slack,clocks,electrical,sdc,constrained,exceptions,placement,macros,grid,routing
+
+==========================  =========  ========  =========  ========  =====  ======  ========
+Stage                       WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC    Cells   Area um2
+==========================  =========  ========  =========  ========  =====  ======  ========
+Placement (ideal clocks)    +3.0       0         -9.9                        38,505  7,206.3
+Tree, repaired              +18.5      0         +10.0                       45,749  7,951.3
+Global route, repaired      +14.3      0         +10.0      0                46,740  8,033.0
+Detailed route, repaired    +38.2      0         +10.2      0         0      47,491  8,091.2
+Sign-off timing             +32.2      0         +10.0
+==========================  =========  ========  =========  ========  =====  ======  ========
+
+All ten groups passed (placement, grid, macros, electrical, slack, routing, exceptions, clocks,
+constrained, sdc). Sign-off measured a mean latency of 288 ps at SS, 33.6 ps of skew, 17.1 ps between the
+port registers and the mean and 29.5 ps of clock slew; hold is +31.0 ps at SS and +10.0 ps at FF. SLVT
+cells are 5.9% of the routed partition, and utilization by the plan's count is 61.2%. The shift
+simulation passes on all 54 chains of the placed netlist; it was not run on the routed one.

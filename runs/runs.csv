@@ -22,3 +22,6 @@ partition_route_detail,2026-12-20,559d477,ecc_channel,detailed route,41.4,0.0,10
 partition_route_eco,2026-12-20,559d477,ecc_channel,eco,41.4,0.0,10.2,0,0,47244,9527.8,scan enable tree repaired with its case analysis lifted (2 nets); 167738 filler cells; grid passes check_power_grid; utilization 61.1%; with uncommitted changes
 partition_route_signoff_first,2026-12-20,09981f2,ecc_channel,sign-off timing,40.6,,5.3,,,,,first layout after the scan enable repair; all six timing groups pass; before it electrical failed on 12 scan enable pins (366 ps against 320) and hold was +4.8; with uncommitted changes
 partition_route_signoff,2026-12-20,559d477,ecc_channel,sign-off timing,30.5,,9.6,,,,,slack clocks electrical sdc constrained and exceptions pass; placement macros grid routing drc and lvs pass; latency 288 ps at SS and 169 at FF; skew 39.9; port skew 20.0; clock slew 29.4 ps at TT; with uncommitted changes
+scan_gate_place,2026-12-20,8cde739,ecc_channel,placement,3.0,0.0,-9.9,,,38505,7206.3,every clock gate's test pin on scan_en (172 moved); 54 chains shift in simulation; utilization 54.6%
+scan_gate_route,2026-12-20,8cde739,ecc_channel,detailed route,38.2,0.0,10.2,0,0,47491,8091.2,flow's own timing on extracted wires; utilization 61.2%; SLVT 5.9%
+scan_gate_signoff,2026-12-20,8cde739,ecc_channel,sign-off timing and layout,32.2,0.0,10.0,0,0,47491,8091.7,"slack, clocks, electrical, sdc, constrained, exceptions, placement, macros, grid and routing pass; skew 33.6 ps; latency 288 ps at SS"
