@@ -326,14 +326,15 @@ Tracker, in-flight table and coalescer
 ======================================
 
 **Tracker.** The tracker holds ``TRACKER_ENTRIES`` pending partial granules.
-An entry is allocated in P1 and released in R0, when the merge-buffer read for
-its returning tag is launched. Read tags are 7 bits. Tags 0 to
+An entry is allocated in P1 and released in R1, the cycle after the
+merge-buffer read for its returning tag is launched, because the in-flight
+table takes the granule address from the state word that this read returns. Read tags are 7 bits. Tags 0 to
 ``TRACKER_ENTRIES`` - 1 are the data reads of those entries, and tag
 64 + 2*place + half is the fill read of a code half.
 
 **In-flight write table.** This table (``INFLIGHT_ENTRIES`` = 16) holds the
 granule address of every data write from the moment it leaves the tracker (a
-full granule at P1, a merged granule at R0) until the channel accepts it. P1
+full granule at P1, a merged granule at R1) until the channel accepts it. P1
 matches it alongside the tracker.
 
 **Coalescer.** The coalescer holds ``CODE_LINES`` = 16 lines, each with a tag
@@ -385,10 +386,10 @@ Hazards
      - The entry is allocated in P1, so the next cycle's match already sees it.
        No bypass is needed.
    * - A merge-buffer write racing the entry's own read-back
-     - P1 never writes an entry whose response is in the response input
-       register or in R0, because the R0 read would return the old data. It
-       stalls, and after the release the write meets the in-flight table
-       instead.
+     - P1 never writes an entry from the time its response enters the
+       response input register until its release in R1, because the R0 read
+       would return the old data. It stalls, and after the release the write
+       meets the in-flight table instead.
    * - E wanted by R3 and P1 in one cycle
      - R3 wins and P1 stalls.
    * - A fill arriving after a newer code

@@ -389,8 +389,10 @@ Testbench cases
 
 Each counterexample and each decision that avoids a failure becomes a directed case of ``channel_tb``,
 in ``+test=hazards`` or ``+test=reset``. The source is the review finding or the decision above. The
-addresses are partition granule addresses with ``cfg_code_base`` at its reset value 0x3F00000, so the code
-halves of line 0x10 (granules 0x100 to 0x10F) are at 0x3F00020 and 0x3F00021. Memory starts with correct
+addresses are written as the models were, with ``cfg_code_base`` taken as 0x3F00000, so the code
+halves of line 0x10 (granules 0x100 to 0x10F) are at 0x3F00020 and 0x3F00021. The bench places each case
+at granule 0x0800000 plus the granule shown, below the code region, and keeps ``cfg_code_base`` at its
+reset value 0x3800000, so every code-half address moves with the rule of the specification. Memory starts with correct
 codes. A partial write has ``req_strb`` 0x0000000F unless stated. Unless a case says otherwise, every case
 ends with ``flush`` until ``flush_done`` and then checks that every written granule holds the reference
 model's result for the writes in acceptance order, that each code half decodes its data clean, and that
