@@ -158,6 +158,24 @@ $(CHANNEL_FINAL)/final.png: $(CHANNEL_FINAL)/final.odb flow/common/picture.tcl
 finish-channel: $(CHANNEL_FINAL)/final.odb $(CHANNEL_FINAL)/final.png
 gds-channel: $(CHANNEL_FINAL)/final.gds
 
+# Partition timing views for the top, one session a corner
+CHANNEL_VIEWS := build/ecc_channel/views
+CHANNEL_VIEW_CORNERS := SS TT FF
+TYPICAL_CELL_LIBS = $(call kit_libs,TT)
+CHANNEL_VIEWS_INPUTS = $(CHANNEL_FINAL)/final.odb $(CHANNEL_FINAL)/final.spef $(CHANNEL_SDC) /opt/signoff/sdc.tcl \
+  $(CHANNEL_FLOW)/views.tcl
+
+$(CHANNEL_VIEWS)/inputs.sha256: FORCE $(CHANNEL_FINAL)/final.odb
+	$(call input_stamp,$@,$(CHANNEL_VIEWS_INPUTS),$(LAYOUT_VERSION))
+
+$(CHANNEL_VIEWS)/ecc_channel_%.lib: $(CHANNEL_VIEWS)/inputs.sha256 | $$(LAYOUT_LIBS) $$(TYPICAL_CELL_LIBS)
+	$(call run_layout,$(CHANNEL_FLOW)/views.tcl,$(@D)/views_$*.log,$(layout_env) CORNER=$* \
+	  FINAL_DB=$(CHANNEL_FINAL)/final.odb SPEF=$(CHANNEL_FINAL)/final.spef SDC=$(CHANNEL_SDC) RESULT_DIR=$(@D))
+	@grep -h "^views:" $(@D)/views_$*.log
+
+.PHONY: views-channel
+views-channel: $(foreach corner,$(CHANNEL_VIEW_CORNERS),$(CHANNEL_VIEWS)/ecc_channel_$(corner).lib)
+
 # Picture for the README, committed
 doc/images/ecc_channel.png: $(CHANNEL_FINAL)/final.odb flow/common/picture.tcl
 	@mkdir -p $(@D)

@@ -21,6 +21,8 @@ Target                     Folder            Results
                                              ``ecc_channel.lef``, ``final.png``
 ``gds-channel``            ``final``         ``final.gds``
 ``readme-picture``         ``doc/images``    ``ecc_channel.png`` (300 px wide, committed)
+``views-channel``          ``views``         ``ecc_channel_SS.lib``, ``ecc_channel_TT.lib``,
+                                             ``ecc_channel_FF.lib``
 =========================  ================  ==========================================================
 
 The RTL changed twice while this work went on, and each change went through synthesis and the whole flow
@@ -181,3 +183,113 @@ constrained, sdc). Sign-off measured a mean latency of 288 ps at SS, 33.6 ps of 
 port registers and the mean and 29.5 ps of clock slew; hold is +31.0 ps at SS and +10.0 ps at FF. SLVT
 cells are 5.9% of the routed partition, and utilization by the plan's count is 61.2%. The shift
 simulation passes on all 54 chains of the placed netlist; it was not run on the routed one.
+
+Timing views
+------------
+
+The top sees the routed partition through its abstract and one Liberty view for each corner. The abstract is
+the ``ecc_channel.lef`` that the finish stage writes. It is 61.776 by 241.65 um and has 1,083 signal pins,
+one for each port bit of the final netlist (616 on M3 and 467 on M5), and the VDD and VSS pins with 46 straps
+each on M6. Its obstructions cover M1 to M6 and also the threshold implant layers.
+
+The views are written by ``flow/ecc_channel/views.tcl``, from ``final.odb`` and ``final.spef`` with the
+functional constraints::
+
+    make views-channel LAYOUT_THREADS=4
+
+Each corner runs in a session of its own with only that corner's cell libraries loaded, because with several
+corners loaded every view takes the slow corner's clock-to-output and the fast one hides hold misses at the
+top. ``::no_port_drivers`` is set, so the constraints put no driving cell on the ports and no buffer delay
+goes into the arcs. All three corners use the one extraction of the finish stage, and the SPEF is read
+before the constraints, so that the port budgets count from the extracted tree. The three sessions took 25 s
+together, and timed the partition as follows::
+
+    views: SS setup WNS 38.5 ps, hold WNS 20.8 ps
+    views: TT setup WNS 129.7 ps, hold WNS 18.2 ps
+    views: FF setup WNS 178.7 ps, hold WNS 10.2 ps
+
+The finish stage, with port drivers, had +38.2 ps of setup at SS and +31.8 ps of hold at SS. Hold at SS is
+11 ps lower here, on a path from the port ``wr_ready``, which has no driver in these sessions.
+
+The table shows a few arcs, read from the views at a clock slew of 20 ps, an input slew of 20 ps and a load of
+10 fF. Clock-to-output is the late arc and counts the partition's clock tree. Setup and hold are the worse of
+rise and fall, and a negative setup means that data may arrive after the edge at ``clk``.
+
+==================================  ========  ========  ========
+Arc (ps)                            SS        TT        FF
+==================================  ========  ========  ========
+``clk`` to ``req_ready``            499.4     357.2     276.7
+``clk`` to ``wr_valid``             503.1     372.6     297.8
+``clk`` to ``rd_addr[0]``           519.4     375.9     295.6
+``clk`` to ``flush_done``           576.0     408.0     311.7
+Setup of ``req_valid``              77.4      34.7      12.7
+Setup of ``rsp_valid``              26.9      11.6      6.2
+Setup of ``rsp_data[0]``            -75.3     -77.5     -74.0
+Hold of ``req_data[0]``             175.0     143.0     123.2
+Clock insertion, late               311.3     234.9     191.3
+Clock insertion, early              232.2     176.5     144.1
+Minimum period                      933.3     692.7     571.4
+==================================  ========  ========  ========
+
+Every one of the 818 clock-to-output arcs is shorter in the FF view than in the SS view. The longest at SS is
+``scan_out[11]`` (627.6 ps), and the shortest is ``wr_data[235]`` (435.8 ps).
+
+Top synthesis against the SS view
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top was synthesized with the SS view in place of the fixed budgets of 0.4 and 0.6 of the period. The
+figures for the fixed budgets come from a synthesis of the same RTL::
+
+    make synth-merge CHANNEL_VIEW_LIB=build/ecc_channel/views/ecc_channel_SS.lib SYNTH_THREADS=4
+
+=========================================  ==================  ==================
+Figure                                     Fixed budgets       SS view
+=========================================  ==================  ==================
+Layout estimate of the clock               met by 1 ps         missed by 2 ps
+Worst path of the estimate                 error counter to    ``u_channel_6/``
+                                           clock gate enable   ``wr_addr[22]`` to
+                                                               ``ch6_wr_addr[22]``
+Cells                                      24,211              23,058
+Standard cell area (um2)                   3,380.3             3,340.2
+=========================================  ==================  ==================
+
+The area with the view counts the eight partitions at 9,513.5 um2 each, which is taken off in the table. The
+four worst paths of the estimate all run from a partition output through its clamp to a channel port of the
+top. Times count from the clock edge at the registers.
+
+==================================  ===============  ============  ===========  ==========
+Partition pin                       Top port         Arrival (ps)  Needed (ps)  Slack (ps)
+==================================  ===============  ============  ===========  ==========
+``u_channel_6/wr_addr[22]``         ``ch6_wr_addr``  243.7         242.0        -1.7
+``u_channel_5/rd_tag[4]``           ``ch5_rd_tag``   264.1         262.5        -1.6
+``u_channel_5/rd_tag[5]``           ``ch5_rd_tag``   260.6         259.2        -1.4
+``u_channel_5/rd_tag[3]``           ``ch5_rd_tag``   261.5         260.2        -1.3
+==================================  ===============  ============  ===========  ==========
+
+The partition pins are reached at 208 to 228 ps, and the clamp's AND2 takes about 36 ps.
+
+Synthesis puts this miss within the 3% by which a layout usually differs from its estimate. The worst register
+path inside the top is now +6.5 ps (``u_response.done_mask`` to ``free_slot``), and the error counters' clock
+gate enables have +6.8 ps.
+
+We also timed the paths through the ``req_ready`` pins from the same synthesis, by ideal clocks and with wires
+by fan-out. In that timing the arc from ``clk`` to ``req_ready`` of ``u_channel_5`` is 154.8 ps, about the
+view's arc less the partition's clock insertion. After the clamp, ``req_ready`` drives an AO21 with a fan-out
+of 40 and an inverter with a fan-out of 46, whose slews reach 410 ps before layout buffers them. The worst
+paths end at the load enables of the transport registers (+99.1 ps), and the NoC ingress skid registers
+follow at +146.5 ps::
+
+    u_channel_5/clk -> req_ready (ecc_channel)                 154.8
+    _33458_/B -> Y (AO21x1_ASAP7_75t_SL)  fan-out 40           444.9
+    _33510_/A -> Y (INVx1_ASAP7_75t_SL)   fan-out 46           691.6
+    arrival at gen_channel[5].u_transport.addr[23]$_DFFE_PP_/D 840.9, required 940.0, slack 99.1
+
+What remains
+~~~~~~~~~~~~
+
+The top floorplan still reads the abstract from placement and should move to the final one. The TT and FF
+views are not yet read by anything, and hold across the boundary is not timed by synthesis, so the FF view
+must be checked in the top's layout timing. The views were not compared with flat timing of the top. One
+extraction serves all three corners, because the kit has only one set of extraction rules. The channel
+outputs that miss the estimate by 2 ps run from the partition through the clamps straight to the top's ports,
+and need a look once the top is placed.
