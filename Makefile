@@ -14,7 +14,7 @@ SIGNOFF ?= signoff
 
 .PHONY: help
 help:
-	@echo "make test        what CI runs: lock, design and benches at both levels, partition flow to global"
+	@echo "make test        what CI runs: lock, design, benches and mutants, the partition flow to global"
 	@echo "                 placement with its checks, equivalence, early sign-off, floorplan check"
 	@echo "make model       protocol models (outside CI)"
 	@echo "make signoff     every level from a clean checkout to GDS, then the sign-off command and own checks"
@@ -28,13 +28,19 @@ unit:
 .PHONY: signoff-function
 signoff-function:
 	$(SIGNOFF) lock
-	$(SIGNOFF) run signoff/ecc_channel.toml --only lock,design,bench --out build/signoff/ecc_channel.function
-	$(SIGNOFF) run signoff/ecc_merge.toml --only lock,design,bench --out build/signoff/ecc_merge.function
+	$(SIGNOFF) run signoff/ecc_channel.toml --only lock,design,bench,mutants --out build/signoff/ecc_channel.function
+	$(SIGNOFF) run signoff/ecc_merge.toml --only lock,design,bench,mutants --out build/signoff/ecc_merge.function
 
 .PHONY: signoff-early
 signoff-early: $(CHANNEL_PLACE)/placed.odb $(MERGE_SYNTH)/synth.v
 	$(SIGNOFF) run signoff/ecc_channel.toml --early $(CHANNEL_PLACE)/placed.def
 	$(SIGNOFF) run signoff/ecc_merge.toml --early $(MERGE_SYNTH)/synth.v
 
+# Own four-state checks on the RTL and the placed partition, with their bad inputs
+.PHONY: own-checks
+own-checks: place-channel synth-merge
+	$(MAKE) check-isolation-rtl check-reset-channel-rtl check-reset-merge-rtl check-test-mode check-scan-shift
+	$(MAKE) check-fault-isolation check-fault-reset check-fault-scan check-fault-test-mode
+
 .PHONY: test
-test: unit signoff-function place-channel check-floorplan check-floorplan-case equiv-channel signoff-early
+test: unit signoff-function place-channel check-floorplan check-floorplan-case equiv-channel signoff-early own-checks
