@@ -28,7 +28,7 @@ sign-off run has been made at either level yet, and the top level stands at its 
   pattern, but no placement, power grid, tree or routing.
 - Open items, each with its figure or reason, are listed in [signoff/pending](signoff/pending).
 
-The figures below come from commit `FIGURE_COMMIT` (RTL of commit 559d477) and the runs named in the
+The figures below come from the sources of commit `8cde739` (the RTL is that of commit 559d477) and the runs named in the
 last column, which are recorded in [runs/](runs/).
 
 ## Targets and results
