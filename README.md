@@ -68,7 +68,7 @@ The test command, which CI runs on a clean checkout, is
 It runs the sign-off command's lock, design, bench and mutant checks at both levels, takes the partition
 through synthesis and placement and holds it to the floorplan and scan targets, proves the netlist equal to
 the RTL, runs the early sign-off check of both levels, and runs the own four-state isolation, reset,
-test-mode and scan shift checks with their bad inputs. It takes about 25 minutes on 15 cores. Other targets:
+test-mode and scan shift checks with their bad inputs. It took 18 minutes on 15 cores from a clean clone. Other targets:
 
 | target | what it does |
 |---|---|
