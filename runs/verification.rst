@@ -358,3 +358,112 @@ run still passes, because ``flush_done`` cannot rise until a write that has pass
 reached the partition (the flush takes three cycles to act there). So the sweep does not show that wait
 to be needed; the wait stays because nothing else bounds it. With the wait for ``flush_done`` removed as
 well, the run fails at the park with traffic (data and codes of channel 4 differ from the expected image).
+
+Mutants of the top
+------------------
+
+The mutant check of the top caught 20 of 30 mutants over all modules and 12 of 20 in control logic, with
+26 and 14 needed. The runs below used the committed RTL of 8b73368 with the bench changes
+uncommitted. Most survivors sit in partitions 4 to 7 or in top units that ``merge_tb`` reached only
+lightly, so we added these checks to its six runs:
+
+* ``latency``: a single-bit error at each of the 256 data bits of every channel, one flipped word per
+  granule and strobes that miss that word. The corrected word must reach DRAM and the counters must
+  count it. The run then reads registers with ``reg_clk`` 6% slower, so the result words are taken at
+  every phase of ``clk``.
+* ``conflict``: twenty full writes held at every channel port, each followed by a partial write of its
+  granule.
+* ``resets``: two more refused accesses in the core reset, a partial write into every code line that
+  the traffic used before the reset, and a second core reset that follows a good register answer.
+* Every run: the ports of channels 4 to 7 must be all zero from power-up, and from the start of a core
+  reset, until ``WAKE_WAIT_CYCLES`` + ``WAKE_RESET_CYCLES`` = 1040 cycles after the reset ends. After a
+  wake from the parked state we start the window at the write's acknowledge and end it 200 cycles
+  early, because the wake starts a little before the acknowledge.
+
+Each mutant's own command line, rebuilt with the new bench, gave these verdicts for the survivors of the
+first draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Caught by
+   * - 10, clamp 6 bit 271 stuck open
+     - The clamp window at power-up, where the partition's data flops are not yet reset
+   * - 11, correction flag of bit 49 in word 2 of channel 2
+     - The single-bit sweep (``CORR_COUNT_2`` reads 0xFF where 0x100 is expected)
+   * - 13, ``core_error`` inverted
+     - The drifting ``reg_clk``. With the period at 5.0 ns the result was always taken at the same phase
+       of the toggling flop.
+   * - 97, tracker of channel 0 always empty
+     - The held full writes, which leave wrong data and codes in channel 0
+   * - 101, no error answer while the core is in reset
+     - The second core reset. In the first one the access before had already ended with an error, and
+       the error flag simply kept its value.
+   * - 109, partition reset done after one cycle
+     - The clamp window after reset, which the shortened wake leaves about 15 cycles early
+
+The six runs take 5.8 s together in the sign-off bench, which passes 10 of 10 items
+(``top_bench3``, 2 min 7 s).
+
+The check was run again with the new bench (``top_mutants2``, 9 min 18 s, about seven cores). It drew the
+same mutants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - All modules
+     - Control logic
+     - Verdict
+   * - Bench before these checks
+     - 20 of 30
+     - 12 of 20
+     - FAIL
+   * - With the new checks
+     - 23 of 30 (26 needed)
+     - 15 of 20 (14 needed)
+     - FAIL
+
+So the control bar now passes and the bar over all modules still fails. These mutants survive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Reason
+   * - 2, slot valid bits of channel 7 not cleared by reset
+     - Probably no visible change. A line's slot valid bits are cleared whenever the line is allocated, and
+       ``line_present`` is still reset, so a stale bit is never read.
+   * - 3, response pick of port 1 always from the lowest slot
+     - Only the order of a port's finished responses changes, and the interface leaves that order free.
+   * - 8, release step of the wake 2 cycles instead of 4
+     - The specification gives the order of the wake's last steps but no length for the release, so no
+       test from it can tell 2 cycles from 4.
+   * - 15, read enable of a merge macro of channel 3 stuck high
+     - Extra reads of an idle RAM whose data no output uses. The analysis that sets such mutants aside
+       did not finish on the top.
+   * - 21, ``upper_busy`` without the transport registers of channels 4 to 7
+     - As found for the park sweep above, ``flush_done`` cannot rise until such a write has reached its
+       partition, so the park still waits for it.
+   * - 24, partition reset tail of channel 2 stuck low
+     - Keeps the branch clock of channel 2 running. Only power changes.
+   * - 26, pending fills ignored in the quiet flag of channel 2
+     - Quiet feeds ``flush_done``, which channels 0 to 3 never need, and the branch clock enable. We
+       found no sequence in which the clock stops while a fill is outstanding.
+   * - 96, clock enable of in-flight address 2 of channel 5 inverted
+     - Full writes take the highest free entry, so entry 2 needs 14 writes in flight. The held writes in
+       ``conflict`` do not reach it, probably because of the write-queue credits, as in the partition's own
+       check.
+   * - 99, coalescer of channel 6 not reset
+     - The lines left from before the reset hold codes that DRAM would hold anyway, or codes of granules
+       that the reset made undefined. Every write after the reset, including partial writes into those
+       lines, is still answered.
+   * - 102, write-back order of channel 4 updated every cycle
+     - Changes only which dirty line goes back first.
+   * - 103, corrected counter never saturates
+     - Needs 2^32 corrected granules in one channel, and the counters cannot be loaded.
+   * - 105, branch clock of channel 4 held on by ``hold_count``
+     - Keeps the clock running. Only power changes.
+
+Coverage, gate simulation and the rest of sign-off were not run for these changes.

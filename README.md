@@ -51,7 +51,7 @@ last column, which are recorded in [runs/](runs/).
 | Port budgets, NoC 450 ps, channel 500 ps, register 40% | met | partition budgets met at sign-off; top not run | |
 | No unknown past the clamps, four-state | none | none, RTL and netlist | `make check-isolation` |
 | Mutants, partition | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off mutants |
-| Mutants, top | 26 of 30, 14 of 20 | 20 of 30, 12 of 20 (open) | sign-off mutants |
+| Mutants, top | 26 of 30, 14 of 20 | 23 of 30 (open), 15 of 20 | sign-off mutants |
 | Coverage, partition | 90% lines and branches | 596 of 596 lines, 229 of 229 branches | sign-off coverage |
 
 Sizes from trial synthesis: the partition has 35,628 cells and 12,383 flops at `TRACKER_ENTRIES` = 64
