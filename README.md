@@ -23,13 +23,14 @@ sign-off run has been made at either level yet, and the top level stands at its 
 - Partition `ecc_channel`: RTL, testbench, mutants and coverage pass the sign-off command's function
   checks. The routed layout passes its timing, placement, macro, grid, routing, DRC and LVS groups
   (run with `--only`). Power, IR, gate-level simulation and equivalence of the routed netlist are not run.
-- Top `ecc_merge`: RTL and testbench pass lock, design and bench; the early check of its constraints passes
-  on the synthesized netlist. It has a floorplan with the eight partitions, the VDD_SW region and the bump
+- Top `ecc_merge`: RTL and testbench pass lock, design and bench, and its mutants are open (23 of 30
+  caught); the early check of its constraints passes on the synthesized netlist. It has a floorplan with the eight partitions, the VDD_SW region and the bump
   pattern, but no placement, power grid, tree or routing.
 - Open items, each with its figure or reason, are listed in [signoff/pending](signoff/pending).
 
-The figures below come from the sources of commit `8cde739` (the RTL is that of commit 559d477) and the runs named in the
-last column, which are recorded in [runs/](runs/).
+The figures below come from the sources of commit `8cde739` (the RTL is that of commit 559d477) and the
+runs named in the last column, which are recorded in [runs/](runs/). The top's mutant figure comes from the
+bench of commit `2c29d19`.
 
 ## Targets and results
 
@@ -38,7 +39,7 @@ last column, which are recorded in [runs/](runs/).
 | Setup, partition, SS 0.63 V 100 C, 5% OCV, 30 ps | >= 0 | +32.2 ps (func), TNS 0 | sign-off timing, routed partition |
 | Hold, partition, SS and FF, 8 ps | >= 0 | +10.0 ps at FF, +31.0 ps at SS | sign-off timing, routed partition |
 | Setup and hold, top and flat | >= 0 | not run: the top is not placed | |
-| Partial-write throughput, 64 entries, 100-cycle round trip | >= 0.64 | 0.640 partition, 0.640 top | `channel_tb +test=workload`, `merge_tb +test=throughput` |
+| Partial-write throughput, 64 entries, 100-cycle round trip | >= 0.64 | 0.640 partition, 0.640 top (0.627 and 0.626 with the plan's first 95-cycle memory latency) | `channel_tb +test=workload`, `merge_tb +test=throughput` |
 | Full-granule write latency | <= 11 cycles | 8 cycles | `merge_tb +test=latency` |
 | Scattered-address and full-stream rates (stated) | 0.16, 0.89 | 0.1395, 0.8883 | `channel_tb +test=scatter` |
 | Address match and hit select | one cycle | one cycle (P1) | by construction, `channel_tb +test=hazards` |
@@ -55,7 +56,7 @@ last column, which are recorded in [runs/](runs/).
 | Coverage, partition | 90% lines and branches | 596 of 596 lines, 229 of 229 branches | sign-off coverage |
 
 Sizes from trial synthesis: the partition has 35,628 cells and 12,383 flops at `TRACKER_ENTRIES` = 64
-(planned 25,000), and routes at 47,491 cells with 6,336 hold buffers; the top has about 24,200 cells of its
+(planned 25,000), and routes at 47,491 cells, about 6,300 of them hold buffers; the top has about 24,200 cells of its
 own before port buffers (planned 14,000). All SRAM timing and power figures rest on the register files'
 typical-only Liberty and are estimates.
 
