@@ -65,15 +65,16 @@ $(CHANNEL_SYNTH)/synth.v: $(CHANNEL_SYNTH)/inputs.sha256 | $(SLOW_CELL_LIBS) $(M
 synth-channel: $(CHANNEL_SYNTH)/synth.v
 
 # Top synthesis
-# The partitions stay instances of ecc_channel, which is read as a black box. Until the partition has a timing
-# view (CHANNEL_VIEW_LIB), synthesis takes its outputs as valid at 0.4 of the period and its inputs as due at 0.6.
+# The partitions stay instances of ecc_channel, which is read as a black box with the routed partition's slow
+# timing view (CHANNEL_VIEW_LIB). Given an empty CHANNEL_VIEW_LIB, synthesis takes the partition's outputs as
+# valid at 0.4 of the period and its inputs as due at 0.6.
 MERGE_SYNTH := build/ecc_merge/synth
 MERGE_SDC ?= constraints/ecc_merge.func.sdc
-CHANNEL_VIEW_LIB ?=
+CHANNEL_VIEW_LIB ?= build/ecc_channel/views/ecc_channel_SS.lib
 MERGE_SYNTH_WORDS = top ecc_merge out $(MERGE_SYNTH) sdc $(MERGE_SDC) rtl "$(MERGE_RTL)" blackboxes ecc_channel \
   cell_libs "$(SLOW_CELL_LIBS)" macro_libs "$(CHANNEL_VIEW_LIB)" lefs "$(KIT_LEFS)" threads $(SYNTH_THREADS)
 
-$(MERGE_SYNTH)/inputs.sha256: FORCE
+$(MERGE_SYNTH)/inputs.sha256: FORCE $(CHANNEL_VIEW_LIB)
 	$(call input_stamp,$@,$(MERGE_RTL) $(MERGE_SDC) $(CHANNEL_VIEW_LIB) tools/synth.tcl /opt/signoff/sdc.tcl,$(shell $(GATESYN) --version) $(MERGE_SYNTH_WORDS))
 
 $(MERGE_SYNTH)/synth.v: $(MERGE_SYNTH)/inputs.sha256 | $(SLOW_CELL_LIBS)
