@@ -60,7 +60,12 @@ set_output_delay {*}$core -max 600 $channel_out
 set_output_delay {*}$core -min 0 $channel_out
 
 # Scan ports
-set_input_delay {*}$core -max 300 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$core -max 500 [get_ports scan_out[*]]
+# The top passes scan_in and scan_out straight between its own pins, whose budget is 500 ps, and the
+# partition, so the partition takes scan_in at 600 ps and gives scan_out by 650 ps before the edge, leaving
+# the top's buffers, clamps and wires 100 to 150 ps.
+set_input_delay {*}$core -max 300 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$core -max 600 [get_ports scan_in[*]]
+set_input_delay {*}$core -min 0 [get_ports scan_in[*]]
+set_output_delay {*}$core -max 650 [get_ports scan_out[*]]
 set_output_delay {*}$core -min 0 [get_ports scan_out[*]]

@@ -30,9 +30,14 @@ reason = "scan flops are swapped in and chains stitched after the floorplan, so 
 
 # Partition port budgets, derived from the top's less 100 ps for its buffers, clamps and wires
 [[timing.port]]
-name = ["rst_n", "flush", "cfg_*", "rd_idle", "scan_en", "scan_in"]
+name = ["rst_n", "flush", "cfg_*", "rd_idle", "scan_en"]
 modes = ["func"]
 input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = ["req_*"]
@@ -41,9 +46,14 @@ input_ns = [0.0, 0.3]
 output_ns = [0.0, 0.5]
 
 [[timing.port]]
-name = ["flush_done", "idle", "err_*", "scan_out"]
+name = ["flush_done", "idle", "err_*"]
 modes = ["func"]
 output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.65]
 
 [[timing.port]]
 name = ["wr_*", "rd_*", "rsp_*"]
@@ -61,3 +71,10 @@ output_ns = [0.0, 4.1]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# Peak load: the workload run streams partial writes at the full rate. Each register file counts at 2 mW, its
+# power at full activity, since the kit's register-file views carry no power.
+[power]
+workload = "test=workload"
+macro_mw.fakeregfile_64x64 = 2.0
+macro_mw.fakeregfile_128x64 = 2.0
