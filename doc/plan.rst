@@ -71,9 +71,13 @@ counted. It never reaches the partition.
 The top also contains the register port (west edge, on ``reg_clk``), the error
 counters, the power sequencer, the clamps on every output of ``u_channel_4`` to
 ``u_channel_7``, and one branch clock gate per partition. The branch gate is
-enabled while the partition is not idle, while the distributor or the transport
-register holds a write for it, and while it is in reset. It is off while the
-partition is parked.
+enabled while the partition was not idle in the cycle before, while the
+distributor or the transport register holds a write for it, for three cycles
+after it accepts a write, and while it is in reset. It is off while the
+partition is parked. The gate drives a partition whose own tree takes about
+300 ps, so the top's tree clocks it that much ahead of the top's flops, and its
+enable comes from top registers only: the partition's ``idle`` is registered
+first.
 
 Channel partition
 -----------------

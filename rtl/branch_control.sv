@@ -17,6 +17,7 @@ module branch_control (
 
   logic       reset_tail_n;
   logic [1:0] hold_count;
+  logic       busy_q;
   logic       wanted;
   logic       enable;
 
@@ -38,8 +39,20 @@ module branch_control (
     end
   end
 
+  // The gate's clock pin is clocked ahead of the top's flops by the partition's own tree latency, so its enable
+  // comes from top registers alone. The partition's busy is registered here, which the three cycles of
+  // hold_count cover: idle falls at the latest two cycles after an acceptance and is seen one cycle later.
+  // An acceptance needs a valid request, which pending already holds, so it is not in the enable either.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy_q <= 1'b1;
+    end else begin
+      busy_q <= busy;
+    end
+  end
+
   // The extra cycle after reset lets the partition see its reset released.
-  assign wanted = ~channel_rst_n | ~reset_tail_n | busy | pending | accepted | (hold_count != 2'd0) | flush;
+  assign wanted = ~channel_rst_n | ~reset_tail_n | busy_q | pending | (hold_count != 2'd0) | flush;
   assign enable = wanted & (~parked | test_mode);
 
   clock_gate u_clock_gate (

@@ -263,10 +263,8 @@ module ecc_merge
   logic [7:4]                            raw_rsp_ready;
   logic [7:4][CHANNEL_SCAN_CHAINS-1:0]   raw_scan_out;
 
-  // Partition scan outputs, clamped on channels 4 to 7, which scan insertion connects to scan_out
-  // verilator lint_off UNUSEDSIGNAL
+  // Partition scan outputs, clamped on channels 4 to 7, each on its own scan_out pin
   logic [7:0][CHANNEL_SCAN_CHAINS-1:0]   channel_scan_out;
-  // verilator lint_on UNUSEDSIGNAL
 
   // Registers
   logic [25:0]                           cfg_code_base;
@@ -282,7 +280,9 @@ module ecc_merge
   logic [7:0][31:0]                      uncorr_count;
   logic [31:0]                           parked_errors;
 
-  assign scan_out = '0;
+  // The partition chains leave on the low scan_out pins, channel 0 first. The top's own chains, on the
+  // high pins, are stitched by the layout flow after placement, so the RTL ties them low.
+  assign scan_out = {{TOP_SCAN_CHAINS{1'b0}}, channel_scan_out};
 
   // Reset synchronizers
   sync_2ff u_core_reset_sync (
