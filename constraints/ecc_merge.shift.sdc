@@ -51,11 +51,12 @@ set_output_delay {*}$core -max 4000 $core_out
 set_output_delay {*}$core -min 0 $core_out
 
 # Asynchronous inputs
-set_input_delay {*}$core 0 [get_ports {rst_n pwr_sw_good}]
-set_input_delay {*}$register_port 0 [get_ports reg_rst_n]
 # Each of these pins feeds two-flop synchronizers, and rst_n also sets the isolation state. They are bounded
-# to one core period rather than timed to a clock edge, and hold is not checked. The input delays above only
-# give them a clock.
+# to one core period rather than timed to a clock edge, and hold is not checked. The input delays only give
+# them a clock: they count from the clock's source rather than from the mean arrival, which would add the
+# tree's latency to a bound that ignores clock latency.
+set_input_delay -clock clk 0 [get_ports {rst_n pwr_sw_good}]
+set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n reg_rst_n pwr_sw_good}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n pwr_sw_good}]
 

@@ -204,23 +204,81 @@ check-floorplan-case:
 	@grep "wr_valid is on the north edge" $(CHANNEL_CHECK)/case.log
 
 # Top floorplan
-# The partitions stand in the top as blocks, from the abstract that the placement writes.
+# The partitions stand in the top as blocks, from the routed partition's abstract and timing views.
 MERGE_FLOW := flow/ecc_merge
 MERGE_FLOORPLAN := build/ecc_merge/floorplan
+MERGE_PLACE := build/ecc_merge/place
+MERGE_CTS := build/ecc_merge/cts
+MERGE_GLOBAL := build/ecc_merge/global_route
+MERGE_ROUTE := build/ecc_merge/route
+MERGE_FINAL := build/ecc_merge/final
 MERGE_NETLIST ?= $(MERGE_SYNTH)/synth.v
-MERGE_FLOORPLAN_INPUTS = $(addprefix $(MERGE_FLOW)/,settings.tcl setup.tcl floorplan.tcl bumps.tcl) \
-  $(MERGE_NETLIST) $(CHANNEL_PLACE)/ecc_channel.lef
+MERGE_LAYOUT_SDC := constraints/ecc_merge.func.sdc
+CHANNEL_LEF := $(CHANNEL_FINAL)/ecc_channel.lef
+CHANNEL_VIEW_FILES = $(foreach corner,SS FF,$(CHANNEL_VIEWS)/ecc_channel_$(corner).lib)
+MERGE_COMMON = $(addprefix $(MERGE_FLOW)/,settings.tcl setup.tcl) $(MERGE_LAYOUT_SDC) /opt/signoff/sdc.tcl \
+  $(CHANNEL_VIEW_FILES) $(CHANNEL_LEF) $(ECC_PKG)
+merge_env = $(layout_env) CHANNEL_VIEWS=$(CHANNEL_VIEWS) CHANNEL_LEF=$(CHANNEL_LEF) SDC=$(MERGE_LAYOUT_SDC) \
+  ECC_PKG=$(ECC_PKG)
+MERGE_FLOORPLAN_INPUTS = $(MERGE_COMMON) $(addprefix $(MERGE_FLOW)/,floorplan.tcl bumps.tcl pdn.tcl scan.tcl) \
+  $(CHANNEL_FLOW)/scan.tcl $(MERGE_NETLIST)
 
-$(MERGE_FLOORPLAN)/inputs.sha256: FORCE $$(MERGE_NETLIST) $(CHANNEL_PLACE)/placed.odb
+$(MERGE_FLOORPLAN)/inputs.sha256: FORCE $$(MERGE_NETLIST) $(CHANNEL_FINAL)/final.odb views-channel
 	$(call input_stamp,$@,$(MERGE_FLOORPLAN_INPUTS),$(LAYOUT_VERSION))
 
-$(MERGE_FLOORPLAN)/floorplan.odb: $(MERGE_FLOORPLAN)/inputs.sha256 | $$(SLOW_CELL_LIBS)
-	$(call run_layout,$(MERGE_FLOW)/floorplan.tcl,$(@D)/floorplan.log,$(layout_env) \
-	  NETLIST=$(MERGE_NETLIST) CHANNEL_LEF=$(CHANNEL_PLACE)/ecc_channel.lef RESULT_DIR=$(@D))
+$(MERGE_FLOORPLAN)/floorplan.odb: $(MERGE_FLOORPLAN)/inputs.sha256 | $$(LAYOUT_LIBS)
+	$(call run_layout,$(MERGE_FLOW)/floorplan.tcl,$(@D)/floorplan.log,$(merge_env) NETLIST=$(MERGE_NETLIST) \
+	  RESULT_DIR=$(@D))
+	@grep -h "^outline\|^scan:\|^bumps:" $(@D)/floorplan.log
 
 $(MERGE_FLOORPLAN)/floorplan.png: $(MERGE_FLOORPLAN)/floorplan.odb flow/common/picture.tcl
-	$(picture_env) EXTRA_LEFS=$(CHANNEL_PLACE)/ecc_channel.lef DEF_FILE=$(MERGE_FLOORPLAN)/floorplan.def IMAGE_FILE=$@ \
+	$(picture_env) EXTRA_LEFS=$(CHANNEL_LEF) DEF_FILE=$(MERGE_FLOORPLAN)/floorplan.def IMAGE_FILE=$@ \
 	  $(PICTURE_TCL) flow/common/picture.tcl > $(@D)/picture.log 2>&1 || { tail -5 $(@D)/picture.log; exit 1; }
 
 .PHONY: floorplan-merge
 floorplan-merge: $(MERGE_FLOORPLAN)/floorplan.odb $(MERGE_FLOORPLAN)/floorplan.png
+
+# Top stages, each from the database of the one before
+# $(1) stage directory, $(2) database before, $(3) script, $(4) database written, $(5) environment name of the
+# database before, $(6) lines of the log to show
+define merge_stage
+$(1)/inputs.sha256: FORCE $(2)
+	$$(call input_stamp,$$@,$(2) $$(MERGE_COMMON) $(MERGE_FLOW)/$(3).tcl $(MERGE_FLOW)/report.tcl \
+	  $(CHANNEL_FLOW)/report.tcl $(MERGE_FLOW)/balance.tcl $(CHANNEL_FLOW)/scan.tcl $(MERGE_FLOW)/scan.tcl,$$(LAYOUT_VERSION) $$(TREE_OPTIONS))
+
+$(1)/$(4): $(1)/inputs.sha256 | $$$$(LAYOUT_LIBS)
+	$$(call run_layout,$(MERGE_FLOW)/$(3).tcl,$$(@D)/$(3).log,$$(merge_env) TREE_OPTIONS="$$(TREE_OPTIONS)" \
+	  $(5)=$(2) RESULT_DIR=$$(@D))
+	@grep -h "$(6)" $$(@D)/$(3).log
+endef
+
+$(eval $(call merge_stage,$(MERGE_PLACE),$(MERGE_FLOORPLAN)/floorplan.odb,place,placed.odb,FLOORPLAN_DB,^scan:\|^setup WNS\|utilization))
+$(eval $(call merge_stage,$(MERGE_CTS),$(MERGE_PLACE)/placed.odb,cts,cts.odb,PLACED_DB,^tree:\|^setup WNS\|utilization))
+$(eval $(call merge_stage,$(MERGE_GLOBAL),$(MERGE_CTS)/cts.odb,global_route,global.odb,CTS_DB,^global route:\|^setup WNS\|utilization\|overflow))
+$(eval $(call merge_stage,$(MERGE_ROUTE),$(MERGE_GLOBAL)/global.odb,route,routed.odb,GLOBAL_DB,^route:\|^setup WNS\|utilization))
+$(eval $(call merge_stage,$(MERGE_FINAL),$(MERGE_ROUTE)/routed.odb,finish,final.odb,ROUTED_DB,^setup WNS\|utilization\|PSM-0040))
+
+# The top's GDS takes the partition's GDS for its eight instances.
+MERGE_GDS_INPUTS = $(MERGE_FINAL)/final.def flow/common/merge_gds.py $(KIT_LEFS) $(CHANNEL_LEF) $(CHANNEL_FINAL)/final.gds \
+  $(KIT_PLATFORM)/KLayout/asap7.lyt $(wildcard $(KIT_PLATFORM)/gds/asap7sc7p5t_28_*_220121a.gds)
+
+$(MERGE_FINAL)/gds.sha256: FORCE $(MERGE_FINAL)/final.odb $(CHANNEL_FINAL)/final.gds
+	$(call input_stamp,$@,$(MERGE_GDS_INPUTS),$(shell python3 -c "import klayout; print(klayout.__version__)"))
+
+$(MERGE_FINAL)/final.gds: $(MERGE_FINAL)/gds.sha256
+	python3 flow/common/merge_gds.py $(KIT_PLATFORM) $(MERGE_FINAL)/final.def $@.part $(KIT_LEFS) $(CHANNEL_LEF) \
+	  $(CHANNEL_FINAL)/final.gds > $(@D)/gds.log 2>&1 || { tail -5 $(@D)/gds.log; exit 1; }
+	mv $@.part $@
+	@grep -h "^gds:" $(@D)/gds.log
+
+.PHONY: place-merge cts-merge global-route-merge route-merge finish-merge gds-merge
+gds-merge: $(MERGE_FINAL)/final.gds
+place-merge: $(MERGE_PLACE)/placed.odb
+cts-merge: $(MERGE_CTS)/cts.odb
+global-route-merge: $(MERGE_GLOBAL)/global.odb
+route-merge: $(MERGE_ROUTE)/routed.odb
+finish-merge: $(MERGE_FINAL)/final.odb $(MERGE_FINAL)/final.png
+
+$(MERGE_FINAL)/final.png: $(MERGE_FINAL)/final.odb flow/common/picture.tcl
+	$(picture_env) EXTRA_LEFS=$(CHANNEL_LEF) DEF_FILE=$(MERGE_FINAL)/final.def IMAGE_FILE=$@ \
+	  $(PICTURE_TCL) flow/common/picture.tcl > $(@D)/picture.log 2>&1 || { tail -5 $(@D)/picture.log; exit 1; }

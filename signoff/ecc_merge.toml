@@ -21,8 +21,12 @@ sdc = ["constraints/ecc_merge.func_sw_off.sdc"]
 name = "shift"
 sdc = ["constraints/ecc_merge.shift.sdc"]
 
+# The hardened partition, from its own routed run, which passes first
 [[macro]]
 name = "ecc_channel"
+lef = "build/ecc_channel/final/ecc_channel.lef"
+gds = "build/ecc_channel/final/final.gds"
+lib = { slow = "build/ecc_channel/views/ecc_channel_SS.lib", typical = "build/ecc_channel/views/ecc_channel_TT.lib", fast = "build/ecc_channel/views/ecc_channel_FF.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -31,6 +35,13 @@ model = ["rtl/macros/fakeregfile_64x64.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.v"]
+
+# Full load: the workload run's window in which both NoC ports stream mostly partial writes to all eight
+# channels. Each partition counts with the power of its own run.
+[power]
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,4 +1,6 @@
 # GDS of a routed block from its DEF, with the kit's cell layouts merged in
+#
+# Arguments: platform folder, DEF, GDS to write, then LEF files and the GDS files of hardened blocks (by suffix).
 
 import sys
 
@@ -7,7 +9,8 @@ import klayout.db as db
 platform_dir = sys.argv[1]
 def_file = sys.argv[2]
 gds_file = sys.argv[3]
-lef_files = sys.argv[4:]
+lef_files = [name for name in sys.argv[4:] if not name.endswith(".gds")]
+block_layouts = [name for name in sys.argv[4:] if name.endswith(".gds")]
 
 technology = db.Technology()
 technology.load(f"{platform_dir}/KLayout/asap7.lyt")
@@ -23,6 +26,11 @@ for vt in ("R", "L", "SL"):
     cells = db.Layout()
     cells.read(f"{platform_dir}/gds/asap7sc7p5t_28_{vt}_220121a.gds")
     cell_layouts.append(cells)
+# Hardened blocks come first, so that their own copies of the kit cells stand in for them.
+for name in block_layouts:
+    block = db.Layout()
+    block.read(name)
+    cell_layouts.insert(0, block)
 config.macro_layouts = cell_layouts
 config.macro_resolution_mode = 2
 

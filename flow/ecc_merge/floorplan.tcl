@@ -3,6 +3,7 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
 source $flow_dir/setup.tcl
+source $flow_dir/scan.tcl
 set result_dir $::env(RESULT_DIR)
 set block [ord::get_db_block]
 
@@ -93,34 +94,34 @@ foreach index $switched_partitions {
 add_global_connection -net VDD_AO -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
-set_voltage_domain -name CORE -power VDD_AO -ground VSS
-set_voltage_domain -name PD_SW -region PD_SW -power VDD_SW -ground VSS
+
+# Scan flops
+swap_scan_flops
+connect_gate_test_enables
+
+# Power grid
+source $flow_dir/pdn.tcl
 
 # Pins
 # The clock enters at the middle of the north edge. Each partition's channel port lies below it on the south edge
 # and its scan pins above it on the north edge, so results are read per instance.
 set clk_x [expr {$die_width / 2.0}]
 place_pin -pin_name clk -layer M5 -location [list $clk_x $die_height] -force_to_die_boundary
+# Partition N's chains are scan_in and scan_out [N*C +: C], where C is the package's CHANNEL_SCAN_CHAINS.
+set channel_chains [package_parameter $::env(ECC_PKG) CHANNEL_SCAN_CHAINS]
 set partition_scan_ports {}
 dict for {index inst} $partitions {
   set x0 [expr {[[$inst getBBox] xMin] / 1000.0}]
   set x1 [expr {[[$inst getBBox] xMax] / 1000.0}]
   set_io_pin_constraint -pin_names [get_ports ch${index}_*] -region bottom:$x0-$x1
   set scan_ports {}
-  foreach iterm [$inst getITerms] {
-    if {[string match scan_in* [[$iterm getMTerm] getName]] || [string match scan_out* [[$iterm getMTerm] getName]]} {
-      set net [$iterm getNet]
-      if {$net ne "NULL"} {
-        foreach bterm [$net getBTerms] {
-          lappend scan_ports [get_ports [$bterm getName]]
-          lappend partition_scan_ports [$bterm getName]
-        }
-      }
+  for {set chain [expr {$index * $channel_chains}]} {$chain < ($index + 1) * $channel_chains} {incr chain} {
+    foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+      lappend scan_ports [get_ports $name]
+      lappend partition_scan_ports [get_name [get_ports $name]]
     }
   }
-  if {[llength $scan_ports] > 0} {
-    set_io_pin_constraint -pin_names $scan_ports -region top:$x0-$x1
-  }
+  set_io_pin_constraint -pin_names $scan_ports -region top:$x0-$x1
 }
 set strip_bottom [expr {$south_strip_height + $partition_height}]
 set_io_pin_constraint -pin_names [get_ports {reg_* pwr_* irq rst_n}] -region left:$strip_bottom-$die_height

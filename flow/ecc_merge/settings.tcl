@@ -13,3 +13,53 @@ set pin_layers_horizontal {M4 M6}
 # Supply
 set bump_pitch 50.0
 set switched_partitions {4 5 6 7}
+
+# Power grid
+# The strips carry the rails and M5 and M6 straps of the standard-cell grid. M7 to M9 run over the whole block,
+# each with straps of VDD_AO, VSS and VDD_SW side by side, so that every partition finds its own supply on M7
+# over its M6 pins, and every bump footprint covers straps of its net on M9.
+set rail_width 0.018
+set strap_pitch 5.4
+set m7_strap_width 0.544
+set m7_strap_spacing 0.544
+set m7_group_pitch 10.8
+set upper_strap_width 1.6
+set upper_strap_spacing 1.0
+set upper_group_pitch 7.8
+set bump_footprint 16.0
+
+# Scan
+set scan_max_chain_length 250
+set scan_band_height 1.08
+
+# Placement and routing
+set min_routing_layer M2
+set max_routing_layer M7
+set placement_density 0.55
+set target_utilization 0.30
+
+# Port buffers
+set port_buffer BUFx2_ASAP7_75t_R
+
+# Clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L}
+set clock_cluster_size 24
+# The partitions' flops are clocked up to 15 ps ahead of the top's, at the fast corner.
+set partition_clock_target -15
+# The isolation flops are clocked at least 30 ps ahead of the top's mean arrival, at the slow corner.
+set isolation_clock_target -30
+
+# Timing repair
+# Hold is padded 4 ps beyond the uncertainty: with the 10 ps of the partition, global routing padded 7,400
+# ports and paths that met hold by under 10 ps.
+set setup_margin 10
+set hold_margin 4
+
+# Routing
+set min_clock_routing_layer M4
+set route_adjustment 0.25
+
+# Fill
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

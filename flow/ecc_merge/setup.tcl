@@ -1,21 +1,85 @@
-# Libraries and design of ecc_merge, with the partitions as blocks
+# Libraries, design and constraints of ecc_merge, with the partitions as blocks
 
 set platform_dir $::env(PLATFORM_DIR)
 set kit_dir $::env(KIT_DIR)
 set_thread_count $::env(LAYOUT_THREADS)
 
 # Liberty
-foreach group {AO INVBUF OA SIMPLE SEQ} {
-  foreach vt {RVT LVT SLVT} {
-    read_liberty [glob $kit_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib]
+# Each corner takes the partition's timing view of that corner.
+set channel_views $::env(CHANNEL_VIEWS)
+define_corners ss ff
+foreach corner {ss ff} {
+  set corner_tag [string toupper $corner]
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    foreach vt {RVT LVT SLVT} {
+      read_liberty -corner $corner [glob $kit_dir/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_*.lib]
+    }
   }
+  read_liberty -corner $corner $channel_views/ecc_channel_${corner_tag}.lib
 }
 
 # Layout views and netlist
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+if {[info exists ::env(LAYOUT_DB)]} {
+  read_db $::env(LAYOUT_DB)
+} else {
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $::env(CHANNEL_LEF)
+  read_verilog $::env(NETLIST)
+  link_design ecc_merge
 }
-read_lef $::env(CHANNEL_LEF)
-read_verilog $::env(NETLIST)
-link_design ecc_merge
+
+# Constraints
+# Every query in the constraints must find something, so that a constraint naming a missing object stops the run.
+if {[info exists ::env(SDC)]} {
+  set sdc_queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $sdc_queries {
+    rename ::$query ::sdc_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+      set found [::sdc_QUERY {*}$args]
+      if {[llength $found] == 0 && "-quiet" ni $args} {
+        error "constraint query matches nothing: QUERY $args"
+      }
+      return $found
+    }]
+  }
+  read_sdc $::env(SDC)
+  foreach query $sdc_queries {
+    rename ::$query {}
+    rename ::sdc_$query ::$query
+  }
+}
+
+# Wire estimates
+source $platform_dir/setRC.tcl
+
+# Cells kept out of repair
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+
+# Untimed endpoints
+# Input ports that drive nothing (the register port's unused write-data bits) are listed too, and pass.
+proc check_constrained {report_file} {
+  check_setup -unconstrained_endpoints -no_clock -verbose > $report_file
+  set handle [open $report_file]
+  set misses {}
+  foreach line [split [read $handle] \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Warning:* $name]} {
+      continue
+    }
+    set port [get_ports -quiet $name]
+    if {[llength $port] == 1 && [get_property $port direction] eq "input"} {
+      set net [[ord::get_db_block] findBTerm $name]
+      if {[llength [[$net getNet] getITerms]] == 0} {
+        continue
+      }
+    }
+    lappend misses $name
+  }
+  close $handle
+  if {[llength $misses] > 0} {
+    error "[llength $misses] untimed endpoints or registers, listed in $report_file: [lrange $misses 0 4]"
+  }
+}

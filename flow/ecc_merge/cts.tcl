@@ -1,0 +1,60 @@
+# Clock trees and timing repair of ecc_merge
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+set ::env(LAYOUT_DB) $::env(PLACED_DB)
+source $flow_dir/setup.tcl
+set result_dir $::env(RESULT_DIR)
+set block [ord::get_db_block]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# Clock wires
+# The platform prices every clock wire at 51 ohm/um, while the trunks go on M5 at 19 ohm/um.
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Trees of clk and reg_clk
+# The partitions' clock pins are sinks with the insertion delay that their timing views give, so the tree
+# builder clocks them ahead of the top's flops.
+set tree_options [expr {[info exists ::env(TREE_OPTIONS)] ? $::env(TREE_OPTIONS) : ""}]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_size $clock_cluster_size {*}$tree_options
+detailed_placement
+global_connect
+
+# Port budgets after the tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source $flow_dir/balance.tcl
+report_partition_clocks $result_dir/partition_clocks_before.rpt
+advance_partition_clocks $partition_clock_target 3
+advance_register_clocks u_power_sequencer.iso_en* $isolation_clock_target 4
+detailed_placement
+estimate_parasitics -placement
+report_partition_clocks $result_dir/partition_clocks.rpt
+report_clock_latency > $result_dir/tree.rpt
+report_clock_skew >> $result_dir/tree.rpt
+report_clock_skew -hold >> $result_dir/tree.rpt
+set before_setup [worst_slack -max -corner ss]
+set before_hold [expr {min([worst_slack -min -corner ss], [worst_slack -min -corner ff])}]
+puts "tree: setup WNS [format %.1f $before_setup] ps at SS, hold WNS [format %.1f $before_hold] ps before repair"
+
+# Timing repair
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+set hold_cells_before [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin
+puts "tree: hold repair added [expr {[llength [$block getInsts]] - $hold_cells_before}] cells"
+detailed_placement
+global_connect
+
+# Stage checks
+check_placement
+estimate_parasitics -placement
+check_constrained $result_dir/constraints.rpt
+
+# Results
+write_db $result_dir/cts.odb
+write_def $result_dir/cts.def
+source $flow_dir/report.tcl
