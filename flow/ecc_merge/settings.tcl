@@ -52,6 +52,10 @@ set partition_clock_target -15
 set isolation_clock_target -30
 
 # Timing repair
+# Slew and load keep a fifth of their limits in hand: the sign-off extraction and the typical corner, which the
+# flow does not repair, put 37 scan-enable pins and a long data net up to 9% over the 320 ps slew limit.
+set slew_margin 20
+set cap_margin 10
 # Hold is padded 4 ps beyond the uncertainty: with the 10 ps of the partition, global routing padded 7,400
 # ports and paths that met hold by under 10 ps.
 set setup_margin 10
@@ -62,4 +66,7 @@ set min_clock_routing_layer M4
 set route_adjustment 0.25
 
 # Fill
-set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+# The strips are mostly empty rows, which the two-site fillers alone filled with 660,000 cells. Decap cells up to
+# 22 sites wide take the long gaps first.
+set filler_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+  DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
