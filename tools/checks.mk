@@ -27,15 +27,16 @@ define check_list
 	@printf '%s\n' $(2) > $(1)
 endef
 
-# $(1) run name, $(2) file list, $(3) bench, $(4) more options. A run passes when the simulator exits 0 and the
-# bench's last line says CHECK PASS.
+# $(1) run name, $(2) file list, $(3) bench, $(4) more options, $(5) start of the bench's summary lines, if any.
+# A run passes when the simulator exits 0 and the bench's last line says CHECK PASS.
 define check_run
 	@if $(CHECK_SIM) -f $(2) --top $(3) $(4) > $(CHECKS)/$(1).log 2>&1 \
 	    && tail -1 $(CHECKS)/$(1).log | grep -q '^CHECK PASS'; then \
+	  $(if $(5),grep -h '^$(5)' $(CHECKS)/$(1).log | sed 's/^/$(1): /';) \
 	  echo "$(1): $$(tail -1 $(CHECKS)/$(1).log)"; \
 	else \
-	  grep -m 8 -h '^ERROR' $(CHECKS)/$(1).log; tail -1 $(CHECKS)/$(1).log; \
-	  echo "$(1): FAIL, see $(CHECKS)/$(1).log"; exit 1; \
+	  grep -m 8 -h '^ERROR' $(CHECKS)/$(1).log; $(if $(5),grep -h '^$(5)' $(CHECKS)/$(1).log;) \
+	  tail -1 $(CHECKS)/$(1).log; echo "$(1): FAIL, see $(CHECKS)/$(1).log"; exit 1; \
 	fi
 endef
 
@@ -50,6 +51,7 @@ endef
 .PHONY: check-reset-merge-rtl check-reset-merge-netlist
 .PHONY: check-netlists check-scan-netlist
 .PHONY: check-fault-isolation check-fault-reset check-fault-scan
+.PHONY: check-scan-top-netlist check-scan-shift-top check-fault-scan-top
 
 # Netlists for simulation, with the switched partitions of the top wrapped
 check-netlists:
@@ -133,6 +135,37 @@ check-scan-shift: check-scan-netlist
 	  --table $(CHECKS)/scan/chains.hex --netlist $(CHECKS)/scan/ecc_channel.v
 	$(call check_run,scan_shift,$(CHECKS)/scan_shift.f,scan_shift_tb,-nospecify +chains=$(CHECKS)/scan/chains.hex)
 
+# Scan shift of the routed top
+# Every partition instance shares the partition's chain list, at its own offset on the top's scan ports. The
+# chain lists are written at placement and the shift runs on the routed netlists, so the trace also shows that
+# nothing after placement changed a chain. The switched partitions are not wrapped because their supply is on
+# in test.
+CHECK_TOP_FINAL ?= build/ecc_merge/final/final.v
+CHECK_CHANNEL_FINAL ?= build/ecc_channel/final/final.v
+CHECK_TOP_CHAINS ?= build/ecc_merge/place/scan_chains.txt
+CHECK_TOP_OWN_PORTS = $(shell sed -n 's/.*TOP_SCAN_CHAINS = \([0-9]*\);.*/\1/p' rtl/ecc_pkg.sv)
+CHECK_TOP_PORTS = $(shell echo $$(( 8 * $(CHECK_SCAN_PORTS) + $(CHECK_TOP_OWN_PORTS) )))
+CHECK_TOP_CHAIN_LISTS = $(foreach channel,0 1 2 3 4 5 6 7,\
+  --chains $(CHECK_SCAN_CHAINS)@$(shell echo $$(( $(channel) * $(CHECK_SCAN_PORTS) ))):u_channel_$(channel)) \
+  --chains $(CHECK_TOP_CHAINS)
+
+check-scan-top-netlist:
+	$(call need_netlist,$(CHECK_TOP_FINAL))
+	$(call need_netlist,$(CHECK_CHANNEL_FINAL))
+	$(call need_netlist,$(CHECK_TOP_CHAINS))
+	$(call need_netlist,$(CHECK_SCAN_CHAINS))
+	@mkdir -p $(CHECKS)/scan_top
+	python3 scripts/sim_netlist.py $(CHECK_CHANNEL_FINAL) $(CHECKS)/scan_top/ecc_channel.v
+	python3 scripts/sim_netlist.py $(CHECK_TOP_FINAL) $(CHECKS)/scan_top/ecc_merge.v
+
+check-scan-shift-top: check-scan-top-netlist
+	$(call check_list,$(CHECKS)/scan_shift_top.f,$(CHECK_NETLIST_MODELS) $(CHECKS)/scan_top/ecc_channel.v \
+	  $(CHECKS)/scan_top/ecc_merge.v +define+SCAN_TOP tb/scan_shift_tb.sv)
+	python3 scripts/scan_chains.py $(CHECK_TOP_CHAIN_LISTS) --ports $(CHECK_TOP_PORTS) \
+	  --table $(CHECKS)/scan_top/chains.hex --netlist $(CHECK_TOP_FINAL) --partition ecc_channel=$(CHECK_CHANNEL_FINAL)
+	$(call check_run,scan_shift_top,$(CHECKS)/scan_shift_top.f,scan_shift_tb,-nospecify \
+	  +chains=$(CHECKS)/scan_top/chains.hex,SHIFT)
+
 # Bad inputs: each check must fail on a copy with one planted fault, and for the planted reason
 CHECK_FAULTS := $(CHECKS)/faults
 # The clamp bit of err_corrected, whose unknown shows only in the counters behind the clamps
@@ -151,7 +184,7 @@ define expect_failure
 	@echo "$(1): failed as expected: $$(grep -m 1 '$(3)' $(CHECK_FAULTS)/$(1).log | sed 's/^ERROR: //')"
 endef
 
-check-faults: check-fault-isolation check-fault-reset check-fault-scan check-fault-test-mode
+check-faults: check-fault-isolation check-fault-reset check-fault-scan check-fault-test-mode check-fault-scan-top
 
 check-fault-isolation:
 	@mkdir -p $(CHECK_FAULTS)/clamp
@@ -180,3 +213,64 @@ check-fault-scan: check-scan-netlist
 	$(call check_list,$(CHECK_FAULTS)/scan.f,$(CHECK_NETLIST_MODELS) $(CHECK_FAULTS)/scan/ecc_channel_cut.v tb/scan_shift_tb.sv)
 	$(call expect_failure,scan_shift,$(CHECK_SIM) -f $(CHECK_FAULTS)/scan.f --top scan_shift_tb -nospecify \
 	  +chains=$(CHECK_FAULTS)/scan/chains.hex,chain $(FAULT_SCAN_CHAIN): output)
+
+# The same cut in u_channel_5 alone: its copy of the partition goes under another module name, so that the other
+# seven instances keep the good netlist. The shift must fail on that one chain and no other.
+FAULT_SCAN_INSTANCE = 5
+FAULT_SCAN_TOP_CHAIN = $(shell echo $$(( $(FAULT_SCAN_INSTANCE) * $(CHECK_SCAN_PORTS) + $(FAULT_SCAN_CHAIN) )))
+
+check-fault-scan-top: check-scan-top-netlist
+	@mkdir -p $(CHECK_FAULTS)/scan_top
+	python3 scripts/scan_chains.py $(CHECK_TOP_CHAIN_LISTS) --ports $(CHECK_TOP_PORTS) \
+	  --table $(CHECK_FAULTS)/scan_top/chains.hex
+	python3 scripts/sim_netlist.py $(CHECK_CHANNEL_FINAL) $(CHECK_FAULTS)/scan_top/ecc_channel_cut.v \
+	  --module ecc_channel_cut --tie "$$(python3 scripts/scan_chains.py --chains $(CHECK_SCAN_CHAINS) \
+	  --ports $(CHECK_SCAN_PORTS) --middle $(FAULT_SCAN_CHAIN))/SI=0"
+	python3 scripts/sim_netlist.py $(CHECK_TOP_FINAL) $(CHECK_FAULTS)/scan_top/ecc_merge_cut.v \
+	  --wrap u_channel_$(FAULT_SCAN_INSTANCE)=ecc_channel_cut
+	$(call expect_failure,scan_trace_top,python3 scripts/scan_chains.py $(CHECK_TOP_CHAIN_LISTS) \
+	  --ports $(CHECK_TOP_PORTS) --netlist $(CHECK_FAULTS)/scan_top/ecc_merge_cut.v \
+	  --partition ecc_channel=$(CHECK_CHANNEL_FINAL) \
+	  --partition ecc_channel_cut=$(CHECK_FAULTS)/scan_top/ecc_channel_cut.v,chain $(FAULT_SCAN_TOP_CHAIN) is broken)
+	$(call check_list,$(CHECK_FAULTS)/scan_top.f,$(CHECK_NETLIST_MODELS) $(CHECKS)/scan_top/ecc_channel.v \
+	  $(CHECK_FAULTS)/scan_top/ecc_channel_cut.v $(CHECK_FAULTS)/scan_top/ecc_merge_cut.v +define+SCAN_TOP \
+	  tb/scan_shift_tb.sv)
+	$(call expect_failure,scan_shift_top,$(CHECK_SIM) -f $(CHECK_FAULTS)/scan_top.f --top scan_shift_tb -nospecify \
+	  +chains=$(CHECK_FAULTS)/scan_top/chains.hex,on chains $(FAULT_SCAN_TOP_CHAIN)$$)
+
+# Flat timing of the routed top, with the eight partitions from their routed netlist and SPEF
+# The layout is read from its final folders and never built here. The inputs are hashed before and after each
+# run, because a layout stage may rewrite them in the meantime, and a run on a mixed set does not count.
+FLAT_SDC ?= constraints/ecc_merge.func.sdc
+FLAT_CHANNEL_VIEWS ?=
+FLAT_RESULT = $(CHECKS)/flat_timing$(if $(FLAT_CHANNEL_VIEWS),_views)
+FLAT_INPUTS = $(MERGE_FINAL)/final.v $(MERGE_FINAL)/final.spef $(CHANNEL_FINAL)/final.v $(CHANNEL_FINAL)/final.spef
+flat_env = KIT_DIR=$(KIT_BUILD) CHECK_THREADS=$(CHECK_THREADS) MERGE_NETLIST=$(MERGE_FINAL)/final.v \
+  MERGE_SPEF=$(MERGE_FINAL)/final.spef CHANNEL_NETLIST=$(CHANNEL_FINAL)/final.v \
+  CHANNEL_SPEF=$(CHANNEL_FINAL)/final.spef CHANNEL_VIEWS=$(FLAT_CHANNEL_VIEWS)
+
+# $(1) constraints, $(2) result folder. A run passes only on the script's closing line.
+define flat_timing
+	@mkdir -p $(2)
+	@sha256sum $(FLAT_INPUTS) > $(2)/inputs.sha256
+	@$(flat_env) SDC=$(1) RESULT_DIR=$(2) $(LAYPNR) -no_splash -exit scripts/flat_timing.tcl > $(2)/flat_timing.log 2>&1; \
+	  status=$$?; \
+	  grep -h '^flat:\|^views:\|^Error' $(2)/flat_timing.log; \
+	  sha256sum --quiet -c $(2)/inputs.sha256 || { echo "$(2): inputs changed during the run, run it again"; exit 1; }; \
+	  grep -q '^[a-z]*: no negative slack' $(2)/flat_timing.log || status=1; \
+	  [ $$status = 0 ] || echo "flat timing: FAIL, see $(2)/flat_timing.log"; \
+	  exit $$status
+endef
+
+.PHONY: check-flat-timing check-fault-flat-timing
+check-flat-timing: | $(SLOW_CELL_LIBS) $(FAST_CELL_LIBS) $(MACRO_LIBS)
+	@for input in $(FLAT_INPUTS); do test -f $$input || { echo "$$input is missing: build it first"; exit 1; }; done
+	$(call flat_timing,$(FLAT_SDC),$(FLAT_RESULT)/$(basename $(notdir $(FLAT_SDC))))
+
+# The bad input cuts the core clock to 800 ps, so paths inside the partitions, which meet 1000 ps by about
+# 50 ps at SS, must fail as well as those of the top.
+check-fault-flat-timing: | $(SLOW_CELL_LIBS) $(FAST_CELL_LIBS) $(MACRO_LIBS)
+	@for input in $(FLAT_INPUTS); do test -f $$input || { echo "$$input is missing: build it first"; exit 1; }; done
+	@mkdir -p $(CHECK_FAULTS)
+	$(call expect_failure,flat_timing,$(MAKE) --no-print-directory check-flat-timing \
+	  FLAT_SDC=tests/cases/ecc_merge_period_cut.sdc FLAT_CHANNEL_VIEWS=,setup at SS .* partition -[0-9])
