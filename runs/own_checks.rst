@@ -4,8 +4,8 @@ Own four-state and scan shift checks
 These are the short simulations that the sign-off command does not make: isolation of the switched
 partitions, control outputs after reset, and scan shift through every chain. All run in four states in
 the simulator, each in seconds, and each has a bad input on which it must fail. The make targets are
-``check-isolation``, ``check-reset``, ``check-scan-shift`` and ``check-faults``, and every log is kept
-in ``build/checks``.
+``check-isolation``, ``check-reset``, ``check-scan-shift``, ``check-scan-shift-top`` and ``check-faults``,
+and every log is kept in ``build/checks``.
 
 Netlists are simulated with the kit's behavioural cell models, with timing checks off and every register
 starting unknown. The kit has models of its RVT cells only, so the simulation copy of a netlist takes the
@@ -15,8 +15,8 @@ Results
 -------
 
 The runs below were made on the RTL as it stands, on the synthesized netlists of the partition and the top
-(``build/ecc_channel/synth``, ``build/ecc_merge/synth``) and on the placed partition database
-(``build/ecc_channel/place/placed.odb``).
+(``build/ecc_channel/synth``, ``build/ecc_merge/synth``), on the placed partition database
+(``build/ecc_channel/place/placed.odb``) and on the routed netlists of both (``final/final.v``).
 
 ==========================  ====================================================  ======  ==========
 Run                         Design                                                Result  Time
@@ -28,7 +28,8 @@ reset_channel_netlist       partition netlist after synthesis                   
 reset_channel_placed        placed partition, scan flops and buffers included     pass    1 s
 reset_merge_rtl             top RTL, 8,098 cycles                                 pass    2 s
 reset_merge_netlist         top netlist with the eight partition netlists         pass    20 s
-scan_shift                  placed partition, 54 chains                           fail    1 s
+scan_shift                  placed partition, 54 chains                           pass    1 s
+scan_shift_top              routed top and eight routed partitions, 458 chains    pass    4 s
 ==========================  ====================================================  ======  ==========
 
 Isolation
@@ -110,7 +111,73 @@ inferred gates' ``SE`` on ``scan_en``       54 of 54       0
 
 The fix belongs in the scan step of the partition flow, which must connect every clock gate's test enable
 to ``scan_en``. The top's synthesized netlist has 205 inferred gates of the same kind, so its scan step
-needs the same fix.
+needs the same fix. The scan step now makes that connection, and on the placed database of 2026-12-20
+every chain shifts (54 chains, 12,383 flops, 96 pattern bits each).
+
+Scan shift of the routed top
+----------------------------
+
+``make check-scan-shift-top`` shifts every chain of the chip through the routed netlists: the top
+(48,431 cells) with the routed partition (46,232 cells) in each of its eight instances, about 418,000
+cells in all. The 54 chains of partition N start at scan port N times 54, and the top's own 26 chains
+are on ports 432 to 457. Chain 457 shifts on ``reg_clk`` and the others on ``clk``. The bench drives
+both clock pins with the one shift clock (it used to tie ``reg_clk`` low) and holds ``scan_en`` and
+``test_mode`` at 1, which opens every clock gate and the clamps on the scan outputs of partitions 4 to 7.
+The switched partitions are simulated as plain netlists, because their supply is on in test.
+
+The chain lists come from placement, one for the partition and one for the top, and each partition
+instance takes the partition's list at its offset (``--chains LIST@OFFSET:INSTANCE``). Before the shift,
+``scripts/scan_chains.py`` traces each chain of the routed top back from ``scan_out``, through the clamp
+gates and into the partition instance's own netlist (``--partition ecc_channel=NETLIST``), and out again at
+its ``scan_in``. Every chain matches its list flop for flop, so neither the hold buffers nor the clock
+tree changed a chain. The 8 flops without scan are the sequencer's ``iso_en`` and ``parked``, which were
+already in the placed netlist. Note that a repair step after placement swapped the inputs of one clamp
+gate (``u_clamp_6.gen_clamp[28]`` has the data on ``B`` in the routed netlist), so the trace follows
+whichever input of a clamp leads back to a scan input.
+
+The run of 2026-12-20 passes::
+
+    scan_chains: build/ecc_merge/final/final.v: 104825 of 104825 scan flops traced, 2448 inversions besides the flops, 8 flops without scan
+    scan_shift_top: CHECK PASS: 458 chains shifted, longest 230 flops, 96 pattern bits each
+
+=======================  ======  =============  ========
+Scan ports               Chains  Flops shifted  Result
+=======================  ======  =============  ========
+``u_channel_0``          54      12,383         pass
+``u_channel_1``          54      12,383         pass
+``u_channel_2``          54      12,383         pass
+``u_channel_3``          54      12,383         pass
+``u_channel_4``          54      12,383         pass
+``u_channel_5``          54      12,383         pass
+``u_channel_6``          54      12,383         pass
+``u_channel_7``          54      12,383         pass
+top's own chains         26      5,761          pass
+all                      458     104,825        pass
+=======================  ======  =============  ========
+
+The bench shifts 326 edges, the longest chain's 230 and 96 pattern bits. The whole target takes about
+12 s on 4 threads, of which the simulation is 4 s in 1.5 GB, and the rest copies and traces the netlists.
+With ``reg_clk`` tied low, as in the bench before, the register port's chain never shifts and its output
+stays unknown (``chain 457: output x after 79 shifts, expected 0``):
+
+=================================  =============  ===================
+Bench                              Chains passed  Shift mismatches
+=================================  =============  ===================
+``reg_clk`` tied low               457 of 458     248, on chain 457
+``reg_clk`` on the shift clock     458 of 458     0
+=================================  =============  ===================
+
+``make check-fault-scan-top`` cuts chain 53 of ``u_channel_5`` alone, which is scan port 323 and passes
+through a clamp. A copy of the routed partition netlist, renamed ``ecc_channel_cut``, has the ``SI`` of the
+chain's middle flop tied low, and a copy of the top instantiates it at ``u_channel_5`` only. Both the trace
+and the shift must fail on that chain and on no other, and they do (19 s in all)::
+
+    scan_trace_top: failed as expected: scan_chains: FAIL chain 323 is broken after 115 flops from scan_out: in u_channel_5: u_ingress.g_skid[0].data[137]$_DFF_P_ has its input tied or open (1'b0)
+    scan_shift_top: failed as expected: CHECK FAIL: 165 shift mismatches, on chains 323
+
+The first mismatch is ``chain 323: output 1 after 115 shifts, before a pattern bit can arrive through 230
+flops``. The shift runs at zero delay (timing checks off), so hold on the scan paths is left to the timing
+reports. Capture is not simulated in this run, and neither is the shift with ``reg_clk`` and ``clk`` apart.
 
 Bad inputs
 ----------
@@ -128,6 +195,11 @@ scan trace      placed netlist with the ``SI`` of the middle flop of chain 53   
                 tied low                                                            flops from scan_out``
 scan shift      the same netlist                                                    ``chain 53: output 1 after 115
                                                                                     shifts``
+top scan trace  routed top whose ``u_channel_5`` alone has that cut, on scan port   ``chain 323 is broken after 115
+                323                                                                 flops from scan_out: in
+                                                                                    u_channel_5``
+top scan shift  the same netlist                                                    ``CHECK FAIL: 165 shift
+                                                                                    mismatches, on chains 323``
 ==============  ==================================================================  ==================================
 
 Chain 53 is one of the chains that shift correctly in the netlist as written, so its failure is due to
@@ -136,13 +208,9 @@ the cut alone.
 Not run
 -------
 
-The scan shift of the top and of all eight partition instances waits for the top's chains to be stitched.
-The bench takes the top (``+define+SCAN_TOP``) and a chain table for all ``SCAN_CHAINS_TOTAL`` ports, and
-``scripts/scan_chains.py`` joins chain lists with an offset (``--chains LIST@OFFSET``, partition N at
-N times 54). Its netlist trace does not yet follow a chain through a partition instance. The isolation
-and reset checks have not run on a routed netlist, and the partitions' internal state is not made unknown
-when VDD_SW goes off in the middle of a run, so after the second wake the partitions start from their
-state before the park (only the power-up start is unknown).
+The isolation and reset checks have not run on a routed netlist, and the partitions' internal state is
+not made unknown when VDD_SW goes off in the middle of a run, so after the second wake the partitions
+start from their state before the park (only the power-up start is unknown).
 
 Capture in test mode
 --------------------

@@ -48,6 +48,13 @@ def wrap_instance(text, target):
     return text
 
 
+def rename_module(text, name):
+    text, count = re.subn(r"^module\s+(?:\\\S+|\w+)", f"module {name}", text, count=1, flags=re.MULTILINE)
+    if count != 1:
+        sys.exit("sim_netlist: the netlist has no module")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
@@ -56,6 +63,7 @@ def main():
                         help="disconnect a pin and tie it to a constant")
     parser.add_argument("--wrap", action="append", default=[], metavar="INSTANCE=MODULE[(PARAMETER=VALUE)]",
                         help="instantiate another module in place of the instance's own")
+    parser.add_argument("--module", help="rename the netlist's module, so that a faulty copy can sit beside it")
     args = parser.parse_args()
 
     with open(args.netlist) as handle:
@@ -66,6 +74,8 @@ def main():
         text = tie_pin(text, target)
     for target in args.wrap:
         text = wrap_instance(text, target)
+    if args.module:
+        text = rename_module(text, args.module)
     with open(args.output, "w") as handle:
         handle.write(text)
 
