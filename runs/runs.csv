@@ -25,3 +25,11 @@ partition_route_signoff,2026-12-20,559d477,ecc_channel,sign-off timing,30.5,,9.6
 scan_gate_place,2026-12-20,8cde739,ecc_channel,placement,3.0,0.0,-9.9,,,38505,7206.3,every clock gate's test pin on scan_en (172 moved); 54 chains shift in simulation; utilization 54.6%
 scan_gate_route,2026-12-20,8cde739,ecc_channel,detailed route,38.2,0.0,10.2,0,0,47491,8091.2,flow's own timing on extracted wires; utilization 61.2%; SLVT 5.9%
 scan_gate_signoff,2026-12-20,8cde739,ecc_channel,sign-off timing and layout,32.2,0.0,10.0,0,0,47491,8091.7,"slack, clocks, electrical, sdc, constrained, exceptions, placement, macros, grid and routing pass; skew 33.6 ps; latency 288 ps at SS"
+ch_whole1,2026-12-20,dc841f2,ecc_channel,sign-off (whole),32.2,0.0,10.0,0,0,47491,8091.7,"first whole run: every check passes but IR (0.63% against 0.4%, at the register files); failures otherwise only stale pending rows"
+ch_record1,2026-12-20,db12f07,ecc_channel,sign-off (whole),42.2,0.0,4.0,0,0,46232,7997.8,"SIGNOFF PASS, recorded; register-file straps widened, scan port budgets 600/650 ps; IR within 0.4%; power 62.9 mW"
+merge_place1,2026-12-20,2417617,ecc_merge,placement,-669.1,-1098618.7,15.8,,,38573,5002.0,"ideal clocks; partition outputs through clamps and async bound from the mean arrival"
+merge_cts1,2026-12-20,2417617,ecc_merge,clock tree,-282.8,-62409.5,10.1,,,40238,5213.0,"tree balanced by the views' insertion delay (partitions within +-37 ps); worst: isolation flop through the clamps to scan_out"
+merge_gr1,2026-12-20,2417617,ecc_merge,global route,-148.0,-4025.4,11.3,1,,49756,5986.0,"scan_in into partitions (300 ps partition budget); 8,015 hold buffers after setup repair removed earlier ones"
+merge_gr2,2026-12-20,4c6efc4,ecc_merge,global route,9.8,0.0,4.0,1,,47627,5900.4,"registered busy for the branch gates, isolation flops clocked early, setup repair keeps hold buffers"
+merge_route1,2026-12-20,9272337,ecc_merge,detailed route,16.7,0.0,11.9,0,0,48431,5962.0,"first routed top, router clean; 660,000 two-site fillers"
+merge_route2,2026-12-20,7e6bb43,ecc_merge,detailed route,19.2,0.0,13.5,0,0,45911,5795.3,"decap fill (91,000 cells), 20% slew margin after sign-off saw 37 scan-enable pins over the slew limit"
