@@ -42,5 +42,23 @@ own-checks: place-channel synth-merge
 	$(MAKE) check-isolation-rtl check-reset-channel-rtl check-reset-merge-rtl check-test-mode check-scan-shift
 	$(MAKE) check-fault-isolation check-fault-reset check-fault-scan check-fault-test-mode
 
+# Targets that the sign-off command does not measure: IR at 1.25 times peak load, SLVT share, channel widths
+# and partition utilization, from both levels' sign-off reports and routed layouts
+TARGET_CHECK = python3 scripts/check_targets.py --partition-report build/signoff/ecc_channel/report.json \
+  --top-def build/ecc_merge/final/final.def --partition-def build/ecc_channel/final/final.def \
+  --partition-lef build/ecc_channel/final/ecc_channel.lef --placed-metrics build/ecc_channel/place/metrics.txt \
+  --routed-metrics build/ecc_channel/final/metrics.txt
+
+.PHONY: check-targets check-fault-targets
+check-targets:
+	$(TARGET_CHECK) --top-report build/signoff/ecc_merge/report.json
+
+# The case's top drop on VDD_AO gives 3.2% at 1.25 times the load, so the check must fail on it.
+check-fault-targets:
+	@if $(TARGET_CHECK) --top-report tests/cases/ir_report_over.json --only ir > build/check_targets_case.log 2>&1; then \
+	  cat build/check_targets_case.log; echo "check_targets passed a drop over the limit"; exit 1; \
+	fi
+	@grep "FAIL  static_ir_1p25/VDD_AO" build/check_targets_case.log
+
 .PHONY: test
 test: unit signoff-function place-channel check-floorplan check-floorplan-case equiv-channel signoff-early own-checks
