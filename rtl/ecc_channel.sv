@@ -582,8 +582,19 @@ module ecc_channel
   assign scan_out = '0;
 
   // Checks
-  rmw_in_step : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rmw_valid == route3_valid);
-  encoder_in_step : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) encoded_valid == encoded_route_valid);
-  encoder_single : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(route3_valid && full_valid));
+  // At the top the partition's reset comes from registers that start in any state, so the checks wait until the
+  // partition has been in reset once. The flag is set in an initial block, which synthesis leaves out.
+  bit reset_seen;
+  initial begin
+    reset_seen = 1'b0;
+    wait (rst_n === 1'b0);
+    reset_seen = 1'b1;
+  end
+  rmw_in_step : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+                                 rmw_valid == route3_valid);
+  encoder_in_step : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+                                     encoded_valid == encoded_route_valid);
+  encoder_single : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+                                    !(route3_valid && full_valid));
 
 endmodule
