@@ -43,6 +43,11 @@ workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable register is wider than CODE_BASE's 26 bits, and unused bits ignore writes (interface, registers)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -63,21 +68,15 @@ modes = ["func", "func_sw_off"]
 reason = "outside pins, each into its own two-flop synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n", "pwr_sw_good"]
-modes = ["shift"]
-reason = "shift holds every clock at 100 MHz with scan_en set; the resets and supply-good are static during shift"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_port.to_core", "u_reg_port.core_ack"]
 gated_by = ["u_core_reset_sync.stage2"]
 reason = "four-phase request and acknowledge levels of the register port"
 
 [[crossing]]
-scheme = "other"
-from = ["u_reg_port.core_alive"]
-reason = "AND of the raw core reset and the core's synchronized reset, into its own two-flop synchronizer in reg_clk; both inputs only fall together in reset, so the AND does not glitch high"
+scheme = "synchroniser"
+from = ["u_core_reset_sync.stage2"]
+reason = "the core's synchronized reset, ANDed with the raw core reset, into its own two-flop synchronizer in reg_clk (core_alive); both only fall together in reset, so the AND does not glitch high"
 
 [[crossing]]
 scheme = "qualified"
