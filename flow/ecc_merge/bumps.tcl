@@ -1,9 +1,8 @@
 # Supply bumps of ecc_merge on a 50 um grid
 #
-# The bumps sit on one grid over the whole die, half a pitch in from its lower left corner. VSS takes every
-# second site in a checkerboard, so each supply bump has ground bumps on all four sides. Of the other sites,
-# those over the switched region go to VDD_SW, except every fourth, which keeps VDD_AO for the always-on
-# straps that run over the region too. All remaining sites go to VDD_AO. The sites are written as a table
+# The bumps sit on one grid over the whole die, centred on it. VSS takes every second site in a checkerboard,
+# so each supply bump has ground bumps on all four sides. Of the other sites, those over the switched region go
+# to VDD_SW and the rest to VDD_AO, whose straps run over the region too. The sites are written as a table
 # (x and y of the bump centre in um, net), and each bump becomes pins of its net: the parts of that net's M9
 # straps under the bump's square footprint. The grid is then fed at the bumps alone.
 
@@ -12,16 +11,19 @@ set region_box [lindex [$region getBoundaries] 0]
 set bump_file [open $result_dir/bumps.csv w]
 puts $bump_file "x_um,y_um,net"
 set count [dict create VSS 0 VDD_SW 0 VDD_AO 0]
-set switched_site 0
-for {set row 0} {($row + 0.5) * $bump_pitch <= [$die dy] / 1000.0} {incr row} {
-  for {set column 0} {($column + 0.5) * $bump_pitch <= [$die dx] / 1000.0} {incr column} {
-    set x [expr {($column + 0.5) * $bump_pitch}]
-    set y [expr {($row + 0.5) * $bump_pitch}]
+set columns [expr {int(floor([$die dx] / 1000.0 / $bump_pitch))}]
+set rows [expr {int(floor([$die dy] / 1000.0 / $bump_pitch)) + 1}]
+set first_x [expr {([$die dx] / 1000.0 - ($columns - 1) * $bump_pitch) / 2.0}]
+set first_y [expr {([$die dy] / 1000.0 - ($rows - 1) * $bump_pitch) / 2.0}]
+for {set row 0} {$row < $rows} {incr row} {
+  for {set column 0} {$column < $columns} {incr column} {
+    set x [expr {$first_x + $column * $bump_pitch}]
+    set y [expr {$first_y + $row * $bump_pitch}]
     set inside [expr {$x * 1000 >= [$region_box xMin] && $x * 1000 <= [$region_box xMax] \
       && $y * 1000 >= [$region_box yMin] && $y * 1000 <= [$region_box yMax]}]
     if {($row + $column) % 2 == 0} {
       set net VSS
-    } elseif {$inside && [incr switched_site] % 4 != 0} {
+    } elseif {$inside} {
       set net VDD_SW
     } else {
       set net VDD_AO

@@ -41,7 +41,7 @@ set before_hold [expr {min([worst_slack -min -corner ss], [worst_slack -min -cor
 puts "tree: setup WNS [format %.1f $before_setup] ps at SS, hold WNS [format %.1f $before_hold] ps before repair"
 
 # Timing repair
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
 repair_timing -setup -setup_margin $setup_margin
 set hold_cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin

@@ -22,7 +22,7 @@ puts "global route: setup WNS [format %.1f [worst_slack -max -corner ss]] ps at 
 
 # Timing repair on the routes
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
 # Setup repair keeps the buffers that hold repair put in before.
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 set cells_before [llength [$block getInsts]]

@@ -24,9 +24,10 @@ global_placement -timing_driven -skip_initial_place -density $placement_density
 
 # Port buffers, electrical repair and legalization
 # Every port that switches gets a buffer of its own, so that the pads and the partitions each see one known cell.
+# scan_en is held by case analysis in the functional constraints, and still needs its buffer tree.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 detailed_placement
 global_connect
 

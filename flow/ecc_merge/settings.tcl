@@ -23,10 +23,11 @@ set strap_pitch 5.4
 set m7_strap_width 0.544
 set m7_strap_spacing 0.544
 set m7_group_pitch 10.8
-set upper_strap_width 1.6
+set upper_strap_width 2.0
 set upper_strap_spacing 1.0
-set upper_group_pitch 7.8
-set bump_footprint 16.0
+set upper_group_pitch 9.0
+# A bump's pad is taken as a square half the bump pitch wide.
+set bump_footprint 25.0
 
 # Scan
 set scan_max_chain_length 250
@@ -48,8 +49,9 @@ set clock_buffers {BUFx12_ASAP7_75t_L}
 set clock_cluster_size 24
 # The partitions' flops are clocked up to 15 ps ahead of the top's, at the fast corner.
 set partition_clock_target -15
-# The isolation flops are clocked at least 30 ps ahead of the top's mean arrival, at the slow corner.
-set isolation_clock_target -30
+# The isolation flops, which sit on port paths, are clocked at most 30 ps after the top's mean arrival at the
+# slow corner: clocked 30 ps ahead, one of them stood 62 ps from the mean, over the 50 ps port skew limit.
+set isolation_clock_target 30
 
 # Timing repair
 # Slew and load keep a fifth of their limits in hand: the sign-off extraction and the typical corner, which the
