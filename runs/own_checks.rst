@@ -222,3 +222,244 @@ channel ports pass the partitions' outputs (``rsp_ready`` 1). In shift every par
 passes on the RTL. ``make check-fault-test-mode`` runs it with ``test_mode`` low, where the unknown
 isolation state reaches the channel ports of channels 4 to 7 and the clocks, and it fails with 8 errors as
 it should. The netlist run waits for the top's scan stitching.
+
+Flat timing of the routed top
+-----------------------------
+
+``make check-flat-timing`` times the routed top with each of its eight partition instances taken from the
+routed partition netlist, so that every path runs from register to register through the partition pins
+with no timing view in between. The top's netlist and SPEF come from ``build/ecc_merge/final``, and the
+partition's one SPEF is read once for each instance (``read_spef -path u_channel_N``). Both corners are
+timed in one session of the router's timer, with the kit's Liberty of each corner as in the top's flow and
+the register files' typical view at both. The SPEFs are read before the constraints, as sign-off does, so
+that the port budgets count from the extracted clock tree. The top's constraints are read as they are,
+with ``clock_tree_built`` set and every clock propagated. Of the partition's own constraints only the 10%
+derate on the register files still applies in a flat session, so ``scripts/flat_timing.tcl`` repeats it.
+Everything else there (port budgets, drivers and loads) gives way to real paths.
+
+The check fails on negative setup or hold slack at SS or FF, on a loaded net that a SPEF leaves without
+parasitics, on a missing input, on a cell without a timing model other than fillers, taps and decaps, and
+when an input changes during the run. Drivers of nets without a load have no parasitics and are let
+through: 26 buffers in the top, and in each partition 436 adder carry outputs, 54 buffers and two unused
+read-data bits of a register file. Each worst slack is also split by class of path, and the classes must
+cover the worst path:
+
+=============  ===========================================================================
+Class          Paths
+=============  ===========================================================================
+top            from the top's registers and inputs to its registers and outputs
+partition      between registers of the partitions
+crossing       through any partition pin, ports included
+into, out      register to register across the partition boundary, in each direction
+=============  ===========================================================================
+
+With ``FLAT_CHANNEL_VIEWS=build/ecc_channel/views`` the same run reads the partitions as their timing
+views, as the top's flow does, which separates the effect of flat timing from that of the session. A run
+takes 40 to 55 s and 4.4 GB on 4 threads (the views run 7 s).
+
+Results
+~~~~~~~
+
+The runs of 2026-12-20 used the top's final layout written at 12:05 and the partition's written at 11:34.
+``make check-flat-timing`` fails in the func mode::
+
+    flat: corner check        wns        tns   ends       top partition  crossing      into       out
+    flat: ss     setup      -55.4   -18925.3    823     -55.4      55.6      10.1     106.1      26.1
+    flat: ss     hold        12.2        0.0      0      12.2      32.1      15.4     142.7     147.4
+    flat: ff     setup      129.9        0.0      0     129.9     421.3     238.2     478.1     419.6
+    flat: ff     hold        -5.5      -60.4     45      -5.5      11.2      -0.1      71.3      53.7
+
+The top's own timing, with the partitions as views, and the partition alone compare as follows (worst
+slack in ps). The flow's figures are those of ``metrics.txt`` in each level's ``final`` folder.
+
+===============  ==========  ===================  ==============  ================
+Check            Flat        Top, views, same     Top, flow       Partition alone,
+                             session                              flow
+===============  ==========  ===================  ==============  ================
+setup SS         -55.4       -1.1                 +19.2           +35.8
+setup TNS SS     -18,925     -1.1                 0               0
+hold SS          +12.2       +38.7                +38.7           +17.3
+setup FF         +129.9      +162.5               not reported    not reported
+hold FF          -5.5        +13.6                +13.5           +10.7
+===============  ==========  ===================  ==============  ================
+
+Register to register, flat and views agree within 0.5 ps across the boundary: out of the partitions
++26.1 ps against +25.7 ps at SS setup (``u_channel_0/u_ingress.req_ready`` to
+``gen_port[1].u_ingress.out_data[60]``), into them +106.1 against +106.2, and +53.7 against +53.8 and
++71.3 against +71.3 for hold at FF. Inside the partitions flat timing costs nothing either. The worst hold
+between their registers is +11.2 ps at FF, above the partition's own +10.7 ps, which is an input path.
+
+Every failing path is a port path, and the cause is the reference of the port budgets rather than the
+layout. ``at_mean_arrival`` picks the register nearest the mean clock arrival of all the registers it
+sees. With the partitions as views that is the top's 5,690 registers on ``clk``, and flat it is also the
+partitions' 99,000, whose clock arrives earlier. The reference moves as follows:
+
+======  ==================================================  ==================  ==================
+Run     Reference register for ``clk``                      Early arrival, SS   Early arrival, FF
+======  ==================================================  ==================  ==================
+views   ``gen_channel[3].u_transport.data[231]``            529.5 ps            317.6 ps
+flat    ``u_channel_6/u_coalescer.g_code_write_word[2]``    495.7 ps            297.7 ps
+        ``.word[46]``
+======  ==================================================  ==================  ==================
+
+An output budget therefore ends 34 ps sooner at SS, and the launch and reference clocks now share less of
+the tree, which takes reconvergence credit from 30.2 to 9.6 ps. The worst path goes from 1.1 ps short to
+55.4 ps short::
+
+    Startpoint: u_power_sequencer.iso_en[2]$_DFF_PP1_
+    Endpoint: ch6_wr_strb[30] (output port clocked by clk)
+      495.7 1495.7   clock network delay (propagated)
+        9.6 1475.3   clock reconvergence pessimism
+     -500.0  975.3   output external delay
+            -55.4   slack (VIOLATED)
+
+Of the 823 setup failures, 822 start at the sequencer's isolation flops, which are clocked 30 ps early on
+purpose, and end at the clamped channel ports of channels 4 to 7 and at ``scan_out``. The last one runs
+from the sequencer's ``idle_request`` to ``pwr_sw_idle``. The 45 hold failures at FF run from the NoC
+inputs to the ingress and response registers and one clock gate, with an input delay that now counts from
+20 ps earlier. Two of them, at -0.1 ps, go from ``ch3_rsp_data`` and ``ch4_rsp_data`` into the
+partitions' response skid registers.
+
+The other modes show the same effect, and one more. The func_sw_off constraints stop the clock of
+``u_channel_4`` to ``u_channel_7``, where the flat reference register lies, so every budget counts from
+the clock's edge at its source, without the tree's latency:
+
+============  =========================================  ==============================
+Mode          Flat, setup SS and hold FF                 Views, setup SS and hold FF
+============  =========================================  ==============================
+func          -55.4, -5.5                                -1.1, +13.6
+func_sw_off   -520.7, -303.2 (hold SS -483.5)            +25.7, +13.6
+shift         +344.5, -5.5                               +344.5, +13.6
+============  =========================================  ==============================
+
+Two conclusions follow. The partition views time the boundary as the flat netlist does, so the top's
+layout timing can keep them. Before flat timing can pass, the constraints must give the budgets a
+reference among the top's own registers in a flat session, since ``at_mean_arrival`` takes no list of
+registers. That change is not made here. Note also that the views run falls 1.1 ps short where the flow's
+finish report has +19.2 ps. The flow reads the constraints before the SPEF, so its reference register is
+chosen on unextracted wires. Read in that order, the same views session gives the flow's +19.2 ps and
++13.5 ps.
+
+Bad input
+~~~~~~~~~
+
+``make check-fault-flat-timing`` runs the check with ``tests/cases/ecc_merge_period_cut.sdc``, the func
+constraints with ``clk`` cut by 20% to 800 ps, and passes only when the check fails with setup failing
+between the partitions' registers, which no port budget reaches. It does (55 s)::
+
+    flat_timing: failed as expected: Error: flat_timing.tcl, 274 flat timing fails: setup at SS -255.4 ps (25480 endpoints), top -255.4 ps, partition -144.4 ps, crossing -189.9 ps, into -93.9 ps, out -173.9 ps; ...
+
+The partition class drops from +55.6 to -144.4 ps, exactly the 200 ps taken off the period.
+
+Not checked
+~~~~~~~~~~~
+
+No second timer confirms these figures. OpenROAD does not link a design without LEF, and the check uses
+commands that OpenSTA alone lacks. The typical corner and crosstalk are not timed. Every partition
+instance takes the one partition extraction, so the top's wires over a partition do not couple into it.
+
+Idle power of the routed top
+----------------------------
+
+The targets of the plan (*ecc_merge: inline-ECC granule merge engine*, Targets) limit the standard
+cells to 15% of their full-load power while the clocks run with no traffic. ``make check-idle-power``
+measures both cases on the routed design with the top bench's workload
+(``+test=workload``). It streams mostly partial writes from both NoC ports to all eight channels for
+3,000 cycles (full load), drains, and then leaves both clocks running for 1,500 cycles with no traffic
+(idle), in which the branch clock gates stop the idle partitions. The bench prints the edges of both
+windows.
+
+The check simulates the routed netlists of the top (``build/ecc_merge/final/final.v``) and of the
+partition (``build/ecc_channel/final/final.v``, once for all eight instances) in two states, with the
+kit's cell models and our register-file models. Fillers, taps and decaps are left out of the simulation
+copy. A first run takes the workload to its end, must pass, and gives the windows. Then four runs dump
+the activity in SAIF, one for each edge of each window. We need two runs a window because the simulator
+writes the file only at the end of a run, and counts every signal as 0 from time 0 until the dump
+starts. So ``tb/activity_window.sv``, which wraps the bench, dumps from the window's start to its end in
+one run and stops at the window's start in the other, and ``scripts/idle_power.py`` takes the
+difference, which is exactly the window. Every run must repeat the first run's figures with no bench
+error. The runs start and stop a quarter period after the bench's edges, where neither clock has an
+edge.
+
+The router's power analysis (``scripts/window_power.tcl``) then links both netlists with their
+hierarchy, reads the top's SPEF and the partition's SPEF for each instance, and the functional
+constraints with the clock tree built and propagated clocks, all at the typical corner (TT Liberty of
+the three threshold flavours, 0.7 V, 25 C). It reads each window's activity and reports power by group.
+Standard-cell power is the sum of the sequential, combinational and clock groups. The clock group holds
+the clock buffers and clock gates, while the flops' own clock-pin power is in the sequential group. The
+48 register files are the macro group and are not counted, and the check confirms that the macro group
+is exactly their power.
+
+The check fails when the ratio exceeds 15%, when either window's activity reaches fewer than 99% of the
+pins, when a run or the workload fails, when a report cannot be read, or when the routed files change
+while it runs.
+
+Results
+~~~~~~~
+
+``make check-idle-power`` of 2026-12-20, on the top routed at 12:05 and the partition routed at 11:34
+that day, passes::
+
+    idle_power: idle/full load 10.92% (limit 15%)
+    idle_power: PASS
+
+=========================  =======================  =======================  ==============
+                           Full load                Idle                     Idle/full load
+=========================  =======================  =======================  ==============
+Window                     1462.0 to 4462.0 ns      4980.0 to 6480.0 ns
+Standard cells             101.424 mW               11.071 mW                10.92%
+Clock network              33.569 mW                4.601 mW                 13.7%
+Other standard cells       67.855 mW                6.470 mW                 9.5%
+Register files (excluded)  264.790 mW               6.187 mW
+Pins with activity         1,624,818 of 1,624,818   1,624,818 of 1,624,818
+=========================  =======================  =======================  ==============
+
+In the idle window the clock pin of every partition stays still (6,000 toggles in the full-load window,
+none in idle), and the eight partitions together draw 0.62 mW, which is their leakage. The other
+10.45 mW is the top's own cells: its clock tree (4.60 mW in the clock group) and its flops, which stay
+clocked (5.86 mW in the sequential group, almost all internal power at their clock pins). No
+combinational cell switches, and that group drops from 19.45 mW to its leakage of 0.61 mW. Leakage of
+all standard cells is 0.72 mW in idle.
+
+The whole target took 11.7 minutes on 4 threads. Copying the netlists took 30 s, building the
+simulation 54 s (3.8 GB) and the workload run 58 s. The four activity runs went side by side and took
+6.5 minutes, set by the full-load run, which dumps 3,000 cycles at about 0.1 s a cycle (a trial run
+of 1,200 ns took 2.6 GB). Each SAIF file holds about 5.9 million signals in 410 to 450 MB. The
+differences took 2 minutes and the power analysis 80 s in 3.9 GB. The full-load window came out the
+same to the byte in the bad-input run below, which simulates it again. The windows are the same as in
+the simulator's RTL run. In Verilator (``make bench-merge``) the bench puts the idle window one cycle
+later, at 4981.0 ns.
+
+The simulator numbers the bits of every vector from 0 in the SAIF file, so ``noc0_addr`` and
+``noc1_addr`` (bits 33 to 5) came out as bits 28 to 0. The difference step renumbers the top's ports
+from the netlist's declarations. Before that, 10 pins (bits 29 to 33 of both ports) had no activity and
+the others carried the activity of the bit five places higher. The figures did not change at the
+precision given. Every port of the partition starts at bit 0.
+
+=================================  ======================  ==========  ==========
+NoC address bits in the SAIF file  Pins without activity   Full load   Idle
+=================================  ======================  ==========  ==========
+as the simulator writes them       10                      101.424 mW  11.071 mW
+renumbered from the netlist        0                       101.424 mW  11.071 mW
+=================================  ======================  ==========  ==========
+
+Bad input
+~~~~~~~~~
+
+``make check-fault-idle-power`` runs the check with ``tests/cases/idle_power_loaded.windows``, which
+puts the idle window on the last 1,500 cycles of full load (2962.0 to 4462.0 ns). It passes only when
+the check fails on the ratio, and it does (9.8 minutes, with the simulation build and the workload run
+of the check above reused)::
+
+    idle_power: failed as expected: idle_power: FAIL: idle standard-cell power is 100.35% of full load, above 15%
+
+The loaded stretch draws 101.782 mW in the standard cells against 101.424 mW for the whole full-load
+window.
+
+Not checked
+~~~~~~~~~~~
+
+The simulation has no delays, so glitches are not counted. They would add to full load rather than
+to idle. Only the typical corner is reported, and leakage, 0.72 mW of the idle figure, grows at a hot
+corner. The partitions' supply stays on throughout the workload, so power switching of channels 4 to 7
+is not part of either window.

@@ -33,3 +33,5 @@ merge_gr1,2026-12-20,2417617,ecc_merge,global route,-148.0,-4025.4,11.3,1,,49756
 merge_gr2,2026-12-20,4c6efc4,ecc_merge,global route,9.8,0.0,4.0,1,,47627,5900.4,"registered busy for the branch gates, isolation flops clocked early, setup repair keeps hold buffers"
 merge_route1,2026-12-20,9272337,ecc_merge,detailed route,16.7,0.0,11.9,0,0,48431,5962.0,"first routed top, router clean; 660,000 two-site fillers"
 merge_route2,2026-12-20,7e6bb43,ecc_merge,detailed route,19.2,0.0,13.5,0,0,45911,5795.3,"decap fill (91,000 cells), 20% slew margin after sign-off saw 37 scan-enable pins over the slew limit"
+merge_whole1,2026-12-20,7e6bb43,ecc_merge,sign-off (whole),34.8,0.0,12.4,0,3088,45911,5795.3,"SIGNOFF FAIL: gatesim, structure, crossings, ir (VDD_SW 3.27%, VSS 2.71%), drc (M4.W.3), clocks (port skew 61.7 ps), electrical (scan_en slew), levels; power 522.8 mW"
+merge_route3,2026-12-20,90cdbca,ecc_merge,detailed route,10.6,0.0,12.0,0,0,42821,5507.3,"centred bumps, VDD_SW on every switched site, scan_en buffered, isolation flops left in place"
