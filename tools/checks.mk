@@ -184,7 +184,8 @@ define expect_failure
 	@echo "$(1): failed as expected: $$(grep -m 1 '$(3)' $(CHECK_FAULTS)/$(1).log | sed 's/^ERROR: //')"
 endef
 
-check-faults: check-fault-isolation check-fault-reset check-fault-scan check-fault-test-mode check-fault-scan-top
+check-faults: check-fault-isolation check-fault-reset check-fault-scan check-fault-test-mode check-fault-scan-top \
+  check-fault-flat-timing
 
 check-fault-isolation:
 	@mkdir -p $(CHECK_FAULTS)/clamp
@@ -241,6 +242,8 @@ check-fault-scan-top: check-scan-top-netlist
 # Flat timing of the routed top, with the eight partitions from their routed netlist and SPEF
 # The layout is read from its final folders and never built here. The inputs are hashed before and after each
 # run, because a layout stage may rewrite them in the meantime, and a run on a mixed set does not count.
+# FLAT_SDC picks the mode. Given the partition's views folder, FLAT_CHANNEL_VIEWS has the same run read the
+# partitions as timing views, as the top's flow does, for comparison.
 FLAT_SDC ?= constraints/ecc_merge.func.sdc
 FLAT_CHANNEL_VIEWS ?=
 FLAT_RESULT = $(CHECKS)/flat_timing$(if $(FLAT_CHANNEL_VIEWS),_views)
@@ -267,10 +270,107 @@ check-flat-timing: | $(SLOW_CELL_LIBS) $(FAST_CELL_LIBS) $(MACRO_LIBS)
 	@for input in $(FLAT_INPUTS); do test -f $$input || { echo "$$input is missing: build it first"; exit 1; }; done
 	$(call flat_timing,$(FLAT_SDC),$(FLAT_RESULT)/$(basename $(notdir $(FLAT_SDC))))
 
-# The bad input cuts the core clock to 800 ps, so paths inside the partitions, which meet 1000 ps by about
-# 50 ps at SS, must fail as well as those of the top.
+# The bad input cuts the core clock by 20% to 800 ps. The check must then fail on paths between the partitions'
+# own registers too, which no port budget touches.
 check-fault-flat-timing: | $(SLOW_CELL_LIBS) $(FAST_CELL_LIBS) $(MACRO_LIBS)
 	@for input in $(FLAT_INPUTS); do test -f $$input || { echo "$$input is missing: build it first"; exit 1; }; done
 	@mkdir -p $(CHECK_FAULTS)
 	$(call expect_failure,flat_timing,$(MAKE) --no-print-directory check-flat-timing \
 	  FLAT_SDC=tests/cases/ecc_merge_period_cut.sdc FLAT_CHANNEL_VIEWS=,setup at SS .* partition -[0-9])
+
+# Idle power of the routed top
+# The workload runs on the routed netlists in two states, once to the end for its windows and then once for
+# each edge of each window, and the router's power report reads each window's activity with the extracted
+# wires at the typical corner.
+IDLE_POWER := $(CHECKS)/idle_power
+IDLE_POWER_LIMIT ?= 0.15
+IDLE_POWER_COVERAGE ?= 0.99
+IDLE_POWER_TIMEOUT ?= 3600
+IDLE_POWER_WINDOWS ?= $(IDLE_POWER)/windows.txt
+IDLE_POWER_RUN ?= $(IDLE_POWER)/check
+# Six register files in each of the eight partitions
+IDLE_POWER_MACROS := 48
+POWER_TOP_FINAL ?= build/ecc_merge/final
+POWER_CHANNEL_FINAL ?= build/ecc_channel/final
+POWER_ROUTED = $(POWER_TOP_FINAL)/final.v $(POWER_TOP_FINAL)/final.spef $(POWER_CHANNEL_FINAL)/final.v \
+  $(POWER_CHANNEL_FINAL)/final.spef
+POWER_LIBS = $(call kit_libs,TT) $(MACRO_LIBS)
+POWER_SCOPE := activity_window/bench/dut
+POWER_BENCH = tb/bench_pkg.sv tb/channel_memory.sv tb/merge_tb.sv tb/activity_window.sv
+POWER_SIM = $(IDLE_POWER)/sim/Vactivity_window
+POWER_VERILATE = $(POPPY) verilate --binary --timing --timescale 1ns/1ps --trace-saif --trace-underscore \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --build-jobs $(CHECK_THREADS)
+POWER_ENV = KIT_DIR=$(KIT_BUILD) PLATFORM_DIR=$(KIT_PLATFORM) POWER_THREADS=$(CHECK_THREADS) \
+  TOP_NETLIST=$(POWER_TOP_FINAL)/final.v TOP_SPEF=$(POWER_TOP_FINAL)/final.spef \
+  CHANNEL_NETLIST=$(POWER_CHANNEL_FINAL)/final.v CHANNEL_SPEF=$(POWER_CHANNEL_FINAL)/final.spef \
+  SDC=constraints/ecc_merge.func.sdc ACTIVITY_SCOPE=$(POWER_SCOPE)
+
+.PHONY: check-idle-power check-fault-idle-power
+
+# $(1) routed netlist, $(2) its copy for simulation. Fillers, taps and decaps have no pins and are left out.
+define power_netlist
+	$(call need_netlist,$(1))
+	@mkdir -p $(dir $(2))
+	python3 scripts/sim_netlist.py $(1) $(2).part
+	grep -v '^ *[A-Za-z0-9_]* [^ ]* ();$$' $(2).part > $(2)
+	@rm $(2).part
+endef
+
+$(IDLE_POWER)/netlist/ecc_channel.v: $(POWER_CHANNEL_FINAL)/final.v scripts/sim_netlist.py
+	$(call power_netlist,$<,$@)
+
+$(IDLE_POWER)/netlist/ecc_merge.v: $(POWER_TOP_FINAL)/final.v scripts/sim_netlist.py
+	$(call power_netlist,$<,$@)
+
+$(POWER_SIM): $(IDLE_POWER)/netlist/ecc_channel.v $(IDLE_POWER)/netlist/ecc_merge.v $(POWER_BENCH) $(CHECK_NETLIST_MODELS)
+	$(call check_list,$(IDLE_POWER)/activity.f,$(CHECK_NETLIST_MODELS) $(IDLE_POWER)/netlist/ecc_channel.v \
+	  $(IDLE_POWER)/netlist/ecc_merge.v $(POWER_BENCH))
+	rm -rf $(IDLE_POWER)/sim
+	$(POWER_VERILATE) --top-module activity_window -Mdir $(IDLE_POWER)/sim -f $(IDLE_POWER)/activity.f \
+	  > $(IDLE_POWER)/build.log 2>&1 || { tail -20 $(IDLE_POWER)/build.log; exit 1; }
+
+# Windows of the workload as it runs on the netlists
+$(IDLE_POWER)/windows.txt: $(POWER_SIM)
+	timeout $(IDLE_POWER_TIMEOUT) $(POWER_SIM) +test=workload > $(IDLE_POWER)/bench.log 2>&1 \
+	  || { tail -20 $(IDLE_POWER)/bench.log; exit 1; }
+	@grep -q "^BENCH PASS" $(IDLE_POWER)/bench.log \
+	  || { tail -5 $(IDLE_POWER)/bench.log; echo "the workload failed on the netlists"; exit 1; }
+	python3 scripts/idle_power.py windows $(IDLE_POWER)/bench.log $@
+
+# A window's activity is the difference of a run that dumps from the window's start to its end and one that
+# stops at its start. The runs go side by side, one thread each. The layout is worked on while the check
+# runs, so the check fails if its routed inputs change under it.
+check-idle-power: $(IDLE_POWER)/windows.txt | $(POWER_LIBS)
+	@for file in $(POWER_ROUTED); do test -f $$file || { echo "$$file is missing: build it first"; exit 1; }; done
+	@test $(IDLE_POWER)/netlist/ecc_channel.v -nt $(POWER_CHANNEL_FINAL)/final.v \
+	  -a $(IDLE_POWER)/netlist/ecc_merge.v -nt $(POWER_TOP_FINAL)/final.v \
+	  || { echo "a routed netlist is newer than its simulation copy: run the check again"; exit 1; }
+	@rm -rf $(IDLE_POWER_RUN)
+	@mkdir -p $(IDLE_POWER_RUN)
+	sha256sum $(POWER_ROUTED) > $(IDLE_POWER_RUN)/routed.sha256
+	python3 scripts/idle_power.py runs $(IDLE_POWER_WINDOWS) > $(IDLE_POWER_RUN)/runs.txt
+	xargs -P $(CHECK_THREADS) -L 1 sh -c 'timeout $(IDLE_POWER_TIMEOUT) $(POWER_SIM) +test=workload \
+	  +activity_start_ns=$$1 +activity_end_ns=$$2 +activity_file=$(IDLE_POWER_RUN)/$$0.saif \
+	  > $(IDLE_POWER_RUN)/$$0.log 2>&1 || { echo "$$0: run failed, see $(IDLE_POWER_RUN)/$$0.log"; exit 1; }' \
+	  < $(IDLE_POWER_RUN)/runs.txt
+	for window in load idle; do \
+	  python3 scripts/idle_power.py difference --scope $(POWER_SCOPE) --netlist $(POWER_TOP_FINAL)/final.v \
+	    $(IDLE_POWER_RUN)/$${window}_start.saif \
+	    $(IDLE_POWER_RUN)/$$window.saif $(IDLE_POWER_RUN)/$${window}_window.saif || exit 1; \
+	  rm $(IDLE_POWER_RUN)/$${window}_start.saif $(IDLE_POWER_RUN)/$$window.saif; \
+	done
+	$(POWER_ENV) RESULT_DIR=$(IDLE_POWER_RUN) \
+	  WINDOWS="load $(IDLE_POWER_RUN)/load_window.saif idle $(IDLE_POWER_RUN)/idle_window.saif" \
+	  timeout $(IDLE_POWER_TIMEOUT) $(LAYPNR) -no_splash -exit scripts/window_power.tcl > $(IDLE_POWER_RUN)/power.log 2>&1 \
+	  || { tail -20 $(IDLE_POWER_RUN)/power.log; exit 1; }
+	@sha256sum --quiet -c $(IDLE_POWER_RUN)/routed.sha256 \
+	  || { echo "the routed netlists or wires changed during the check: run it again"; exit 1; }
+	python3 scripts/idle_power.py judge --windows $(IDLE_POWER_WINDOWS) --bench-log $(IDLE_POWER)/bench.log \
+	  --runs $(IDLE_POWER_RUN) --reports $(IDLE_POWER_RUN) --macros $(IDLE_POWER_MACROS) \
+	  --limit $(IDLE_POWER_LIMIT) --min-coverage $(IDLE_POWER_COVERAGE) --output $(IDLE_POWER_RUN)/idle_power.txt
+
+# The bad input puts the idle window on the last 1500 cycles of full load, so the check must fail on power.
+check-fault-idle-power: $(IDLE_POWER)/windows.txt
+	@mkdir -p $(CHECK_FAULTS)
+	$(call expect_failure,idle_power,$(MAKE) --no-print-directory check-idle-power IDLE_POWER_RUN=$(CHECK_FAULTS)/idle_power \
+	  IDLE_POWER_WINDOWS=tests/cases/idle_power_loaded.windows,of full load$(comma) above)
