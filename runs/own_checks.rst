@@ -397,44 +397,55 @@ while it runs.
 Results
 ~~~~~~~
 
-``make check-idle-power`` of 2026-12-20, on the top routed at 12:05 and the partition routed at 11:34
-that day, passes::
+``make check-idle-power`` of 2026-12-20, on the top finished at 12:58 that day and the partition
+finished at 11:34, passes::
 
-    idle_power: idle/full load 10.92% (limit 15%)
+    idle_power: idle/full load 10.70% (limit 15%)
     idle_power: PASS
 
 =========================  =======================  =======================  ==============
                            Full load                Idle                     Idle/full load
 =========================  =======================  =======================  ==============
 Window                     1462.0 to 4462.0 ns      4980.0 to 6480.0 ns
-Standard cells             101.424 mW               11.071 mW                10.92%
-Clock network              33.569 mW                4.601 mW                 13.7%
-Other standard cells       67.855 mW                6.470 mW                 9.5%
+Standard cells             100.951 mW               10.806 mW                10.70%
+Clock network              33.302 mW                4.348 mW                 13.1%
+Other standard cells       67.650 mW                6.458 mW                 9.5%
 Register files (excluded)  264.790 mW               6.187 mW
-Pins with activity         1,624,818 of 1,624,818   1,624,818 of 1,624,818
+Pins with activity         1,618,663 of 1,618,663   1,618,663 of 1,618,663
 =========================  =======================  =======================  ==============
 
 In the idle window the clock pin of every partition stays still (6,000 toggles in the full-load window,
 none in idle), and the eight partitions together draw 0.62 mW, which is their leakage. The other
-10.45 mW is the top's own cells: its clock tree (4.60 mW in the clock group) and its flops, which stay
+10.19 mW is the top's own cells: its clock tree (4.35 mW in the clock group) and its flops, which stay
 clocked (5.86 mW in the sequential group, almost all internal power at their clock pins). No
-combinational cell switches, and that group drops from 19.45 mW to its leakage of 0.61 mW. Leakage of
-all standard cells is 0.72 mW in idle.
+combinational cell switches, and that group drops from 19.25 mW to its leakage of 0.60 mW. Leakage of
+all standard cells is 0.71 mW in idle.
 
-The whole target took 11.7 minutes on 4 threads. Copying the netlists took 30 s, building the
-simulation 54 s (3.8 GB) and the workload run 58 s. The four activity runs went side by side and took
-6.5 minutes, set by the full-load run, which dumps 3,000 cycles at about 0.1 s a cycle (a trial run
-of 1,200 ns took 2.6 GB). Each SAIF file holds about 5.9 million signals in 410 to 450 MB. The
-differences took 2 minutes and the power analysis 80 s in 3.9 GB. The full-load window came out the
-same to the byte in the bad-input run below, which simulates it again. The windows are the same as in
-the simulator's RTL run. In Verilator (``make bench-merge``) the bench puts the idle window one cycle
-later, at 4981.0 ns.
+The top's layout was rerun during the day, and the check was run on both versions. The partition is the
+same in both.
+
+=====================  ==========  ==========  =========  ==============
+Top layout finished    Top cells   Full load   Idle       Idle/full load
+=====================  ==========  ==========  =========  ==============
+12:05                  45,911      101.424 mW  11.071 mW  10.92%
+12:58                  42,821      100.951 mW  10.806 mW  10.70%
+=====================  ==========  ==========  =========  ==============
+
+A run of the target from a clean folder (on the 12:05 layout) took 11.7 minutes on 4 threads. Copying
+the netlists took 30 s, building the simulation 54 s (3.8 GB) and the workload run 58 s. The four
+activity runs went side by side and took 6.5 minutes, set by the full-load run, which dumps 3,000
+cycles at about 0.1 s a cycle (a trial run of 1,200 ns took 2.6 GB). Each SAIF file holds about 5.9
+million signals in 410 to 450 MB. The differences took 2 minutes and the power analysis 80 s in 3.9 GB.
+With the simulation already built, the run above took 9.8 minutes. The full-load window came out the
+same to the byte in two runs, the check's and the bad input's. The windows are the same as in the
+simulator's RTL run. In Verilator (``make bench-merge``) the bench puts the idle window one cycle later,
+at 4981.0 ns.
 
 The simulator numbers the bits of every vector from 0 in the SAIF file, so ``noc0_addr`` and
 ``noc1_addr`` (bits 33 to 5) came out as bits 28 to 0. The difference step renumbers the top's ports
 from the netlist's declarations. Before that, 10 pins (bits 29 to 33 of both ports) had no activity and
-the others carried the activity of the bit five places higher. The figures did not change at the
-precision given. Every port of the partition starts at bit 0.
+the others carried the activity of the bit five places higher. On the 12:05 layout the figures did not
+change at the precision given. Every port of the partition starts at bit 0.
 
 =================================  ======================  ==========  ==========
 NoC address bits in the SAIF file  Pins without activity   Full load   Idle
@@ -448,18 +459,18 @@ Bad input
 
 ``make check-fault-idle-power`` runs the check with ``tests/cases/idle_power_loaded.windows``, which
 puts the idle window on the last 1,500 cycles of full load (2962.0 to 4462.0 ns). It passes only when
-the check fails on the ratio, and it does (9.8 minutes, with the simulation build and the workload run
-of the check above reused)::
+the check fails on the ratio, and it does on both layouts (on the 12:58 one in 12 minutes, with the
+simulation rebuilt for the new netlist)::
 
     idle_power: failed as expected: idle_power: FAIL: idle standard-cell power is 100.35% of full load, above 15%
 
-The loaded stretch draws 101.782 mW in the standard cells against 101.424 mW for the whole full-load
+The loaded stretch draws 101.304 mW in the standard cells against 100.951 mW for the whole full-load
 window.
 
 Not checked
 ~~~~~~~~~~~
 
 The simulation has no delays, so glitches are not counted. They would add to full load rather than
-to idle. Only the typical corner is reported, and leakage, 0.72 mW of the idle figure, grows at a hot
+to idle. Only the typical corner is reported, and leakage, 0.71 mW of the idle figure, grows at a hot
 corner. The partitions' supply stays on throughout the workload, so power switching of channels 4 to 7
 is not part of either window.
