@@ -627,11 +627,20 @@ module code_coalescer
   end
 
   // Checks
-  correction_finds_code : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // At the top the partition's reset comes from registers that start in any state, so the checks wait until
+  // the partition has been in reset once. The flag is set in an initial block, which synthesis leaves out.
+  bit reset_seen;
+  initial begin
+    reset_seen = 1'b0;
+    wait (rst_n === 1'b0);
+    reset_seen = 1'b1;
+  end
+
+  correction_finds_code : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     correction_valid |-> (correction_slot_valid || correction_same_write || (correction_fill_match != '0)));
-  update_on_referenced_line : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  update_on_referenced_line : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     update_valid |-> (line_present[update_line] && (line_refs[update_line] != '0)));
-  fill_expected : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  fill_expected : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     fill_valid |-> (fill_ready && fill_wait[fill_line][fill_half]));
 
 endmodule

@@ -263,8 +263,17 @@ module granule_tracker
   assign empty = !(|entry_valid) && !merge_pending && !full_valid;
 
   // Checks
-  hit_unique : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(entry_hit));
-  release_of_valid : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // At the top the partition's reset comes from registers that start in any state, so the checks wait until
+  // the partition has been in reset once. The flag is set in an initial block, which synthesis leaves out.
+  bit reset_seen;
+  initial begin
+    reset_seen = 1'b0;
+    wait (rst_n === 1'b0);
+    reset_seen = 1'b1;
+  end
+
+  hit_unique : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) $onehot0(entry_hit));
+  release_of_valid : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     release_valid |-> entry_valid[release_entry]);
 
 endmodule

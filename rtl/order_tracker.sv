@@ -507,13 +507,22 @@ module order_tracker
               && (straight_count == '0) && (read_count == '0) && !candidate_valid && !fill_read_valid;
 
   // Checks
-  queue_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // At the top the partition's reset comes from registers that start in any state, so the checks wait until
+  // the partition has been in reset once. The flag is set in an initial block, which synthesis leaves out.
+  bit reset_seen;
+  initial begin
+    reset_seen = 1'b0;
+    wait (rst_n === 1'b0);
+    reset_seen = 1'b1;
+  end
+
+  queue_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     encoded_valid |-> !queue_fill[WRITE_QUEUE_DEPTH-1] || queue_pop);
-  inflight_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  inflight_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (full_commit && merged_insert) |-> (first_free_onehot != last_free_onehot));
-  inflight_insert_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  inflight_insert_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     merged_insert |-> (first_free_onehot != '0));
-  straight_single : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  straight_single : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(straight_valid && acc_straight));
 
 endmodule
