@@ -11,7 +11,7 @@ set region_box [lindex [$region getBoundaries] 0]
 set bump_file [open $result_dir/bumps.csv w]
 puts $bump_file "x_um,y_um,net"
 set count [dict create VSS 0 VDD_SW 0 VDD_AO 0]
-set columns [expr {int(floor([$die dx] / 1000.0 / $bump_pitch))}]
+set columns [expr {int(floor([$die dx] / 1000.0 / $bump_pitch)) + 1}]
 set rows [expr {int(floor([$die dy] / 1000.0 / $bump_pitch)) + 1}]
 set first_x [expr {([$die dx] / 1000.0 - ($columns - 1) * $bump_pitch) / 2.0}]
 set first_y [expr {([$die dy] / 1000.0 - ($rows - 1) * $bump_pitch) / 2.0}]

@@ -34,6 +34,9 @@ repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
 puts "route: hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+# Setup repair leaves the long wires of the buffers it adds as they come, and two of them broke the slew limit
+# at sign-off.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
 detailed_placement
 global_connect
 global_route -end_incremental
