@@ -20,10 +20,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 # The macros bring their supply as M4 bars across their full width, so denser and wider M5 straps over them take
 # it up to M6: with 0.12 um straps every 2.16 um the register files saw 0.63% of static drop against the 0.4%
 # limit. Their vias to the M4 pins take one row of two cuts at most, since a second row or a third cut gives an
-# M4 enclosure of four times the minimum width, which the deck's M4.W.3 forbids.
+# M4 enclosure of four times the minimum width, which the deck's M4.W.3 forbids. With one row the straps stand
+# every 0.72 um, as every 1.08 um left VSS at 0.42%.
 # The grid keeps no halo, so the core straps still reach the rails of the rows beside each macro.
 define_pdn_grid -name register_files -voltage_domains CORE -macro -cells {fakeregfile_.*} -halo 0
-add_pdn_stripe -grid register_files -layer M5 -width 0.216 -spacing 0.072 -pitch 1.08 -offset 0.4
+add_pdn_stripe -grid register_files -layer M5 -width 0.216 -spacing 0.072 -pitch 0.72 -offset 0.4
 add_pdn_connect -grid register_files -layers {M4 M5} -max_rows 1 -max_columns 2
 add_pdn_connect -grid register_files -layers {M5 M6}
 

@@ -104,34 +104,127 @@ proc view_min_insertion_ps {corner} {
   return $value
 }
 
-# Isolation flops ahead of the top's flops
-# The isolation flops drive every clamp of their partition, north and south of it, and from the clamps the ports,
-# so they take the clock from higher up the tree: their clock pin moves up one level at a time while they are
-# clocked later than the target offset from the top's mean arrival, at the slow corner.
-proc advance_register_clocks {pattern target_ps max_moves} {
-  set moves 0
-  for {set round 0} {$round < $max_moves} {incr round} {
-    estimate_parasitics -placement
-    set reference [mean_flop_arrival arrival_max_rise]
-    set moved 0
-    foreach pin [get_pins -of_objects [get_cells $pattern] -filter "is_clock == 1"] {
-      if {[get_property $pin arrival_max_rise] - $reference <= $target_ps} {
-        continue
-      }
-      set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
-      set driver [[$iterm getNet] getFirstOutput]
-      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        continue
-      }
-      set upper [[[$driver getInst] findITerm A] getNet]
-      $iterm disconnect
-      $iterm connect $upper
-      incr moved
+# Port registers near the mean arrival
+# Sign-off holds every register on a port path to 50 ps of the mean arrival at every corner, and the tree builder
+# leaves a few of them up to 85 ps away. Each such register's clock pin moves to the leaf net nearby, of the same
+# clock gate, whose arrival puts it closest to the mean.
+proc gate_of_net {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
     }
-    incr moves $moved
-    if {$moved == 0} {
-      break
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return none
     }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
   }
-  puts "tree: clock pins of $pattern moved up $moves levels in all"
+  return none
+}
+
+proc balance_port_registers {limit_ps reach_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  estimate_parasitics -placement
+  set reference [mean_flop_arrival arrival_max_rise]
+
+  # Leaf nets of the tree: clock nets driven by a buffer, by clock gate domain
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set arrival [get_property [get_pins [$driver getName]] arrival_max_rise]
+    dict lappend leaves [gate_of_net $net] [list $net $x $y $arrival]
+  }
+
+  set registers [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
+    [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
+  set moved 0
+  set left 0
+  set late_gates {}
+  foreach cell [lsort -unique $registers] {
+    set name [get_full_name $cell]
+    if {$name eq "" || [string match u_channel_* $name]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+    if {abs($arrival - $reference) <= $limit_ps} {
+      continue
+    }
+    set net [$clock_pin getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set wire [expr {$arrival - [get_property [get_pins [$driver getName]] arrival_max_rise]}]
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_error [expr {abs($arrival - $reference)}]
+    foreach leaf [dict get $leaves [gate_of_net $net]] {
+      lassign $leaf candidate leaf_x leaf_y leaf_arrival
+      if {abs($leaf_x - $x) + abs($leaf_y - $y) > $reach_um * $dbu} {
+        continue
+      }
+      set error [expr {abs($leaf_arrival + $wire - $reference)}]
+      if {$error < $best_error} {
+        set best $candidate
+        set best_error $error
+      }
+    }
+    if {$best eq "" || $best eq $net} {
+      incr left
+      set gate [gate_of_net $net]
+      if {$arrival > $reference && [$block findInst $gate] ne "NULL"} {
+        dict lappend late_gates $gate [expr {$arrival - $reference}]
+      } elseif {[$block findInst $gate] ne "NULL"} {
+        dict lappend late_gates $gate -1000
+      }
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best
+    incr moved
+  }
+  puts "tree: $moved port registers moved to leaf nets nearer the mean arrival, $left found none"
+
+  # A clock gate whose port registers are all late moves up one level, if that keeps them off the early side.
+  set gates_moved 0
+  dict for {gate offsets} $late_gates {
+    if {[tcl::mathfunc::min {*}$offsets] < 0} {
+      continue
+    }
+    set clock_pin [[$block findInst $gate] findITerm CLK]
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set driver_name [[$driver getInst] getName]
+    set stage [expr {[get_property [get_pins $driver_name/Y] arrival_max_rise] \
+      - [get_property [get_pins $driver_name/A] arrival_max_rise]}]
+    if {[tcl::mathfunc::min {*}$offsets] - $stage < -$limit_ps} {
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect [[[$driver getInst] findITerm A] getNet]
+    incr gates_moved
+  }
+  puts "tree: $gates_moved clock gates of late port registers moved up one level"
 }

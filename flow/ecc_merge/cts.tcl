@@ -29,7 +29,7 @@ estimate_parasitics -placement
 source $flow_dir/balance.tcl
 report_partition_clocks $result_dir/partition_clocks_before.rpt
 advance_partition_clocks $partition_clock_target 3
-advance_register_clocks u_power_sequencer.iso_en* $isolation_clock_target 4
+balance_port_registers $port_register_window $port_register_reach
 detailed_placement
 estimate_parasitics -placement
 report_partition_clocks $result_dir/partition_clocks.rpt

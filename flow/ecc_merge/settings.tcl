@@ -49,9 +49,10 @@ set clock_buffers {BUFx12_ASAP7_75t_L}
 set clock_cluster_size 24
 # The partitions' flops are clocked up to 15 ps ahead of the top's, at the fast corner.
 set partition_clock_target -15
-# The isolation flops, which sit on port paths, are clocked at most 30 ps after the top's mean arrival at the
-# slow corner: clocked 30 ps ahead, one of them stood 62 ps from the mean, over the 50 ps port skew limit.
-set isolation_clock_target 30
+# Registers on port paths are kept within 30 ps of the mean arrival at SS, for the 50 ps that sign-off allows at
+# every corner, by leaf nets within 40 um.
+set port_register_window 30
+set port_register_reach 40
 
 # Timing repair
 # Slew and load keep a fifth of their limits in hand: the sign-off extraction and the typical corner, which the
