@@ -406,8 +406,57 @@ first draw.
 The six runs take 5.8 s together in the sign-off bench, which passes 10 of 10 items
 (``top_bench3``, 2 min 7 s).
 
-The check was run again with the new bench (``top_mutants2``, 9 min 18 s, about seven cores). It drew the
-same mutants.
+The check was run again with that bench (``top_mutants2``, 9 min 18 s, about seven cores) and caught 23 of
+30 over all modules and 15 of 20 in control logic.
+
+Since then the branch gate takes the partition's busy from a register, and the partition chains drive
+``scan_out``. We ran the check again on 2026-12-20, first with ``merge_tb`` as committed and then with the
+checks below, each time with this command::
+
+    signoff run signoff/ecc_merge.toml --only mutants,coverage -j 4 --out build/signoff/ecc_merge.mutants
+
+The RTL was that of 9272337. The later commits up to bbf75c9 change only assertions, which the check
+leaves out. The draw over all modules is the one of ``top_mutants2``. In control logic the new branch gate
+moved two draws: 105 is now ``!any_dirty`` stuck at 0 in ``flush_done`` of channel 6, which is caught, and
+109 is the ingress ``empty`` of channel 2 stuck at 0.
+
+We added these checks:
+
+* ``conflict``, merged writes held. In round r (0 to 3) every channel port holds r + 1 merged writes, and
+  then gets a partial write of the last one's granule followed by one of another granule. The read at the
+  head of the queue must wait until the held write in in-flight place r has been accepted. Merged writes
+  take the lowest free places, so place 2 needs only three of them. The earlier reasoning counted only
+  full writes, which take the highest places.
+* ``conflict``, responses held back. Both ports stream to all channels for 2,000 cycles with
+  ``nocK_rsp_ready`` high in 30% of the cycles, so every response slot fills, and every write must be
+  answered within 400 cycles. The interface leaves the order of a port's responses free, but every write
+  must still get its response, which rules out one that waits for as long as the traffic goes on. On the
+  RTL the oldest answer took 98 cycles, so the limit leaves a factor of four.
+* ``conflict``, reads held. Every channel port holds its reads for 300 cycles, with twelve partial writes
+  queued behind them.
+* ``park``, a clear while draining and while flushing. Writes to channel 4 are held at its port until one
+  stays unanswered, so that it waits in the transport register, and ``POWER_STATUS`` must read draining.
+  Then one write is taken by channel 4 and held at its port, and ``POWER_STATUS`` must read flushing. In
+  both cases a write of 0 must bring back running. The older "park cleared at once" reached neither state,
+  and coverage listed both ``if (!park_request)`` arms of the sequencer as missed.
+* ``latency``, a counter clear. A write clears ``UNCORR_COUNT_1``, and ``UNCORR_COUNT_6`` must keep its
+  value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Caught by
+   * - 3, port 1 always answers from its lowest finished slot
+     - Responses held back. A write in a high slot of port 1 waited 692 cycles for its answer.
+   * - 21, ``upper_busy`` without the transport registers of channels 4 to 7
+     - The clear while draining. ``POWER_STATUS`` reads 0x0A (flushing) while the write is still in the
+       transport register. The data stay right, as found for the park sweep, but the sequencer leaves its
+       drain step too early.
+   * - 96, clock enable of in-flight place 2 of channel 5 inverted
+     - Merged writes held. The place loads the P1 address in every cycle except the one in which it should
+       take the merged write's, so the read goes out early and the data write of 0x0F30082 matches no state
+       of its requests.
 
 .. list-table::
    :header-rows: 1
@@ -416,54 +465,98 @@ same mutants.
      - All modules
      - Control logic
      - Verdict
-   * - Bench before these checks
+     - Time of the check
+   * - 8b73368, bench before the first checks
      - 20 of 30
      - 12 of 20
      - FAIL
-   * - With the new checks
-     - 23 of 30 (26 needed)
-     - 15 of 20 (14 needed)
+     -
+   * - 8b73368, first checks (``top_mutants2``)
+     - 23 of 30
+     - 15 of 20
      - FAIL
+     - 9 min 18 s
+   * - 9272337, bench as committed
+     - 23 of 30
+     - 15 of 20
+     - FAIL
+     - 22 min
+   * - With merged writes and responses held back
+     - 24 of 30
+     - 16 of 20
+     - FAIL
+     - 21 min
+   * - With every check above
+     - 25 of 30 (26 needed)
+     - 16 of 20 (14 needed)
+     - FAIL
+     - 20 min
 
-So the control bar now passes and the bar over all modules still fails. These mutants survive.
+The last round reports::
+
+    fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    pass control: 80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
+
+The bar over all modules still fails by one mutant. These survive, and we found no test within the
+interface that can tell any of them from the RTL.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Reason
-   * - 2, slot valid bits of channel 7 not cleared by reset
-     - Probably no visible change. A line's slot valid bits are cleared whenever the line is allocated, and
-       ``line_present`` is still reset, so a stale bit is never read.
-   * - 3, response pick of port 1 always from the lowest slot
-     - Only the order of a port's finished responses changes, and the interface leaves that order free.
-   * - 8, release step of the wake 2 cycles instead of 4
-     - The specification gives the order of the wake's last steps but no length for the release, so no
-       test from it can tell 2 cycles from 4.
-   * - 15, read enable of a merge macro of channel 3 stuck high
-     - Extra reads of an idle RAM whose data no output uses. The analysis that sets such mutants aside
-       did not finish on the top.
-   * - 21, ``upper_busy`` without the transport registers of channels 4 to 7
-     - As found for the park sweep above, ``flush_done`` cannot rise until such a write has reached its
-       partition, so the park still waits for it.
-   * - 24, partition reset tail of channel 2 stuck low
+   * - 2, slot valid bits of channel 7 not cleared by reset (all modules)
+     - Equivalent. Every read of a line's slot valid bits goes through ``line_present``, a fill buffer entry
+       or a correction in flight, which the reset clears, and allocating a line clears its bits.
+   * - 8, release step of the wake 2 cycles instead of 4 (all modules)
+     - The specification orders the last steps of the wake but gives the release no length. The partition
+       is out of reset before the clamps open in both cases, so only the cycle in which channels 4 to 7
+       start running moves.
+   * - 15, read enable of merge macro 2 of channel 3 stuck high (all modules)
+     - Extra reads of an idle RAM. Its data is used only in R1, where it always comes from the read in R0.
+       The analysis that sets such mutants aside does not finish on the top.
+   * - 24, partition reset tail of channel 2 stuck low (all modules)
      - Keeps the branch clock of channel 2 running. Only power changes.
-   * - 26, pending fills ignored in the quiet flag of channel 2
-     - Quiet feeds ``flush_done``, which channels 0 to 3 never need, and the branch clock enable. We
-       found no sequence in which the clock stops while a fill is outstanding.
-   * - 96, clock enable of in-flight address 2 of channel 5 inverted
-     - Full writes take the highest free entry, so entry 2 needs 14 writes in flight. The held writes in
-       ``conflict`` do not reach it, probably because of the write-queue credits, as in the partition's own
-       check.
-   * - 99, coalescer of channel 6 not reset
-     - The lines left from before the reset hold codes that DRAM would hold anyway, or codes of granules
-       that the reset made undefined. Every write after the reset, including partial writes into those
-       lines, is still answered.
-   * - 102, write-back order of channel 4 updated every cycle
-     - Changes only which dirty line goes back first.
-   * - 103, corrected counter never saturates
+   * - 26, pending fills ignored in the quiet flag of channel 2 (all modules)
+     - Equivalent. A fill is requested only for a new partial entry, whose data read returns after the
+       fill, so the tracker is never empty while a fill is outstanding. Quiet of channel 2 feeds only its
+       idle, since channels 0 to 3 are never flushed.
+   * - 99, slot valid bits of channel 6 not reset (control)
+     - Equivalent, as 2.
+   * - 102, write-back order of channel 4 updated every cycle (control)
+     - Changes only which dirty line goes back first. Every line is still written back.
+   * - 103, corrected counter never saturates (control)
      - Needs 2^32 corrected granules in one channel, and the counters cannot be loaded.
-   * - 105, branch clock of channel 4 held on by ``hold_count``
-     - Keeps the clock running. Only power changes.
+   * - 109, ingress of channel 2 never empty (control)
+     - Holds ``idle`` of channel 2 low, which keeps its branch clock running. Only power changes.
 
-Coverage, gate simulation and the rest of sign-off were not run for these changes.
+Coverage came from the same runs, and passes in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Bench as committed
+     - With the new checks
+   * - Lines
+     - 975 of 989 (98.6%)
+     - 993 of 1,001 (99.2%)
+   * - Branches
+     - 404 of 416 (97.1%)
+     - 409 of 416 (98.3%)
+
+The line count grew with the assertion changes of the later commits. The held reads reach the
+``rd_ready`` stall of the egress, the counter write reaches ``uncorr_clear``, and the park clears reach
+both arms of the sequencer. What stays in ``coverage/uncovered.txt``:
+
+* ``default`` of the state case in ``power_sequencer`` and of both state cases in ``reg_port``. Every state
+  register is reset and no input leads to an unused code, so these could be excluded with that reason.
+* The saturation of ``PARKED_ERRORS`` in ``error_counters``, which needs 2^32 refused writes.
+* The straight-write register of ``order_tracker`` (lines 353, 364 and 365). A straight code-half write
+  that finds the write slot busy is reachable, and the partition's own bench covers it, but no top test
+  fills all 16 code lines first.
+
+The six runs of ``make bench-merge`` pass and take 10.2 s together (park 4.1 s, conflict 2.0 s), against
+7.3 s before and the bench's budget of 20 s. With the new bench, ``--only design,bench`` passes 14 of 14
+and 10 of 10 items (2 min 22 s), and ``--only gatesim`` passes 12 of 12 items on the synthesized and
+routed netlists then in the build folder (4 min 43 s).
