@@ -59,10 +59,11 @@ set port_register_reach 40
 # flow does not repair, put 37 scan-enable pins and a long data net up to 9% over the 320 ps slew limit.
 set slew_margin 20
 set cap_margin 10
-# Hold is padded 4 ps beyond the uncertainty: with the 10 ps of the partition, global routing padded 7,400
-# ports and paths that met hold by under 10 ps.
+# Hold is padded 10 ps beyond the uncertainty, as in the partition. With 4 ps, flat timing of the routed chip
+# read -1.7 ps at FF on paths between partition and top registers, which the partition views, whose insertion
+# delay takes no early derate, read about 10 ps better.
 set setup_margin 10
-set hold_margin 4
+set hold_margin 10
 
 # Routing
 set min_clock_routing_layer M4
