@@ -184,7 +184,7 @@ doc/images/ecc_channel.png: $(CHANNEL_FINAL)/final.odb flow/common/picture.tcl
 	  || { tail -5 $(CHANNEL_FINAL)/readme_picture.log; exit 1; }
 
 .PHONY: readme-picture
-readme-picture: doc/images/ecc_channel.png
+readme-picture: doc/images/ecc_channel.png doc/images/ecc_merge.png
 
 # Floorplan and scan targets of the placed partition
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py $(addprefix --lef ,$(KIT_LEFS)) \
@@ -282,3 +282,10 @@ finish-merge: $(MERGE_FINAL)/final.odb $(MERGE_FINAL)/final.png
 $(MERGE_FINAL)/final.png: $(MERGE_FINAL)/final.odb flow/common/picture.tcl
 	$(picture_env) EXTRA_LEFS=$(CHANNEL_LEF) DEF_FILE=$(MERGE_FINAL)/final.def IMAGE_FILE=$@ \
 	  $(PICTURE_TCL) flow/common/picture.tcl > $(@D)/picture.log 2>&1 || { tail -5 $(@D)/picture.log; exit 1; }
+
+# Picture of the top for the README, committed
+doc/images/ecc_merge.png: $(MERGE_FINAL)/final.odb flow/common/picture.tcl
+	@mkdir -p $(@D)
+	$(picture_env) IMAGE_WIDTH=900 EXTRA_LEFS=$(CHANNEL_LEF) DEF_FILE=$(MERGE_FINAL)/final.def IMAGE_FILE=$@ \
+	  $(PICTURE_TCL) flow/common/picture.tcl > $(MERGE_FINAL)/readme_picture.log 2>&1 \
+	  || { tail -5 $(MERGE_FINAL)/readme_picture.log; exit 1; }
