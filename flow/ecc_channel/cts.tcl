@@ -89,7 +89,7 @@ foreach {wclk rclk} $macro_clock_pins {
   $wclk connect $clock_net
   $rclk connect $clock_net
   set macro_box [[$wclk getInst] getBBox]
-  set step [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -3 * $dbu : 3 * $dbu}]
+  set step [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -$regfile_buffer_offset * $dbu : $regfile_buffer_offset * $dbu}]
   $buffer setLocation [expr {$pin_x + $step}] $pin_y
   $buffer setPlacementStatus PLACED
   incr macro_index

@@ -39,6 +39,9 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L}
 set clock_cluster_size 24
+# Each register file's own clock buffer stands 8 um into the core from its clock pins: 3 um away, by the
+# macro's edge, it read the partition's worst static drop (0.42%, against 0.4%).
+set regfile_buffer_offset 8
 
 # Timing repair
 # Hold is repaired to 10 ps beyond the 8 ps uncertainty, for the few ps that extracted wires and the top's
