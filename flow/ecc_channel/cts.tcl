@@ -64,7 +64,7 @@ while {[llength $nets] > 0} {
 }
 
 set dbu [$block getDbUnitsPerMicron]
-set macro_buffer_master [[ord::get_db] findMaster $clock_root_buffer]
+set macro_buffer_master [[ord::get_db] findMaster $regfile_clock_buffer]
 set macro_index 0
 foreach {wclk rclk} $macro_clock_pins {
   lassign [$wclk getAvgXY] found pin_x pin_y

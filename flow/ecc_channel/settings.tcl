@@ -39,9 +39,10 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L}
 set clock_cluster_size 24
-# Each register file's own clock buffer stands 8 um into the core from its clock pins: 3 um away, by the
-# macro's edge, it read the partition's worst static drop (0.42%, against 0.4%).
-set regfile_buffer_offset 8
+# Each register file's own clock buffer is a BUFx6f 3 um from its clock pins. A BUFx12 read the partition's
+# worst static drop there (0.42%, against 0.4%), and 0.44% when moved 8 um into the core.
+set regfile_clock_buffer BUFx6f_ASAP7_75t_L
+set regfile_buffer_offset 3
 
 # Timing repair
 # Hold is repaired to 10 ps beyond the 8 ps uncertainty, for the few ps that extracted wires and the top's
