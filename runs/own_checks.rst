@@ -358,6 +358,24 @@ No second timer confirms these figures. OpenROAD does not link a design without 
 commands that OpenSTA alone lacks. The typical corner and crosstalk are not timed. Every partition
 instance takes the one partition extraction, so the top's wires over a partition do not couple into it.
 
+Final layout
+~~~~~~~~~~~~
+
+On the layout of the RTL freeze (top finished at 15:04, final partition), with the top's hold margin back at
+10 ps, only the top's port paths still fail, at setup::
+
+    flat: corner check        wns        tns   ends       top partition  crossing      into       out
+    flat: ss     setup      -32.1    -1916.5    218     -32.1      29.8      10.6      89.4      10.6
+    flat: ss     hold        32.7        0.0      0      44.9      32.7      32.8     148.1     165.4
+    flat: ff     setup      148.4        0.0      0     148.4     422.5     226.1     440.0     395.1
+    flat: ff     hold        10.1        0.0      0      13.3      10.1      17.4      63.1      64.0
+
+With a 4 ps hold margin at the top, the run before it read -1.7 ps of hold at FF on 33 paths between
+partition and top registers, which the views had read about 10 ps better. The views carry the partition's
+insertion delay as a fixed arc, without the early derate that its tree takes in flat timing. The failing
+setup paths are those from the isolation flops through the clamps to the ports, as above. The item stays
+open.
+
 Idle power of the routed top
 ----------------------------
 
@@ -429,7 +447,11 @@ Top layout finished    Top cells   Full load   Idle       Idle/full load
 =====================  ==========  ==========  =========  ==============
 12:05                  45,911      101.424 mW  11.071 mW  10.92%
 12:58                  42,821      100.951 mW  10.806 mW  10.70%
+15:04 (final)          51,554      101.845 mW  10.810 mW  10.61%
 =====================  ==========  ==========  =========  ==============
+
+The last row is the layout of the RTL freeze, with the final partition (clock network 32.5 mW at full load
+and 4.4 mW idle, every one of 1,640,781 pins annotated).
 
 A run of the target from a clean folder (on the 12:05 layout) took 11.7 minutes on 4 threads. Copying
 the netlists took 30 s, building the simulation 54 s (3.8 GB) and the workload run 58 s. The four

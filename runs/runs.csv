@@ -35,3 +35,9 @@ merge_route1,2026-12-20,9272337,ecc_merge,detailed route,16.7,0.0,11.9,0,0,48431
 merge_route2,2026-12-20,7e6bb43,ecc_merge,detailed route,19.2,0.0,13.5,0,0,45911,5795.3,"decap fill (91,000 cells), 20% slew margin after sign-off saw 37 scan-enable pins over the slew limit"
 merge_whole1,2026-12-20,7e6bb43,ecc_merge,sign-off (whole),34.8,0.0,12.4,0,3088,45911,5795.3,"SIGNOFF FAIL: gatesim, structure, crossings, ir (VDD_SW 3.27%, VSS 2.71%), drc (M4.W.3), clocks (port skew 61.7 ps), electrical (scan_en slew), levels; power 522.8 mW"
 merge_route3,2026-12-20,90cdbca,ecc_merge,detailed route,10.6,0.0,12.0,0,0,42821,5507.3,"centred bumps, VDD_SW on every switched site, scan_en buffered, isolation flops left in place"
+ch_record2,2026-12-20,ac7cc9c,ecc_channel,sign-off (whole),42.2,0.0,4.0,0,0,46232,7997.8,"SIGNOFF PASS after the first assertion guard; same layout as ch_record1"
+merge_whole2,2026-12-20,ac7cc9c,ecc_merge,sign-off (whole),41.5,0.0,10.7,0,3200,42821,5507.3,"SIGNOFF FAIL: gatesim (tracker assertions before reset), ir (VDD_SW 2.41%), drc (M4.W.3 from two-row vias), clocks (port skew 84.7 ps), electrical (two long wires after route repair); levels and crossings pass"
+ch_ir1,2026-12-20,c2ced63,ecc_channel,sign-off (power and IR),,,,,,46457,8025.8,"one row of cuts under the register-file straps: VSS 0.42% (at most 0.4%)"
+ch_ir2,2026-12-20,d19bb81,ecc_channel,sign-off (power and IR),,,,,,46682,8036.3,"register-file clock buffer 8 um into the core: VDD 0.44%, the buffer's own current"
+ch_record5,2026-12-20,32b7700,ecc_channel,sign-off (whole),37.5,0.0,1.7,0,0,46532,8005.2,"SIGNOFF PASS on the final partition: BUFx6f register-file clock buffers, straps every 0.72 um; power 62.8 mW"
+merge_route_final,2026-12-20,32b7700,ecc_merge,detailed route,7.9,0.0,13.3,0,0,51554,6250.6,"final top: port registers near the mean arrival, hold margin 10 ps; flat timing fails on top port paths only (-32.1 ps)"
