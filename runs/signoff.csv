@@ -18,3 +18,24 @@ ecc_channel,setup_slack_ns,0.037516
 ecc_channel,synth_cells,35622
 ecc_channel,timed_endpoints,52596
 ecc_channel,wire_length_um,376260
+ecc_merge,bench_full_write_latency_cycles,8
+ecc_merge,bench_idle_end_ns,6481
+ecc_merge,bench_idle_start_ns,4981
+ecc_merge,bench_load_end_ns,4462
+ecc_merge,bench_load_granules_per_cycle,0.996
+ecc_merge,bench_load_start_ns,1462
+ecc_merge,bench_partial_granules_per_cycle,0.64
+ecc_merge,bench_partial_granules_per_cycle_latency95,0.6255
+ecc_merge,cell_area_um2,6250.61
+ecc_merge,core_area_um2,164347
+ecc_merge,die_area_um2,164780
+ecc_merge,excepted_endpoints,498
+ecc_merge,exceptions,18
+ecc_merge,hold_slack_ns,0.012793
+ecc_merge,max_delays_ns,1
+ecc_merge,period_ns,1
+ecc_merge,power_mw,523.354
+ecc_merge,setup_slack_ns,0.011968
+ecc_merge,synth_cells,23184
+ecc_merge,timed_endpoints,56996
+ecc_merge,wire_length_um,718524
