@@ -32,7 +32,8 @@ signoff-function:
 	$(SIGNOFF) run signoff/ecc_merge.toml --only lock,design,bench,mutants --out build/signoff/ecc_merge.function
 
 .PHONY: signoff-early
-signoff-early: $(CHANNEL_PLACE)/placed.odb $(MERGE_SYNTH)/synth.v
+# The top names the partition's timing view of each corner, so the early run of the top needs all three.
+signoff-early: $(CHANNEL_PLACE)/placed.odb $(MERGE_SYNTH)/synth.v views-channel
 	$(SIGNOFF) run signoff/ecc_channel.toml --early $(CHANNEL_PLACE)/placed.def
 	$(SIGNOFF) run signoff/ecc_merge.toml --early $(MERGE_SYNTH)/synth.v
 
