@@ -39,6 +39,6 @@ ch_record2,2026-12-20,ac7cc9c,ecc_channel,sign-off (whole),42.2,0.0,4.0,0,0,4623
 merge_whole2,2026-12-20,ac7cc9c,ecc_merge,sign-off (whole),41.5,0.0,10.7,0,3200,42821,5507.3,"SIGNOFF FAIL: gatesim (tracker assertions before reset), ir (VDD_SW 2.41%), drc (M4.W.3 from two-row vias), clocks (port skew 84.7 ps), electrical (two long wires after route repair); levels and crossings pass"
 ch_ir1,2026-12-20,c2ced63,ecc_channel,sign-off (power and IR),,,,,,46457,8025.8,"one row of cuts under the register-file straps: VSS 0.42% (at most 0.4%)"
 ch_ir2,2026-12-20,d19bb81,ecc_channel,sign-off (power and IR),,,,,,46682,8036.3,"register-file clock buffer 8 um into the core: VDD 0.44%, the buffer's own current"
-ch_record5,2026-12-20,32b7700,ecc_channel,sign-off (whole),37.5,0.0,1.7,0,0,46532,8005.2,"SIGNOFF PASS on the final partition: BUFx6f register-file clock buffers, straps every 0.72 um; power 62.8 mW"
+ch_record5,2026-12-20,f915176,ecc_channel,sign-off (whole),37.5,0.0,1.7,0,0,46532,8005.2,"SIGNOFF PASS on the final partition: BUFx6f register-file clock buffers, straps every 0.72 um; power 62.8 mW"
 merge_route_final,2026-12-20,32b7700,ecc_merge,detailed route,7.9,0.0,13.3,0,0,51554,6250.6,"final top: port registers near the mean arrival, hold margin 10 ps; flat timing fails on top port paths only (-32.1 ps)"
 merge_whole3,2026-12-20,32b7700,ecc_merge,sign-off (whole),12.0,0.0,12.8,0,4474,51554,6250.6,"recorded; SIGNOFF FAIL: drc (M4.W.3 at the register files' strap vias, whose M4 pins the merged GDS lacks), electrical (3 pins); mutants open (25 of 30); slack, clocks, IR (1.68/1.95/1.87%), power 523.4 mW, LVS, gatesim, equiv, crossings, levels pass"
