@@ -47,3 +47,39 @@ exceptions and constrained. These failed:
 Mutants stayed at 23 of 30 (needs 26), as listed in the pending file. Record was open: no row yet.
 
 The figures of this run are in ``runs/runs.csv`` as ``merge_whole1``.
+
+merge_whole2
+------------
+
+The second run (commit ac7cc9c) passed structure, crossings, levels, sdc and slack, and failed gatesim (the
+tracker's and coalescer's assertions before any reset, guarded the same way afterwards), IR on VDD_SW
+(2.41%), DRC (3,200 M4.W.3), clocks (port skew 84.7 ps at ``gen_channel[3].u_transport.rd_idle_q``) and
+electrical (two long wires left by the repair after the first route). The fixes were a bump column more over
+the switched region, port registers moved to leaf nets near the mean arrival, repair after the route, and
+the register files' clock buffers made smaller (the partition's IR).
+
+merge_whole3
+------------
+
+The third run (commit 32b7700, ``--record``) gives SIGNOFF FAIL with 26 checks passing::
+
+    PASS  slack        63 of 63 items passed
+    PASS  clocks       24 of 24 items passed
+    PASS  ir           3 of 3 items passed
+    FAIL  electrical   10 of 19 items passed
+            fail slew/func/SS: 3 pins over; worst gen_channel[3].u_transport.data[162]$_DFFE_PP_/D 0.3465 ns (at most 0.32), u_channel_6/scan_en 0.2938 ns (at most 0.2746)
+    FAIL  drc          3 of 4 items passed
+            fail rule/M4.W.3: 4474 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+    OPEN  mutants      1 of 2 items passed
+            fail all: 83.333 % (at least 85), 25 of 30 caught
+
+Setup +12.0 ps and hold +12.8 ps, port skew 32.4 ps, IR 1.68% (VDD_AO), 1.95% (VDD_SW) and 1.87% (VSS),
+power 523.4 mW, of which 502.4 mW is the eight partitions' own runs.
+
+Every M4.W.3 marker has an M4 polygon 0.096 um tall, the enclosure of the vias
+(``via4_5_216_96_1_1``) under the register files' 0.216 um M5 straps. In the partition each of them lands on
+a register file's M4 supply pin, which the partition's DRC adds from the LEF, and the partition's runs are
+clean with two seeds. At the top the register files stay empty cells in the merged GDS, so the enclosure
+stands alone. Two fixes are open: merging the register files' LEF pins into the GDS, or 0.12 um straps
+again with another answer to the partition's IR. The slew misses come from the second detailed route,
+after the last repair.
