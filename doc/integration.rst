@@ -125,9 +125,9 @@ Supplies and bumps
    * - VSS
      - Everything
 
-The block has no switch cell of its own. Bumps sit on a 50 um grid, about 50
-sites over the die. VSS takes half of them everywhere, VDD_SW most of the rest
-over partitions 4 to 7, and VDD_AO the rest. The grid is fed through M8 and M9
+The block has no switch cell of its own. Bumps sit on a 50 um grid, 72 sites
+over the die. VSS takes half of them everywhere, VDD_SW the rest over partitions
+4 to 7, and VDD_AO the rest. The grid is fed through M8 and M9
 only, and nothing else may connect to it. The block's static IR budget is 2.4%
 at peak load from the bumps down (2.0% for the top's grid and 0.4% inside a
 partition), so any drop in the package and board comes on top of it.

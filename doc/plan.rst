@@ -716,9 +716,10 @@ Supply and static IR
 ====================
 
 Bumps on a 50 um grid feed VDD_AO and VSS over the whole block and VDD_SW over
-its region, through M8 and M9 only. VSS takes half the sites everywhere, VDD_SW
-most of the rest over the switched region, and VDD_AO the rest. Each bump is
-modelled as its pad footprint on the M9 straps, not as one point. The switched
+its region, through M8 and M9 only. The grid of 12 by 6 sites is centred on the
+die. VSS takes half the sites everywhere, VDD_SW the rest over the switched
+region, and VDD_AO the rest. Each bump is modelled as its pad footprint, a
+square of 25 um, on the M9 straps, not as one point. The switched
 region is the rectangle over partitions 4 to 7 and has its own VDD_SW straps.
 VDD_AO and VSS straps run over the whole block, so the top's cells in the
 channels and strips of that region stay on VDD_AO.

@@ -496,3 +496,24 @@ The simulation has no delays, so glitches are not counted. They would add to ful
 to idle. Only the typical corner is reported, and leakage, 0.71 mW of the idle figure, grows at a hot
 corner. The partitions' supply stays on throughout the workload, so power switching of channels 4 to 7
 is not part of either window.
+
+
+Targets outside the sign-off command
+------------------------------------
+
+``make check-targets`` (``scripts/check_targets.py``) reads both levels' sign-off reports and routed
+layouts. Static drop is linear in the load current, so each net's drop at 1.25 times peak load is 1.25 times
+the sum of the top's drop to the partition pins and the partition's own. On the final runs
+(``merge_whole3``, ``ch_record5``)::
+
+    pass  static_ir_1p25/VDD_AO: 2.589% at 1.25x load (1.677% top + 0.394% partition, at most 3.0%)
+    pass  static_ir_1p25/VDD_SW: 2.932% at 1.25x load (1.952% top + 0.394% partition, at most 3.0%)
+    pass  static_ir_1p25/VSS: 2.776% at 1.25x load (1.867% top + 0.354% partition, at most 3.0%)
+    pass  slvt_share: 7.5% of 423810 cells (top 7.2%, partition 7.6%; at most 32.0%)
+    pass  channel_width: 9.936 to 9.936 um between partitions (at most 12.0 um)
+    FAIL  partition_utilization: 60.6% routed, 54.6% placed (target 54.0%)
+
+The SLVT count leaves out taps, fillers and decaps, and counts the partition eight times. ``make
+check-fault-targets`` runs the IR part on a top report whose VDD_AO drop is 2.2%, and must see it fail
+(3.19% at 1.25 times the load).
+
