@@ -178,7 +178,8 @@ proc balance_port_registers {limit_ps reach_um} {
     lassign [$inst getLocation] x y
     set best ""
     set best_error [expr {abs($arrival - $reference)}]
-    foreach leaf [dict get $leaves [gate_of_net $net]] {
+    set candidates [expr {[dict exists $leaves [gate_of_net $net]] ? [dict get $leaves [gate_of_net $net]] : {}}]
+    foreach leaf $candidates {
       lassign $leaf candidate leaf_x leaf_y leaf_arrival
       if {abs($leaf_x - $x) + abs($leaf_y - $y) > $reach_um * $dbu} {
         continue
