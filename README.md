@@ -38,8 +38,9 @@ die is 61.776 x 241.650 um with 7,213.8 um2 of placed standard cells (54.6% of t
 files), and the top die is 574.128 x 287.010 um with eight partitions in a row and 9.936 um channels. The
 outline is fixed from these.
 
-The figures below come from the sources of commit `32b7700` (the partition's run `ch_record5` ran on
-`f915176`, whose design files are the same) and the runs named in the last column, which are recorded in
+The figures below come from the sources of commit `f7ed660`: the top's layout was built from them, its
+sign-off run `merge_whole3` ran on `32b7700` with that layout, and the partition's run `ch_record5` on
+`f915176`, whose partition files are the same and the runs named in the last column, which are recorded in
 [runs/](runs/), with sign-off excerpts in [runs/signoff_top.rst](runs/signoff_top.rst).
 
 ## Targets and results
