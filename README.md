@@ -40,7 +40,7 @@ outline is fixed from these.
 
 The figures below come from the sources of commit `f7ed660`: the top's layout was built from them, its
 sign-off run `merge_whole3` ran on `32b7700` with that layout, and the partition's run `ch_record5` on
-`f915176`, whose partition files are the same and the runs named in the last column, which are recorded in
+`f915176`, whose partition files are the same. The runs named in the last column are recorded in
 [runs/](runs/), with sign-off excerpts in [runs/signoff_top.rst](runs/signoff_top.rst).
 
 ## Targets and results
