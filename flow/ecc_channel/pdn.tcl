@@ -29,3 +29,49 @@ add_pdn_connect -grid register_files -layers {M4 M5} -max_rows 1 -max_columns 2
 add_pdn_connect -grid register_files -layers {M5 M6}
 
 pdngen
+
+# Register-file pin vias
+# pdngen sizes each via's M4 landing to the register file's pin, 0.096 um high. That is an even multiple of
+# the 24 nm minimum, which M4.W.3 allows only where it merges with the pin, and the kit's register files have
+# no layout to carry one. Every such via is swapped for one with a 0.072 um landing centred in the pin, which
+# is legal on its own and keeps the cut, so the drop does not change.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set pin_landing [expr {round(0.096 * $dbu)}]
+set odd_landing [expr {round(0.072 * $dbu)}]
+set replaced [dict create]
+foreach via [$block getVias] {
+  if {[$via getViaGenerateRule] eq "NULL" || [[$via getBottomLayer] getName] ne "M4"} {
+    continue
+  }
+  set params [$via getViaParams]
+  if {[$params getYCutSize] + 2 * [$params getYBottomEnclosure] != $pin_landing} {
+    continue
+  }
+  set name [string map {_96_ _72_} [$via getName]]
+  set narrow [odb::dbVia_create $block $name]
+  $narrow setViaGenerateRule [$via getViaGenerateRule]
+  $params setYBottomEnclosure [expr {($odd_landing - [$params getYCutSize]) / 2}]
+  $narrow setViaParams $params
+  dict set replaced [$via getName] $narrow
+}
+set swapped 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL" || ![dict exists $replaced [[$box getBlockVia] getName]]} {
+        continue
+      }
+      set narrow [dict get $replaced [[$box getBlockVia] getName]]
+      lassign [$box getViaXY] x y
+      set shape [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $wire $narrow $x $y $shape
+      incr swapped
+    }
+  }
+}
+puts "register-file pin vias: $swapped swapped to a 0.072 um M4 landing"
