@@ -32,9 +32,10 @@ if {![info exists ::no_port_drivers]} {
 }
 
 # Every port
-# The top gives its own ports 40% of the shift period, and its buffers and wires take 100 ps more.
+# The top gives its own ports 40% of the shift period, and its buffers and wires take 100 ps more. Every input
+# comes from a top port or register at least 10 ps after the partition's mean arrival, as in the func mode.
 set core [at_mean_arrival clk]
 set_input_delay {*}$core -max 4100 [all_inputs -no_clocks]
-set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
+set_input_delay {*}$core -min 10 [all_inputs -no_clocks]
 set_output_delay {*}$core -max 4100 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]

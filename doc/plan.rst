@@ -797,6 +797,16 @@ the core. The six macros take 1,451.3 um2 (five of 8.36 x 28.0 um and one of
 
    7,125.5 + 0.0048 A = 0.54 (A - 1,451.3),  so A = 14,779 um2.
 
+The 54% is the placed figure: cells and taps after placement and its
+electrical repair, before the clock tree and hold repair. The outline has to
+be fixed before the tree and the hold padding exist, so it is sized on the
+first placement, and the tree, hold buffers and routing repairs then add about
+six points by the routed database. The utilization check judges the placed
+figure and prints the routed one beside it. It holds the placed figure to
+within one point of 54%, because the outline moves in steps of 0.432 um of
+width (0.7% of the core) and the outline goal of 15,000 um2 allows no further
+step.
+
 The die is to be 2:1 with eight partitions in one row. With channels of
 9.936 um, 5.184 um at each end and 45.36 um of strips, a partition of width w
 gives a die of 8w + 79.92 by h + 45.36, so 2:1 needs h = 4w - 5.4. With the
@@ -968,6 +978,44 @@ choice. A change of these inputs therefore takes effect one cycle later.
 Budgets count from the mean clock arrival at the registers. The top's ports
 are driven by ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF. Both levels use an
 uncertainty of 30 ps for setup and 8 ps for hold, and 5% OCV.
+
+Hold budgets of the partition
+-----------------------------
+
+The table above gives the maximum delays. The minimum delays of the top's own
+ports stay at 0 ps, since the specification states no neighbour's minimum.
+The partition's minimum input delays are derived from what drives them at the
+top, at FF with the early derate, because that is where hold binds:
+
+* The top clocks every partition's flops ahead of its own. The balance step
+  after the tree moves a partition's clock pin up the tree until its flops
+  (the pin's arrival plus the fast view's shortest insertion) are at least
+  15 ps ahead of the mean arrival at the top's flops.
+* The top's own flops spread from 11.1 ps before that mean to 34.6 ps after it,
+  and those that drive the request and control inputs were measured 12.2 to
+  43.5 ps after the partitions' flops (routed top of ``merge_whole3``).
+* The fastest flop of the kit at FF (``DFFHQNx1`` in SLVT) has a clock-to-output
+  delay of 22.3 ps, or 21.1 ps with the early derate.
+
+A request or control input (``req_*``, ``cfg_*``, ``flush``, ``rd_idle``,
+``rst_n``) therefore changes no earlier than 15 - 11.1 + 21.1 = 25.0 ps after the
+partition's mean arrival, and takes a minimum input delay of 20 ps, which
+leaves 5 ps for the difference between flat timing and the views. A channel
+input (``wr_ready``, ``rd_ready``, ``rsp_*``) and ``scan_in`` come from the top's
+ports, whose minimum is 0 ps at the top's reference, so at least 15 ps after
+the partition's flops at FF. At SS the balance is looser (partition flops up
+to 4.3 ps after the top's mean in ``merge_whole3``), and the top's input buffer
+and wire make up for it, so these inputs take 10 ps. In the shift mode every
+input takes 10 ps.
+
+The outputs keep a minimum output delay of 0 ps. The top's registers and
+ports that take them are clocked 38 to 57 ps after the partition's flops at FF
+(measured on ``merge_whole3``), so the top needs these outputs held longer
+than 0 ps gives. That hold is padded at the top, where each instance's own
+offset is known, rather than inside the partition, where it would be padded
+eight times for the worst instance. The measured figures above come from
+``make report-port-offsets`` on the routed top, and the flat hold check of the
+routed chip at FF and SS proves the budgets (Verification, Flat timing).
 
 
 Targets
