@@ -54,12 +54,16 @@ endef
 .PHONY: check-scan-top-netlist check-scan-shift-top check-fault-scan-top
 
 # Netlists for simulation, with the switched partitions of the top wrapped
+# The synthesized netlists by default; make signoff gives the routed ones.
+CHECK_CHANNEL_NETLIST ?= $(CHANNEL_SYNTH)/synth.v
+CHECK_MERGE_NETLIST ?= $(MERGE_SYNTH)/synth.v
+
 check-netlists:
-	$(call need_netlist,$(CHANNEL_SYNTH)/synth.v)
-	$(call need_netlist,$(MERGE_SYNTH)/synth.v)
+	$(call need_netlist,$(CHECK_CHANNEL_NETLIST))
+	$(call need_netlist,$(CHECK_MERGE_NETLIST))
 	@mkdir -p $(CHECKS)/netlist
-	python3 scripts/sim_netlist.py $(CHANNEL_SYNTH)/synth.v $(CHECKS)/netlist/ecc_channel.v
-	python3 scripts/sim_netlist.py $(MERGE_SYNTH)/synth.v $(CHECKS)/netlist/ecc_merge.v $(SWITCHED)
+	python3 scripts/sim_netlist.py $(CHECK_CHANNEL_NETLIST) $(CHECKS)/netlist/ecc_channel.v
+	python3 scripts/sim_netlist.py $(CHECK_MERGE_NETLIST) $(CHECKS)/netlist/ecc_merge.v $(SWITCHED)
 
 # Isolation
 check-isolation: check-isolation-rtl check-isolation-netlist
@@ -374,3 +378,14 @@ check-fault-idle-power: $(IDLE_POWER)/windows.txt
 	@mkdir -p $(CHECK_FAULTS)
 	$(call expect_failure,idle_power,$(MAKE) --no-print-directory check-idle-power IDLE_POWER_RUN=$(CHECK_FAULTS)/idle_power \
 	  IDLE_POWER_WINDOWS=tests/cases/idle_power_loaded.windows,of full load$(comma) above)
+
+# Earliest arrival at the partitions' inputs and latest hold need at their outputs in the routed top, at FF, from
+# which the partition's minimum port delays are derived
+.PHONY: report-port-offsets
+report-port-offsets: | $(SLOW_CELL_LIBS) $(FAST_CELL_LIBS)
+	@test -f $(MERGE_FINAL)/final.odb || { echo "$(MERGE_FINAL)/final.odb is missing: build it first"; exit 1; }
+	@mkdir -p $(CHECKS)/offsets
+	@$(merge_env) ROUTED_DB=$(MERGE_FINAL)/final.odb SPEF=$(MERGE_FINAL)/final.spef \
+	  $(LAYPNR) -no_splash -exit scripts/partition_port_offsets.tcl > $(CHECKS)/offsets/offsets.log 2>&1 \
+	  || { tail -5 $(CHECKS)/offsets/offsets.log; exit 1; }
+	@grep -h '^offsets:' $(CHECKS)/offsets/offsets.log
