@@ -211,6 +211,7 @@ MERGE_PLACE := build/ecc_merge/place
 MERGE_CTS := build/ecc_merge/cts
 MERGE_GLOBAL := build/ecc_merge/global_route
 MERGE_ROUTE := build/ecc_merge/route
+MERGE_ECO := build/ecc_merge/eco
 MERGE_FINAL := build/ecc_merge/final
 MERGE_NETLIST ?= $(MERGE_SYNTH)/synth.v
 MERGE_LAYOUT_SDC := constraints/ecc_merge.func.sdc
@@ -256,7 +257,8 @@ $(eval $(call merge_stage,$(MERGE_PLACE),$(MERGE_FLOORPLAN)/floorplan.odb,place,
 $(eval $(call merge_stage,$(MERGE_CTS),$(MERGE_PLACE)/placed.odb,cts,cts.odb,PLACED_DB,^tree:\|^setup WNS\|utilization))
 $(eval $(call merge_stage,$(MERGE_GLOBAL),$(MERGE_CTS)/cts.odb,global_route,global.odb,CTS_DB,^global route:\|^setup WNS\|utilization\|overflow))
 $(eval $(call merge_stage,$(MERGE_ROUTE),$(MERGE_GLOBAL)/global.odb,route,routed.odb,GLOBAL_DB,^route:\|^setup WNS\|utilization))
-$(eval $(call merge_stage,$(MERGE_FINAL),$(MERGE_ROUTE)/routed.odb,finish,final.odb,ROUTED_DB,^setup WNS\|utilization\|PSM-0040))
+$(eval $(call merge_stage,$(MERGE_ECO),$(MERGE_ROUTE)/routed.odb,eco,eco.odb,ROUTED_DB,^eco:\|^setup WNS\|utilization))
+$(eval $(call merge_stage,$(MERGE_FINAL),$(MERGE_ECO)/eco.odb,finish,final.odb,ROUTED_DB,^setup WNS\|utilization\|PSM-0040))
 
 # The top's GDS takes the partition's GDS for its eight instances.
 MERGE_GDS_INPUTS = $(MERGE_FINAL)/final.def flow/common/merge_gds.py $(KIT_LEFS) $(CHANNEL_LEF) $(CHANNEL_FINAL)/final.gds \
@@ -271,12 +273,13 @@ $(MERGE_FINAL)/final.gds: $(MERGE_FINAL)/gds.sha256
 	mv $@.part $@
 	@grep -h "^gds:" $(@D)/gds.log
 
-.PHONY: place-merge cts-merge global-route-merge route-merge finish-merge gds-merge
+.PHONY: place-merge cts-merge global-route-merge route-merge eco-merge finish-merge gds-merge
 gds-merge: $(MERGE_FINAL)/final.gds
 place-merge: $(MERGE_PLACE)/placed.odb
 cts-merge: $(MERGE_CTS)/cts.odb
 global-route-merge: $(MERGE_GLOBAL)/global.odb
 route-merge: $(MERGE_ROUTE)/routed.odb
+eco-merge: $(MERGE_ECO)/eco.odb
 finish-merge: $(MERGE_FINAL)/final.odb $(MERGE_FINAL)/final.png
 
 $(MERGE_FINAL)/final.png: $(MERGE_FINAL)/final.odb flow/common/picture.tcl

@@ -19,8 +19,46 @@ stitch_top_chains [expr {8 * $channel_chains}] $top_chains $scan_max_chain_lengt
   $result_dir/scan_chains.txt
 global_connect
 
+# Isolation flops beside their clamps
+# Each switched partition's isolation flop drives its 350 or so clamps in the south strip. Left to the placer,
+# one of them went to the sequencer in the north strip, and the tree across the die then took the clamp paths
+# to the ports 32 ps past their budget. Each flop is held at its clamps' centre during timing-driven placement,
+# so the long wire falls on its input, which has the whole cycle.
+set isolation_flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_power_sequencer\.iso_en\\?\[(\d)\\?\]\$_DFF} [$inst getName] -> bit]} {
+    dict set isolation_flops [expr {$bit + 4}] $inst
+  }
+}
+if {[dict size $isolation_flops] != [llength $switched_partitions]} {
+  error "found [dict size $isolation_flops] isolation flops for [llength $switched_partitions] switched partitions"
+}
+dict for {channel flop} $isolation_flops {
+  set x 0
+  set y 0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match "u_clamp_$channel.*" [$inst getName]]} {
+      lassign [$inst getLocation] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no clamps of channel $channel"
+  }
+  $flop setLocation [expr {$x / $count}] [expr {$y / $count}]
+  $flop setPlacementStatus FIXED
+  puts [format "isolation: [$flop getName] at %.2f %.2f um beside %d clamps" [expr {$x / $count / 1000.0}] \
+    [expr {$y / $count / 1000.0}] $count]
+}
+
 # Timing-driven placement
 global_placement -timing_driven -skip_initial_place -density $placement_density
+dict for {channel flop} $isolation_flops {
+  $flop setPlacementStatus PLACED
+}
 
 # Port buffers, electrical repair and legalization
 # Every port that switches gets a buffer of its own, so that the pads and the partitions each see one known cell.
