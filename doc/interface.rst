@@ -246,6 +246,21 @@ Partition N's scan chains are ``scan_in[N*C +: C]`` and ``scan_out[N*C +: C]``
 with C = ``CHANNEL_SCAN_CHAINS``, and the top's own chains take the last
 ``TOP_SCAN_CHAINS`` bits.
 
+Port timing reference
+=====================
+
+Every input and output delay of the top counts from one clock arrival: that of
+the top's own register nearest the mean arrival over the top's own registers
+that the clock reaches on its rising edge, taken at every corner. For ``clk``
+these are the core registers of the top level, and for ``reg_clk`` the
+register port's. The registers inside the partitions never count, because the
+top sees each partition as a block through its timing view, and a partition's
+own budgets count from its own registers in the same way. Sign-off timing with
+the partitions' views and the flat timing check of the routed chip use this
+one reference, so that a budget means the same in both. A neighbour that
+launches into or captures from the block must balance its registers to this
+arrival. The budgets themselves are listed in the plan (Port budgets).
+
 
 Channel partition ports
 =======================

@@ -134,8 +134,47 @@ if {[llength $missing] > 0 || $partial_count > 0} {
 # Constraints
 # The partition's own constraints give its register files 10% in place of the top's 5%, which a flat
 # session must repeat, since the top's constraints have no such cells.
+# The port budgets count from the register nearest the mean clock arrival over the top's own registers, as the
+# interface specification states. The partitions are blocks to the top's constraints, so their registers never
+# count there. Read flat, they would outnumber the top's eighteen to one and move the reference, so the
+# constraints' reference is taken here over the same registers as with the views.
+proc top_mean_arrival {clock} {
+  set gaps [dict create]
+  dict for {corner pins} [::clock_arrival::sinks $clock] {
+    set top_pins [dict filter $pins script {pin time} {expr {![string match u_channel_* [get_full_name $pin]]}}]
+    if {[dict size $top_pins] == 0} {
+      error "no register of the top on $clock at $corner"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $top_pins]] / [dict size $top_pins]}]
+    dict for {pin time} $top_pins {
+      dict lappend gaps $pin [expr {abs($time - $mean)}]
+    }
+  }
+  if {[dict size $gaps] == 0} {
+    error "no clock arrival on $clock"
+  }
+  set ranked {}
+  dict for {pin values} $gaps {
+    lappend ranked [list [tcl::mathfunc::max {*}$values] [get_full_name $pin] $pin]
+  }
+  set chosen [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0]
+  puts [format "$::label: $clock budgets count from %s, %.1f ps from the mean of the top's registers" [lindex $chosen 1] \
+    [lindex $chosen 0]]
+  return [list -clock $clock -reference_pin [lindex $chosen 2]]
+}
+set handle [open $::env(SDC)]
+set constraints [read $handle]
+close $handle
+set references [regsub -all {\[at_mean_arrival } $constraints {[top_mean_arrival } constraints]
+if {$references == 0} {
+  error "the constraints take no budget from at_mean_arrival"
+}
+set handle [open $result_dir/constraints.sdc w]
+puts $handle $constraints
+close $handle
+
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_sdc $result_dir/constraints.sdc
 set_propagated_clock [all_clocks]
 if {$channel_views eq ""} {
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
