@@ -8,7 +8,10 @@ import sys
 IR_LIMIT_PCT = 3.0
 IR_LOAD_FACTOR = 1.25
 SLVT_LIMIT_PCT = 32.0
+# The target is the placed figure, before the tree and hold repair, which the outline is sized on. It is held to
+# one point, because the outline moves in steps of 0.7% of the core.
 UTILIZATION_TARGET_PCT = 54.0
+UTILIZATION_TOLERANCE_PCT = 1.0
 CHANNEL_LIMIT_UM = 12.0
 PARTITIONS = 8
 SWITCHED = {4, 5, 6, 7}
@@ -161,8 +164,9 @@ def main():
     if "utilization" in wanted:
         placed = metric(args.placed_metrics, "utilization_pct")
         routed = metric(args.routed_metrics, "utilization_pct")
-        results.append(("partition_utilization", routed <= UTILIZATION_TARGET_PCT,
-                        f"{routed:.1f}% routed, {placed:.1f}% placed (target {UTILIZATION_TARGET_PCT}%)"))
+        results.append(("partition_utilization", abs(placed - UTILIZATION_TARGET_PCT) <= UTILIZATION_TOLERANCE_PCT,
+                        f"{placed:.1f}% placed (target {UTILIZATION_TARGET_PCT:.0f} +- {UTILIZATION_TOLERANCE_PCT:.0f}%), "
+                        f"{routed:.1f}% routed"))
 
     for name, passed, text in results:
         print(f"{'pass' if passed else 'FAIL'}  {name}: {text}")
