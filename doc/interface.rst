@@ -678,6 +678,11 @@ get the core reset through one more register at the top, so the channel ports
 It must stay low for at least four cycles of its running clock. No port accepts
 a transfer while the logic behind it is in reset.
 
+At power-up every output is undefined until its reset has been clocked in,
+which that minimum length covers. The outputs of channels 4 to 7 are the
+exception. While ``rst_n`` and ``pwr_sw_good`` are both low and ``test_mode`` is
+0, they are 0 without a clock.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 40 40
