@@ -3,134 +3,808 @@ Integration notes
 =================
 
 ``ecc_merge`` sits between the NoC and the eight LPDDR5X channel controllers
-and keeps their inline ECC codes current. It is a hard block of about
-500 x 250 um in ASAP7, with the NoC ports on its north edge, the channel ports
-on its south edge in channel order from west to east, and the register port,
-the core reset and the PMIC signals on its west edge. Channels 4 to 7 sit on
-their own supply, VDD_SW, which the PMIC switches. The ports, the registers
-and every ordering rule are given in the interface specification. These notes
-list what the chip must provide.
+and keeps their inline ECC codes current. It is a hard block in ASAP7 at
+1.0 GHz, with the NoC ports on its north edge, the channel ports on its south
+edge and the register port, the resets and the PMIC signals on its west edge.
+Inside it, the channel partition ``ecc_channel`` is placed eight times in a row
+(``u_channel_0`` to ``u_channel_7``, in channel order from west to east).
+Channels 4 to 7 sit on their own supply, VDD_SW, which the PMIC switches off
+while software has them parked.
+
+The ports, the registers and every ordering rule are given in the interface
+specification, and the park and wake steps in the specification (section Power
+intent). These notes add what the chip must provide around the block. The
+layout figures come from the top's final layout run ``merge_route_final``
+(commit 32b7700) and its sign-off run ``merge_whole3``, and the partition's
+from its sign-off run ``ch_record5``. Each figure names its run, because all of
+them will be measured again after the closure runs.
 
 
-Clocks and resets
-=================
+Outline
+=======
+
+.. list-table:: Outline (floorplan of ``merge_route_final``)
+   :header-rows: 1
+
+   * - Item
+     - Size or place
+   * - Die
+     - 574.128 x 287.010 um (164,780 um2), origin at the south-west corner
+   * - Core
+     - 0.216 um in from the west and east edges, 0.270 um from the north and
+       south edges
+   * - Partition ``u_channel_N``
+     - 61.776 x 241.650 um, lower left corner at x = 5.184 + 71.712 N um,
+       y = 10.260 um
+   * - Channels between partitions
+     - 9.936 um
+   * - South strip
+     - 10.26 um high, with the channel port buffers and the clamps of
+       channels 4 to 7
+   * - North strip
+     - 35.10 um high, with the NoC input registers, the distributor, the
+       transport registers, the counters, the sequencer and the register port
+
+The top routes its signals on M2 to M7, and its supply grid uses every layer up
+to M9. No tracks are reserved over the block for the chip's own wires.
+
+
+Pins
+====
+
+Every signal pin touches the die edge. North and south pins are on M3
+(0.018 x 0.037 um) and M5 (0.024 x 0.084 um), west pins on M4
+(0.084 x 0.024 um) and M6 (0.069 x 0.032 um), and the east edge has none. The
+positions below are those of the routed DEF of ``merge_route_final``. Only
+``clk`` is fixed by the floorplan, and the pin placer may move the others
+along their edges in a later layout.
+
+.. list-table:: Pins by edge (routed DEF of ``merge_route_final``, in um)
+   :header-rows: 1
+   :widths: 10 42 10 38
+
+   * - Edge
+     - Ports
+     - Pins
+     - Position
+   * - North
+     - ``noc0_*`` and ``noc1_*``, interleaved
+     - 676
+     - x 217.881 to 326.220
+   * - North
+     - ``clk``
+     - 1
+     - x 287.052 (middle of the edge)
+   * - North
+     - ``scan_en``, ``test_mode``
+     - 2
+     - x 288.492 and 351.276
+   * - North
+     - ``scan_in`` and ``scan_out`` [54 N to 54 N + 53] of partition N
+     - 108 each
+     - above partition N
+   * - North
+     - ``scan_in[432]`` to ``scan_in[443]``
+     - 12
+     - x 572.556 to 573.057 (east end)
+   * - North
+     - ``scan_in[444]`` to ``scan_in[457]``
+     - 14
+     - x 1.017 to 1.548 (west end)
+   * - North
+     - ``scan_out[432]`` to ``scan_out[457]``
+     - 26
+     - x 248.121 to 251.865
+   * - South
+     - ``ch0_*``
+     - 617
+     - x 7.785 to 64.377
+   * - South
+     - ``ch1_*``
+     - 617
+     - x 79.497 to 136.089
+   * - South
+     - ``ch2_*``
+     - 617
+     - x 151.209 to 207.801
+   * - South
+     - ``ch3_*``
+     - 617
+     - x 222.921 to 279.513
+   * - South
+     - ``ch4_*``
+     - 617
+     - x 295.209 to 350.721
+   * - South
+     - ``ch5_*``
+     - 617
+     - x 366.921 to 422.700
+   * - South
+     - ``ch6_*``
+     - 617
+     - x 438.705 to 494.361
+   * - South
+     - ``ch7_*``
+     - 617
+     - x 507.177 to 566.145
+   * - West
+     - ``pwr_sw_idle``, ``pwr_sw_good``, ``rst_n``, ``irq``
+     - 4
+     - y 260.844, 262.284, 263.148 and 266.412
+   * - West
+     - ``reg_clk``, ``reg_rst_n``
+     - 2
+     - y 268.524 and 269.100
+   * - West
+     - ``reg_req``, ``reg_ack``, ``reg_write``, ``reg_addr``,
+       ``reg_wdata``, ``reg_rdata``, ``reg_error``
+     - 76
+     - y 251.916 to 285.968
+
+The block has 6,613 signal pins, 1,595 on the north edge, 4,936 on the south
+edge and 82 on the west edge. Each channel's pins lie under its own partition,
+and each partition's scan pins above it, so a chain's result can be read per
+instance.
+
+
+Supplies and bumps
+==================
+
+.. list-table:: Supplies
+   :header-rows: 1
+
+   * - Supply
+     - Domain
+     - Feeds
+   * - VDD_AO
+     - ``PD_AO``
+     - The top's logic, the clamps, the sequencer and ``u_channel_0`` to
+       ``u_channel_3``
+   * - VDD_SW
+     - ``PD_SW``
+     - ``u_channel_4`` to ``u_channel_7``, switched by the PMIC
+   * - VSS
+     - both
+     - Everything
+
+Both supplies run at the same voltage, 0.70 V nominal. The timing views are
+characterized at SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C (partition
+views read by ``merge_whole3``). The block has no switch cell and no level
+shifter, so VDD_SW must be at the level of VDD_AO whenever it is on, and it must
+never be on while VDD_AO is off.
+
+The bumps sit on a grid of 12 by 6 sites at a 50 um pitch, centred on the die,
+at x = 12.064 + 50 i and y = 18.505 + 50 j um. VSS takes every second site, so
+each supply bump has ground bumps on all four sides. The other sites over the
+rectangle of partitions 4 to 7 (x 292.032 to 568.944, y 10.260 to 251.910 um)
+are VDD_SW, and the rest are VDD_AO. That gives 36 VSS, 21 VDD_AO and 15 VDD_SW
+bumps (bump table of ``merge_route_final``).
+
+.. list-table:: Bump map, north at the top (G = VSS, A = VDD_AO, S = VDD_SW)
+   :header-rows: 1
+
+   * - y, x (um)
+     - 12
+     - 62
+     - 112
+     - 162
+     - 212
+     - 262
+     - 312
+     - 362
+     - 412
+     - 462
+     - 512
+     - 562
+   * - 268.505
+     - A
+     - G
+     - A
+     - G
+     - A
+     - G
+     - A
+     - G
+     - A
+     - G
+     - A
+     - G
+   * - 218.505
+     - G
+     - A
+     - G
+     - A
+     - G
+     - A
+     - G
+     - S
+     - G
+     - S
+     - G
+     - S
+   * - 168.505
+     - A
+     - G
+     - A
+     - G
+     - A
+     - G
+     - S
+     - G
+     - S
+     - G
+     - S
+     - G
+   * - 118.505
+     - G
+     - A
+     - G
+     - A
+     - G
+     - A
+     - G
+     - S
+     - G
+     - S
+     - G
+     - S
+   * - 68.505
+     - A
+     - G
+     - A
+     - G
+     - A
+     - G
+     - S
+     - G
+     - S
+     - G
+     - S
+     - G
+   * - 18.505
+     - G
+     - A
+     - G
+     - A
+     - G
+     - A
+     - G
+     - S
+     - G
+     - S
+     - G
+     - S
+
+A bump's pad is taken as a square of 25 um on the M9 straps under it, and the
+block's supply pins are the parts of those straps inside the square: 63 shapes
+of VDD_AO, 42 of VDD_SW and 108 of VSS, each 2.0 x 25.0 um on M9 (routed DEF of
+``merge_route_final``). The grid is fed at the bumps and nowhere else.
+
+M8 and M9 carry straps of VDD_AO, VSS and VDD_SW side by side over the whole
+block, 2.0 um wide and 1.0 um apart in groups of three at a pitch of 9.0 um,
+with M9 vertical. M7 carries the same three nets in straps of 0.544 um at a
+group pitch of 10.8 um, and each partition joins its M6 pins to the M7 straps of
+its own net. The strips have M1 and M2 rails and M5 and M6 straps of VDD_AO and
+VSS. Note that the top's cells in the strips over the switched region stay on
+VDD_AO.
+
+.. list-table:: Static IR drop at peak load, with ideal supplies at the bumps
+   :header-rows: 1
+
+   * - Net
+     - Top, bumps to partition pins (``merge_whole3``)
+     - Inside a partition (``ch_record5``)
+     - Both at 1.25 x peak load (``make check-targets`` on those runs)
+   * - VDD_AO
+     - 1.68% (11.7 mV)
+     - 0.394%
+     - 2.59%
+   * - VDD_SW
+     - 1.95% (13.7 mV)
+     - 0.394%
+     - 2.93%
+   * - VSS
+     - 1.87% (13.1 mV)
+     - 0.354%
+     - 2.78%
+
+The requirement is at most 3% at 1.25 times peak load, from the bumps down.
+Any drop in the package and the board comes on top of these figures.
+
+.. list-table:: Power at TT (estimates, see Limits of the figures)
+   :header-rows: 1
+
+   * - Case
+     - Power
+     - Source
+   * - Peak load, whole block
+     - 523.4 mW
+     - ``merge_whole3``, workload run of the top bench
+   * - One partition at peak load
+     - 62.8 mW, of which 45.2 mW in its register files
+     - ``ch_record5``
+   * - VDD_SW at peak load
+     - 251.2 mW
+     - four partitions of ``ch_record5``
+   * - VDD_AO at peak load
+     - 272.2 mW
+     - ``merge_whole3`` less the VDD_SW share
+   * - Idle with both clocks running, standard cells only
+     - 10.81 mW (10.61% of their 101.85 mW at full load)
+     - ``make check-idle-power`` on the final layouts
+
+Power with channels 4 to 7 parked has not been measured.
+
+
+Clocks
+======
+
+``clk`` (1.0 GHz) clocks the top's registers and, through one branch clock gate
+each, the eight partitions. The channel controllers' ports run on ``clk`` as
+well. ``reg_clk`` (200 MHz at most) clocks the register port's front end and
+has no required relation to ``clk``. Both are characterized as driven by
+``BUFx4_ASAP7_75t_R``.
+
+The insertion delay of each clock is its mean arrival over the top's own
+registers (5,769 of them). The partitions count as macros in that mean. The
+top's tree clocks their ``clk`` pins about 300 ps ahead, so that their own
+trees bring their flops level with the top's, within -37 to +4 ps of the top's
+mean at the clock tree stage of ``merge_route_final``.
+
+.. list-table:: Clock insertion delay (sign-off ``merge_whole3``)
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Mean arrival SS
+     - TT
+     - FF
+     - Port registers' spread from the mean, SS / TT / FF
+   * - ``clk``
+     - north, x 287.052 um, M5
+     - 536.3 ps
+     - 396.2 ps
+     - 317.3 ps
+     - 32.4 / 22.5 / 16.7 ps over 1,646 registers
+   * - ``reg_clk``
+     - west, y 268.524 um, M4
+     - 296.6 ps
+     - 222.5 ps
+     - 180.6 ps
+     - 1.8 / 3.1 / 3.7 ps over 70 registers
+
+The SoC must balance each clock at its pin. In the SoC's tree the pin is one
+sink with the insertion delay above, so the edge reaches the block's registers
+at the same time as it reaches the SoC's registers that drive and capture the
+block's ports. For example, at SS the SoC delivers the ``clk`` edge to the pin
+536.3 ps before it reaches those registers. Sign-off allows the port registers
+50 ps from the mean, and the worst clock-pin slew in the top is 26.4 ps at TT
+(``merge_whole3``).
+
+
+Port budgets
+============
+
+The budgets count from the register nearest the mean clock arrival over the
+top's own registers, where the partitions are macros and do not count. The
+constraints pick that register at each corner after the clock tree is built,
+and an input delay of 450 ps means that the input reaches the pin 450 ps after
+the clock edge reaches that register. The SoC's own registers at these ports
+must therefore be balanced to that arrival, as given under Clocks. Any
+difference between the two arrivals comes out of one side's budget. Sign-off
+times each corner in a session of its own, so each corner has its own reference
+register.
+
+.. list-table:: Reference registers in ``merge_whole3``
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``
+     - ``reg_clk``
+   * - SS
+     - ``gen_port[0].u_response.done_mask[13]``
+     - ``u_reg_port.reg_rdata[27]``
+   * - TT
+     - ``gen_channel[1].u_transport.strb[9]``
+     - ``u_reg_port.hold_write``
+   * - FF
+     - ``gen_port[1].u_ingress.skid_data[123]``
+     - ``u_reg_port.reg_rdata[0]``
+
+.. list-table:: Port budgets in the functional modes
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - Ports
+     - Clock
+     - SoC's share, inputs
+     - SoC's share, outputs
+   * - ``nocK_*``
+     - ``clk``
+     - 450 ps
+     - 450 ps
+   * - ``chN_*``
+     - ``clk``
+     - 500 ps
+     - 500 ps
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``,
+       ``reg_rdata``, ``reg_error``
+     - ``reg_clk``
+     - 2.0 ns
+     - 2.0 ns
+   * - ``pwr_sw_idle``, ``irq``
+     - ``clk``
+     -
+     - 500 ps
+   * - ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``scan_in[456]``,
+       ``scan_out[0]`` to ``scan_out[456]``
+     - ``clk``
+     - 500 ps
+     - 500 ps
+   * - ``scan_in[457]``, ``scan_out[457]``
+     - ``reg_clk``
+     - 500 ps
+     - 500 ps
+   * - ``rst_n``, ``pwr_sw_good``
+     - none
+     - asynchronous
+     -
+   * - ``reg_rst_n``
+     - none
+     - asynchronous
+     -
+
+An input must reach the pin within the SoC's share after the edge reaches the
+reference register. For an output the block takes the rest of the period less 30
+ps of setup uncertainty, so a ``chN_*`` output is valid at the pin 470 ps after
+the edge, and the SoC has 500 ps from the pin to its register. Every minimum
+delay is 0 ps, so the SoC must not change an input before the edge reaches the
+reference register, and the block holds every output until 8 ps after it.
+Outputs are characterized with a 10 fF load and inputs with a
+``BUFx4_ASAP7_75t_R`` driver. In ``merge_whole3`` the worst output has +54.5 ps
+of setup slack at SS (``iso_en[1]`` through the clamp to ``ch5_wr_data[182]``)
+and +72.2 ps of hold slack at FF.
+
+The three asynchronous inputs each feed two-flop synchronizers, and ``rst_n``
+also sets the isolation state. Inside the block each is bounded to 1.0 ns from
+the pin, without a hold check, so the SoC may drive them from any clock or none.
+They must be free of glitches, because a short pulse on ``rst_n`` or
+``reg_rst_n`` can reset part of the logic.
+
+In shift mode every port has 4.0 ns of the 10 ns period on its own clock
+(``reg_clk`` for the register port and chain 457, ``clk`` for the rest).
+
+Note that the SoC must not derive the reference again in a flat session, with
+the partitions' netlists in place of their views. The same constraints would
+then pick the reference among the partitions' registers too, which are clocked
+20 to 34 ps earlier, and the port paths from the isolation flops through the
+clamps fail by up to 32.1 ps at SS on 218 endpoints (flat timing check on the
+final layouts, run record "Own four-state and scan shift checks", section Flat
+timing of the routed top). A flat session must name one of the reference
+registers above.
+
+
+Register port crossing
+======================
+
+The register port takes the four-phase handshake of the interface specification
+(section Handshakes) on ``reg_clk``. Its request crosses into ``clk`` as a level
+through a two-flop synchronizer, the core carries out the access, and its
+acknowledge returns through another synchronizer. Address, write data, read data
+and error are held stable by the handshake and cross as plain registers that are
+loaded on the synchronized level. Each of these paths is bounded to 1.0 ns
+without a hold check, and sign-off lists all 91 crossings (``merge_whole3``).
+
+A third synchronizer brings the core's reset state into ``reg_clk``. It is fed
+by the raw ``rst_n`` together with the core's synchronized reset, so an access
+during a core reset ends with ``reg_error`` = 1 even while ``clk`` is stopped.
+With ``clk`` stopped and ``rst_n`` high, however, an access waits until ``clk``
+runs again, so the SoC must keep ``clk`` running, or hold ``rst_n`` low,
+whenever software may use the port. The bound of 8 ``reg_clk`` cycles per access
+assumes ``clk`` at its rated 1.0 GHz, and a slower ``clk`` lengthens the core's
+share.
+
+
+Resets and power sequences
+==========================
+
+The two resets are asynchronous, active low and synchronized inside. Each must
+stay low for at least four cycles of its running clock, and they may be applied
+in any order and alone. Their effects at the ports, and what a core reset
+loses, are given in the interface specification (section Resets). The channel
+controllers must keep running through a core reset of the block, because the
+block waits for their ``chN_rd_idle`` after its reset and drops the old
+responses.
+
+Power-up
+--------
 
 .. list-table::
    :header-rows: 1
+   :widths: 8 46 46
 
-   * - Input
-     - To provide
-   * - ``clk``
-     - 1.0 GHz core clock, also used by the channel controllers' ports. It
-       enters at the middle of the north edge.
-   * - ``reg_clk``
-     - 200 MHz register port clock, with no required relation to ``clk``
-   * - ``rst_n``
-     - Core reset, active low, asserted asynchronously. It must stay low for
-       at least three cycles of a running ``clk``.
+   * - Step
+     - SoC and PMIC
+     - Block
+   * - 1
+     - Raise VDD_AO with ``rst_n``, ``reg_rst_n`` and ``pwr_sw_good`` low and
+       ``test_mode`` and ``scan_en`` at 0.
+     - With the raw ``rst_n`` and ``pwr_sw_good`` both low, the isolation flops
+       are set without a clock, so the channel ports of channels 4 to 7 are 0.
+       Every other output is undefined.
+   * - 2
+     - Start ``clk`` and ``reg_clk`` and keep both resets low for at least four
+       cycles of each.
+     - The outputs take their reset values, and ``pwr_sw_idle`` is 0.
+   * - 3
+     - Release the resets.
+     - The sequencer starts the wake with ``pwr_sw_idle`` low.
+       ``POWER_STATUS`` reads 4 (waking).
+   * - 4
+     - The PMIC brings VDD_SW up and raises ``pwr_sw_good`` once it is within
+       its limits.
+     - After 1,024 ``clk`` cycles and ``pwr_sw_good``, the sequencer resets
+       partitions 4 to 7 for 16 clocked cycles, releases them, and opens the
+       clamps 4 cycles later. ``POWER_STATUS`` reads 0 (running).
+   * - 5
+     - Boot software writes ``CODE_BASE`` before the first NoC write, and then
+       ``FOLD_WINDOW`` and ``IRQ_ENABLE`` as needed.
+     - Writes to channels 0 to 3 are served from step 3, and writes to
+       channels 4 to 7 once the wake has finished.
+
+Until the reset has been clocked in, ``pwr_sw_idle`` may read high. A PMIC that
+meets its obligations (interface specification, section Obligations of the
+PMIC) switches VDD_SW back on once it falls in step 2. When a whole channel is
+written, its code region takes 2^23 granules (256 MiB) from ``CODE_BASE``, and
+data must stay out of it. Software must read ``POWER_STATUS`` as running before
+it writes to the upper 8 GiB.
+
+Core reset and register reset
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Reset
+     - What the SoC does
+     - What follows
+   * - ``rst_n`` with VDD_SW up
+     - Holds ``rst_n`` low for at least four ``clk`` cycles with ``clk``
+       running.
+     - The clamps of channels 4 to 7 close together at one ``clk`` edge, and
+       channels 4 to 7 then wake as in steps 3 and 4 above, about 1,050 cycles
+       after the reset ends. The PMIC sees ``pwr_sw_idle`` stay low.
+   * - ``rst_n`` while parked
+     - The same
+     - ``pwr_sw_idle`` falls, so the PMIC switches VDD_SW on, and the wake
+       follows. A core reset always wakes channels 4 to 7, and software must
+       park them again if they are to stay off.
    * - ``reg_rst_n``
-     - Register port reset, active low, asserted asynchronously. It must stay
-       low for at least three cycles of a running ``reg_clk``.
+     - Holds ``reg_rst_n`` low for at least four ``reg_clk`` cycles.
+     - Only the register port's front end is reset. An access in progress is
+       dropped, and the registers and the traffic are untouched.
 
-The two resets may be applied in any order and alone. The channel controllers
-must not be reset with the block's core, because the block waits for their
-``chN_rd_idle`` after its own reset and drops the old responses.
+Park and wake
+-------------
 
-Each port has its input and output budget from the specification (section Port
-budgets). The block's ports are characterized with a ``BUFx4_ASAP7_75t_R``
-driver and a 10 fF load.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
 
-After a core reset, boot software must write ``CODE_BASE`` before the first
-NoC write, and should then set ``FOLD_WINDOW`` and ``IRQ_ENABLE``. When a whole
-channel is written, its code region takes 2^23 granules (256 MiB) from
-``CODE_BASE``, and data must stay out of it. Channels 4 to 7 wake on their own
-after a core reset, and software must wait until ``POWER_STATUS`` reads running
-before it writes to the upper 8 GiB.
+   * - Sequence
+     - Software and PMIC
+     - Block
+   * - Park
+     - Software empties the upper 8 GiB and writes 1 to ``POWER_CTRL``.
+     - Refuses new writes to channels 4 to 7, drains the top's registers,
+       flushes the four partitions, closes the clamps, resets the partitions
+       for 16 cycles, stops their clocks and raises ``pwr_sw_idle``.
+       ``POWER_STATUS`` reads 1, then 2, then 3 (parked).
+   * - Switch-off
+     - The PMIC lowers ``pwr_sw_good`` and then removes VDD_SW.
+     - Ignores the inputs of channels 4 to 7 and holds their outputs at 0.
+   * - Wake
+     - Software writes 0 to ``POWER_CTRL``. The PMIC restores VDD_SW and raises
+       ``pwr_sw_good``.
+     - Lowers ``pwr_sw_idle``, waits 1,024 cycles and for ``pwr_sw_good``,
+       resets the partitions for 16 cycles with their clocks running, releases
+       the reset and opens the clamps 4 cycles later.
+
+The drain and the flush take as long as the traffic and the channel
+controllers need. The rest of a wake takes about 1,050 ``clk`` cycles when
+VDD_SW is already good. The fixed wait of 1,024 cycles covers the PMIC's answer
+within 1 us only while ``clk`` runs at no more than about 1.0 GHz.
+
+``pwr_sw_good`` is synchronized inside and may change at any time.
+``pwr_sw_idle`` comes from a register through one gate that holds it low while
+``test_mode`` is high, so a scan test can never switch VDD_SW off.
+
+
+Channel controllers
+===================
+
+The controllers must meet the obligations listed in the interface
+specification (section Obligations of the channel controller), and the block
+relies on nothing else. Code lines are ordinary granules in each channel's
+code region. They are written as strobed 32-byte halves and read back as whole
+halves, so the controller needs no special command for them. The throughput
+figures assume a read round trip of 100 cycles, and a longer round trip lowers
+the partial-write rate in proportion.
 
 DRAM holds a granule's new data before its new code. The code is written when
 the block writes back its code line, which happens after the fold window, on a
 flush, or when the line is needed. Whatever reads and checks this memory must
 allow for that.
 
-
-PMIC handshake
-==============
-
-The block tells the PMIC through ``pwr_sw_idle`` that VDD_SW may be switched
-off, and the PMIC reports through ``pwr_sw_good`` that VDD_SW is up. A typical
-park goes as follows:
-
-1. Software empties the upper 8 GiB and writes 1 to ``POWER_CTRL``.
-2. The block drains and flushes channels 4 to 7, closes their clamps, resets
-   them and raises ``pwr_sw_idle``.
-3. The PMIC lowers ``pwr_sw_good`` and then removes VDD_SW.
-
-A wake starts when software writes 0 to ``POWER_CTRL`` or after a core reset.
-The block lowers ``pwr_sw_idle``, waits 1024 core cycles, and waits for
-``pwr_sw_good`` before it restarts the partitions. The PMIC must meet the
-obligations listed in the interface specification. In short, it removes
-VDD_SW only while ``pwr_sw_idle`` is high, it lowers ``pwr_sw_good`` first,
-it cancels a switch-off when ``pwr_sw_idle`` falls, and it answers within
-1 us. ``pwr_sw_good`` needs no synchronization outside the block.
-
-
-Channel controllers
-===================
-
-Each controller must return read responses in the order in which it accepted
-the reads, keep a read behind any earlier write to the same address, apply the
-write strobes, and drive ``chN_rd_idle`` high only while it holds no read and
-no response of that channel. The block bounds nothing else, and the full list
-is in the interface specification.
-
-Code lines are ordinary granules in each channel's code region. They are
-written as strobed 32-byte halves and read back as whole halves, so the
-controller needs no special command for them. The block's throughput figures
-assume a read round trip of 100 cycles. A longer round trip lowers the
-partial-write rate in proportion.
-
 The controllers of channels 4 to 7 may be powered down while those channels are
-parked, because the block ignores their inputs then. They must drive valid
-levels whenever ``pwr_sw_good`` is high.
+parked, because the block ignores their inputs then. The chip must still hold
+their outputs into the block at valid levels, because the block's input buffers
+are on VDD_AO.
 
 
-Scan and test mode
+Isolation and power intent
+==========================
+
+Every output of ``u_channel_4`` to ``u_channel_7`` passes a clamp, an AND gate
+on VDD_AO that drives it to 0 while the partition's isolation flop is set. While
+a partition is parked, the top also drives its functional inputs low. Every
+port of the block is therefore driven and received on VDD_AO, and the chip
+needs no isolation or level shifting at the block's boundary.
+
+The block's UPF describes this for the chip's power intent. It creates the
+domains ``PD_AO`` (the block's scope) and ``PD_SW`` (``u_channel_4`` to
+``u_channel_7``), the supply ports VDD_AO, VDD_SW and VSS, and a power state
+table with the states running (all on) and parked (VDD_SW off). Isolation of
+``PD_SW`` is declared with ``-no_isolation`` and level shifting with
+``-no_shift``, because the clamps are already in the RTL. To use it, the chip
+loads it at the block's instance scope and connects the three supply ports to
+its own nets, with VDD_SW on the PMIC's switched rail. The chip's tools must
+not insert isolation cells of their own on these outputs.
+
+No step of our flow or sign-off reads the UPF, so it has not been checked by a
+tool. The isolation itself was checked in four-state simulation, on the RTL and
+on the synthesized netlist (run record "Own four-state and scan shift checks",
+section Isolation).
+
+
+Test mode and scan
 ==================
 
-The block uses full scan with muxed-D flops whose chains invert at every stage.
-It has ``SCAN_CHAINS_TOTAL`` chains, and each stays within one partition
-instance or the top, on one supply and one clock, with at most 250 flops.
-Partition N's chains are on ``scan_in[N*C +: C]`` and ``scan_out[N*C +: C]``
-(C = ``CHANNEL_SCAN_CHAINS``), so results can be read per instance. The top's
-own chains take the last ``TOP_SCAN_CHAINS`` bits. The chain counts are fixed
-after trial synthesis.
+``test_mode`` is a static input. It opens the clamps, lifts the input forcing of
+parked partitions, keeps every branch clock running and holds ``pwr_sw_idle``
+low. It is held high through shift and capture and changes only as the
+interface specification says (section Handshakes). VDD_SW must be up for shift
+and capture. In functional operation ``scan_en`` and ``test_mode`` are tied or
+driven low.
 
-Shift runs at up to 100 MHz on every clock with ``scan_en`` high. ``test_mode``
-must be high and steady through shift and capture, and VDD_SW must be up. In
-functional operation both are tied or driven low.
+The design uses full scan with muxed-D ``SDFHx1`` flops, and every clock gate's
+test enable is on ``scan_en``. Each chain stays within one partition instance or
+the top, on one supply and one clock, with at most 250 flops. The eight
+isolation flops of the sequencer (``iso_en`` and ``parked``) are not scanned.
 
-
-Supplies and bumps
-==================
-
-.. list-table::
+.. list-table:: Scan chains (chain lists of ``merge_route_final`` and ``ch_record5``)
    :header-rows: 1
 
-   * - Supply
-     - Feeds
-   * - VDD_AO
-     - The top's logic, the clamps and partitions 0 to 3
-   * - VDD_SW
-     - Partitions 4 to 7, switched by the PMIC
-   * - VSS
-     - Everything
+   * - Scan ports
+     - Instance
+     - Supply
+     - Clock
+     - Chains
+     - Flops a chain
+   * - 54 N to 54 N + 53, N = 0 to 3
+     - ``u_channel_N``
+     - VDD_AO
+     - ``clk``, through the partition's branch gate
+     - 54 each
+     - 229 or 230
+   * - 54 N to 54 N + 53, N = 4 to 7
+     - ``u_channel_N``
+     - VDD_SW
+     - ``clk``, through the partition's branch gate
+     - 54 each
+     - 229 or 230
+   * - 432 to 456
+     - top
+     - VDD_AO
+     - ``clk``
+     - 25
+     - 227 or 228
+   * - 457
+     - top, register port
+     - VDD_AO
+     - ``reg_clk``
+     - 1
+     - 79
 
-The block has no switch cell of its own. Bumps sit on a 50 um grid, 72 sites
-over the die. VSS takes half of them everywhere, VDD_SW the rest over partitions
-4 to 7, and VDD_AO the rest. The grid is fed through M8 and M9
-only, and nothing else may connect to it. The block's static IR budget is 2.4%
-at peak load from the bumps down (2.0% for the top's grid and 0.4% inside a
-partition), so any drop in the package and board comes on top of it.
+That makes 458 chains (``SCAN_CHAINS_TOTAL``), 457 of them on ``clk`` and one on
+``reg_clk``, with 104,825 flops. A partition holds 12,383 flops on its 54 chains
+(``CHANNEL_SCAN_CHAINS``), 37 chains of 229 and 17 of 230, and the top holds
+5,761 on its 26 (``TOP_SCAN_CHAINS``). Chain i of partition N is on
+``scan_in[54 N + i]`` and ``scan_out[54 N + i]``. Within a partition, and within
+the top's chains on ``clk``, the flops follow a serpentine over bands of rows
+from the south, and the chain numbers rise towards the north.
+
+``SDFHx1`` has only a QN output, so every stage inverts. Counting from
+``scan_in``, stage k holds the bit applied at ``scan_in`` when k is odd and its
+complement when k is even. A chain of odd length returns its pattern inverted
+at ``scan_out``, and a chain of even length returns it as applied. A trace of
+the routed netlists of the top (``merge_route_final``) and of the partition
+(the layout signed off in ``ch_record5``) found an even number of added
+inverters between every two neighbouring stages, so all 104,825 stages follow
+that rule.
+
+The hand-off views will carry a scan chain table for each level. Each chain
+gives its scan port, instance, supply and clock, followed by its flops in shift
+order from ``scan_in``, each with its inversion (1 where the flop holds the
+complement of the bit applied at ``scan_in``). The partition's table lists its
+54 chains with names inside ``ecc_channel``. The top's lists all 458, with each
+partition's flops under ``u_channel_N``. Test patterns should take the inversion
+from the table rather than from the rule above, which a later layout need not
+keep.
+
+To shift, set ``test_mode`` with ``scan_en`` low and no traffic, then raise
+``scan_en`` and pulse both ``clk`` and ``reg_clk`` at up to 100 MHz. The longest
+chain takes 230 shifts. Capture runs with ``scan_en`` low at the same rate and
+is covered by the functional timing. Paths between ``clk`` and ``reg_clk`` have
+no hold check in any mode, so a capture must not depend on them when both clocks
+pulse. Before functional use, lower ``test_mode`` with ``scan_en`` low and apply
+both resets. In ``merge_whole3`` the shift mode has +411.0 ps of setup slack at
+SS and +12.8 ps of hold slack at FF.
+
+Shift through all 458 chains was simulated on an earlier layout of the top
+(``merge_route1``) with the partition of ``ch_record1``, and it passed (run
+record "Own four-state and scan shift checks", section Scan shift of the routed
+top). It has not been simulated again on the final layouts. Capture in test mode
+was checked on the RTL only.
+
+
+Limits of the figures
+=====================
+
+The register files have a typical Liberty view only. Their timing is taken from
+it with a 10% derate at every corner, and their power is their Liberty power
+plus 2 mW each. Every figure that includes them is therefore an estimate: the
+partition's 62.8 mW (45.2 mW of it in the register files), the block's 523.4 mW
+and its split by supply, the IR drops, which take that power as their load, and
+the timing of every path that starts or ends at a register file. Power comes
+from activity simulated without delays, so glitch power is left out. IR is
+static, with ideal supplies at the bumps.
+
+.. list-table:: Open items of sign-off
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Check
+     - State
+     - Run
+   * - DRC of the top
+     - 4,474 M4.W.3 markers, all on the vias under the register files' M5
+       straps inside the partitions. In the merged GDS the register files stay
+       empty cells, so the via's M4 enclosure lacks the register file's M4 pin
+       that the partition's own DRC takes from the LEF.
+     - ``merge_whole3``
+   * - Electrical
+     - 3 pins over the slew limit at SS.
+       ``gen_channel[3].u_transport.data[162]/D`` has 346 ps (at most 320 ps)
+       and ``u_channel_6/scan_en`` 294 ps (at most 275 ps).
+     - ``merge_whole3``
+   * - Mutants of the top
+     - 25 of 30 caught, where 26 are needed.
+     - ``merge_whole3``
+   * - Flat timing
+     - Setup -32.1 ps at SS on 218 port paths of the top, from the choice of
+       reference register described under Port budgets. Hold and every path
+       between registers pass.
+     - ``make check-flat-timing`` on the final layouts
+   * - Partition utilization
+     - 60.6% routed against 54%, from hold buffers on the partition's inputs.
+     - ``ch_record5``
+
+DRC ran on 337 of the top's 1,682 windows, and 361,636 markers in 17 rules that
+stock blocks of the kit also break were not judged (``merge_whole3``). The kit
+has no antenna rules, so antenna was not checked. The four-state isolation and
+reset checks have not run on a routed netlist.
 
 
 Hand-off views
