@@ -32,10 +32,12 @@ if {![info exists ::no_port_drivers]} {
 }
 
 # Every port
-# The top gives its own ports 40% of the shift period, and its buffers and wires take 100 ps more. Every input
-# comes from a top port or register at least 10 ps after the partition's mean arrival, as in the func mode.
+# The top gives its own ports 40% of the shift period, and its buffers and wires take 100 ps more. The minimum
+# input delays are those of the func mode, since the same top registers and ports drive the inputs in shift.
 set core [at_mean_arrival clk]
+set register_driven [get_ports {req_valid req_addr[*] req_data[*] req_strb[*] rst_n flush cfg_code_base[*] cfg_fold_window[*] rd_idle}]
 set_input_delay {*}$core -max 4100 [all_inputs -no_clocks]
-set_input_delay {*}$core -min 10 [all_inputs -no_clocks]
+set_input_delay {*}$core -min 10 [delete_from_list [all_inputs -no_clocks] $register_driven]
+set_input_delay {*}$core -min 20 $register_driven
 set_output_delay {*}$core -max 4100 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
