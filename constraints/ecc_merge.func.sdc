@@ -28,7 +28,12 @@ set_timing_derate -late 1.05 -net_delay
 
 # Port loads and drivers
 set_load 10 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+# Timing views of the top are written with no_port_drivers set, because a driver on clk would add its delay to
+# every arc of a view.
+if {![info exists ::no_port_drivers]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # Budgets count from the mean clock arrival at the registers
 set core [at_mean_arrival clk]
