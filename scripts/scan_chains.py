@@ -44,6 +44,39 @@ def read_chain_list(path, offset, instance=""):
     return chains
 
 
+def read_scan_table(path):
+    """Chains of a hand-off scan table as {port: [flops from scan_in to scan_out]}, with each chain's instance and
+    its inversions from scan_in to scan_out."""
+    chains = {}
+    owners = {}
+    inversions = {}
+    stated = {}
+    current = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "chain":
+                fields = dict(zip(words[2::2], words[3::2]))
+                current = int(words[1])
+                if current in chains:
+                    sys.exit(f"scan_chains: {path}: chain {current} appears twice")
+                chains[current] = []
+                owners[current] = fields["instance"]
+                inversions[current] = int(fields["input_inversions"])
+                stated[current] = int(fields["flops"])
+                continue
+            if current is None or len(words) != 5 or int(words[0]) != len(chains[current]):
+                sys.exit(f"scan_chains: {path}: line {number} is no flop of a chain: {line.strip()}")
+            chains[current].append(words[1].replace("\\", ""))
+            inversions[current] += int(words[3])
+    for port, members in chains.items():
+        if len(members) != stated[port]:
+            sys.exit(f"scan_chains: {path}: chain {port} lists {len(members)} flops, its header says {stated[port]}")
+    return chains, owners, inversions
+
+
 def bus_bits(text):
     """Nets of a port connection, bit 0 first."""
     text = text.strip()
@@ -181,9 +214,11 @@ def trace_chain(netlist, net, partitions):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--chains", action="append", required=True, metavar="LIST[@OFFSET[:INSTANCE]]",
+    parser.add_argument("--chains", action="append", default=[], metavar="LIST[@OFFSET[:INSTANCE]]",
                         help="chain list of a flow, its chain 0 on scan port OFFSET (default 0), its flops inside "
                              "INSTANCE if given")
+    parser.add_argument("--scan-table", metavar="TABLE",
+                        help="hand-off scan table of a level, in place of chain lists; its inversions are checked too")
     parser.add_argument("--ports", type=int, required=True, help="width of scan_in and scan_out")
     parser.add_argument("--netlist", help="netlist whose chains must match the lists")
     parser.add_argument("--partition", action="append", default=[], metavar="MODULE=NETLIST",
@@ -192,8 +227,15 @@ def main():
     parser.add_argument("--middle", type=int, metavar="PORT", help="print the middle flop of a chain and stop")
     args = parser.parse_args()
 
+    if bool(args.chains) == bool(args.scan_table):
+        sys.exit("scan_chains: give either chain lists or a scan table")
     chains = {}
     groups = {}
+    table_inversions = {}
+    if args.scan_table:
+        chains, owners, table_inversions = read_scan_table(args.scan_table)
+        for port in sorted(chains):
+            groups.setdefault(owners[port], []).append(port)
     for item in args.chains:
         path, _, place = item.partition("@")
         offset, _, instance = place.partition(":")
@@ -247,6 +289,10 @@ def main():
                 broken_ports.add(port)
             if (inversions - len(flops)) % 2:
                 problems.append(f"chain {port}: {inversions} inversions on {len(flops)} flops")
+                broken_ports.add(port)
+            if port in table_inversions and table_inversions[port] != inversions:
+                problems.append(f"chain {port}: the table gives {table_inversions[port]} inversions, "
+                                f"the netlist {inversions}")
                 broken_ports.add(port)
             extra_inversions += inversions - len(flops)
         unstitched = scan_flops - stitched
