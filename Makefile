@@ -9,6 +9,7 @@ include flow/flow.mk
 include model/model.mk
 include tb/bench.mk
 include tools/checks.mk
+include tools/handoff.mk
 
 SIGNOFF ?= signoff
 
@@ -18,6 +19,7 @@ help:
 	@echo "                 placement with its checks, equivalence, early sign-off, floorplan check"
 	@echo "make model       protocol models (outside CI)"
 	@echo "make signoff     every level from a clean checkout to GDS, then the sign-off command and own checks"
+	@echo "make handoff     hand-off views of both levels from the final folders of the routed run"
 
 # Unit checks of the project's own Python
 .PHONY: unit
