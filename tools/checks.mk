@@ -136,24 +136,22 @@ check-scan-shift: check-scan-netlist
 	$(call check_run,scan_shift,$(CHECKS)/scan_shift.f,scan_shift_tb,-nospecify +chains=$(CHECKS)/scan/chains.hex)
 
 # Scan shift of the routed top
-# Every partition instance shares the partition's chain list, at its own offset on the top's scan ports. The
-# chain lists are written at placement and the shift runs on the routed netlists, so the trace also shows that
-# nothing after placement changed a chain. The switched partitions are not wrapped because their supply is on
-# in test.
+# The chains are read from the hand-off scan tables (make handoff), which are traced in the routed databases,
+# with every partition chain at its instance's scan ports. The shift runs on the routed netlists, whose trace
+# must give each chain's flops, order and inversions exactly as the table does. The switched partitions are
+# not wrapped because their supply is on in test.
 CHECK_TOP_FINAL ?= build/ecc_merge/final/final.v
 CHECK_CHANNEL_FINAL ?= build/ecc_channel/final/final.v
-CHECK_TOP_CHAINS ?= build/ecc_merge/place/scan_chains.txt
+CHECK_TOP_TABLE ?= build/handoff/ecc_merge/ecc_merge.scan_chains.txt
+CHECK_CHANNEL_TABLE ?= build/handoff/ecc_channel/ecc_channel.scan_chains.txt
 CHECK_TOP_OWN_PORTS = $(shell sed -n 's/.*TOP_SCAN_CHAINS = \([0-9]*\);.*/\1/p' rtl/ecc_pkg.sv)
 CHECK_TOP_PORTS = $(shell echo $$(( 8 * $(CHECK_SCAN_PORTS) + $(CHECK_TOP_OWN_PORTS) )))
-CHECK_TOP_CHAIN_LISTS = $(foreach channel,0 1 2 3 4 5 6 7,\
-  --chains $(CHECK_SCAN_CHAINS)@$(shell echo $$(( $(channel) * $(CHECK_SCAN_PORTS) ))):u_channel_$(channel)) \
-  --chains $(CHECK_TOP_CHAINS)
 
 check-scan-top-netlist:
 	$(call need_netlist,$(CHECK_TOP_FINAL))
 	$(call need_netlist,$(CHECK_CHANNEL_FINAL))
-	$(call need_netlist,$(CHECK_TOP_CHAINS))
-	$(call need_netlist,$(CHECK_SCAN_CHAINS))
+	$(call need_netlist,$(CHECK_TOP_TABLE))
+	$(call need_netlist,$(CHECK_CHANNEL_TABLE))
 	@mkdir -p $(CHECKS)/scan_top
 	python3 scripts/sim_netlist.py $(CHECK_CHANNEL_FINAL) $(CHECKS)/scan_top/ecc_channel.v
 	python3 scripts/sim_netlist.py $(CHECK_TOP_FINAL) $(CHECKS)/scan_top/ecc_merge.v
@@ -161,7 +159,7 @@ check-scan-top-netlist:
 check-scan-shift-top: check-scan-top-netlist
 	$(call check_list,$(CHECKS)/scan_shift_top.f,$(CHECK_NETLIST_MODELS) $(CHECKS)/scan_top/ecc_channel.v \
 	  $(CHECKS)/scan_top/ecc_merge.v +define+SCAN_TOP tb/scan_shift_tb.sv)
-	python3 scripts/scan_chains.py $(CHECK_TOP_CHAIN_LISTS) --ports $(CHECK_TOP_PORTS) \
+	python3 scripts/scan_chains.py --scan-table $(CHECK_TOP_TABLE) --ports $(CHECK_TOP_PORTS) \
 	  --table $(CHECKS)/scan_top/chains.hex --netlist $(CHECK_TOP_FINAL) --partition ecc_channel=$(CHECK_CHANNEL_FINAL)
 	$(call check_run,scan_shift_top,$(CHECKS)/scan_shift_top.f,scan_shift_tb,-nospecify \
 	  +chains=$(CHECKS)/scan_top/chains.hex,SHIFT)
@@ -185,7 +183,7 @@ define expect_failure
 endef
 
 check-faults: check-fault-isolation check-fault-reset check-fault-scan check-fault-test-mode check-fault-scan-top \
-  check-fault-flat-timing
+  check-fault-flat-timing check-fault-handoff
 
 check-fault-isolation:
 	@mkdir -p $(CHECK_FAULTS)/clamp
@@ -216,23 +214,29 @@ check-fault-scan: check-scan-netlist
 	  +chains=$(CHECK_FAULTS)/scan/chains.hex,chain $(FAULT_SCAN_CHAIN): output)
 
 # The same cut in u_channel_5 alone: its copy of the partition goes under another module name, so that the other
-# seven instances keep the good netlist. The shift must fail on that one chain and no other.
+# seven instances keep the good netlist. The shift must fail on that one chain and no other. A copy of the scan
+# table with one more inversion on the first flop of that chain must fail the trace against the good netlists.
 FAULT_SCAN_INSTANCE = 5
 FAULT_SCAN_TOP_CHAIN = $(shell echo $$(( $(FAULT_SCAN_INSTANCE) * $(CHECK_SCAN_PORTS) + $(FAULT_SCAN_CHAIN) )))
 
 check-fault-scan-top: check-scan-top-netlist
 	@mkdir -p $(CHECK_FAULTS)/scan_top
-	python3 scripts/scan_chains.py $(CHECK_TOP_CHAIN_LISTS) --ports $(CHECK_TOP_PORTS) \
+	python3 scripts/scan_chains.py --scan-table $(CHECK_TOP_TABLE) --ports $(CHECK_TOP_PORTS) \
 	  --table $(CHECK_FAULTS)/scan_top/chains.hex
 	python3 scripts/sim_netlist.py $(CHECK_CHANNEL_FINAL) $(CHECK_FAULTS)/scan_top/ecc_channel_cut.v \
-	  --module ecc_channel_cut --tie "$$(python3 scripts/scan_chains.py --chains $(CHECK_SCAN_CHAINS) \
+	  --module ecc_channel_cut --tie "$$(python3 scripts/scan_chains.py --scan-table $(CHECK_CHANNEL_TABLE) \
 	  --ports $(CHECK_SCAN_PORTS) --middle $(FAULT_SCAN_CHAIN))/SI=0"
 	python3 scripts/sim_netlist.py $(CHECK_TOP_FINAL) $(CHECK_FAULTS)/scan_top/ecc_merge_cut.v \
 	  --wrap u_channel_$(FAULT_SCAN_INSTANCE)=ecc_channel_cut
-	$(call expect_failure,scan_trace_top,python3 scripts/scan_chains.py $(CHECK_TOP_CHAIN_LISTS) \
+	$(call expect_failure,scan_trace_top,python3 scripts/scan_chains.py --scan-table $(CHECK_TOP_TABLE) \
 	  --ports $(CHECK_TOP_PORTS) --netlist $(CHECK_FAULTS)/scan_top/ecc_merge_cut.v \
 	  --partition ecc_channel=$(CHECK_CHANNEL_FINAL) \
 	  --partition ecc_channel_cut=$(CHECK_FAULTS)/scan_top/ecc_channel_cut.v,chain $(FAULT_SCAN_TOP_CHAIN) is broken)
+	awk '/^chain/ {chain = $$2} chain == $(FAULT_SCAN_TOP_CHAIN) && $$1 == "0" {$$4 += 1; $$0 = "  " $$0} {print}' \
+	  $(CHECK_TOP_TABLE) > $(CHECK_FAULTS)/scan_top/table_inverted.txt
+	$(call expect_failure,scan_table_top,python3 scripts/scan_chains.py \
+	  --scan-table $(CHECK_FAULTS)/scan_top/table_inverted.txt --ports $(CHECK_TOP_PORTS) --netlist $(CHECK_TOP_FINAL) \
+	  --partition ecc_channel=$(CHECK_CHANNEL_FINAL),chain $(FAULT_SCAN_TOP_CHAIN): the table gives)
 	$(call check_list,$(CHECK_FAULTS)/scan_top.f,$(CHECK_NETLIST_MODELS) $(CHECKS)/scan_top/ecc_channel.v \
 	  $(CHECK_FAULTS)/scan_top/ecc_channel_cut.v $(CHECK_FAULTS)/scan_top/ecc_merge_cut.v +define+SCAN_TOP \
 	  tb/scan_shift_tb.sv)
