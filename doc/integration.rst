@@ -136,29 +136,119 @@ partition), so any drop in the package and board comes on top of it.
 Hand-off views
 ==============
 
-``make handoff`` builds every view from a clean checkout.
+``make handoff`` writes the views of both levels into ``build/handoff/``, one
+folder for ``ecc_channel`` and one for ``ecc_merge``. Every view is taken from
+the final folders of the routed run (``build/ecc_channel/final`` and
+``build/ecc_merge/final``), and no layout stage is run again. The views of a
+corner or a mode are written in sessions of their own, four at a time with two
+threads each, and the whole target takes under a minute. It fails when a final
+folder is incomplete, when a view is missing or empty or does not read as its
+format, and when a final folder changes during the run.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File (``LEVEL`` is ``ecc_channel`` or ``ecc_merge``)
      - Contents
-   * - GDS
-     - The merged layout of the top with its partitions and macros
-   * - LEF
-     - The block's abstract with pins, bump pads and blockages
-   * - Liberty
-     - One file per corner: SS 0.63 V 100 C, TT 0.7 V 25 C and FF 0.77 V 0 C.
-       SRAM timing and power inside are estimates, because the macros have a
-       typical view only.
-   * - Netlist
-     - Verilog of the top and the partition with scan inserted
-   * - SPEF
-     - Parasitics of the top and the partition per corner
-   * - SDC
-     - One file per mode: ``func``, ``func_sw_off`` and ``shift``
-   * - UPF
-     - Power domains ``PD_AO`` and ``PD_SW`` with their supplies and the
-       isolation of channels 4 to 7
-   * - Databases
-     - The routed databases of ``ecc_channel`` and ``ecc_merge``
+   * - ``LEVEL.gds``
+     - Layout of the level. The top's GDS holds the partition's layout in each
+       of its eight instances. The register files are empty cells, since the
+       kit has no layout for them.
+   * - ``LEVEL.lef``
+     - Abstract with every signal pin, the supply pins on their layers
+       (``VDD`` and ``VSS`` on M6 for the partition, ``VDD_AO``, ``VDD_SW`` and
+       ``VSS`` on the M9 bump pads for the top) and obstructions over every
+       metal layer that the level uses (M1 to M6, and M1 to M9).
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - Timing view of the routed level with propagated clocks and extracted
+       wires, one cell a file
+   * - ``LEVEL.v``, ``LEVEL.pg.v``
+     - Routed netlist, without and with supply pins. In ``ecc_merge.pg.v``
+       partitions 4 to 7 connect their ``VDD`` to ``VDD_SW``.
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - Extracted wires of the level alone
+   * - ``LEVEL.MODE.sdc``
+     - Constraints of each mode (``func`` and ``shift`` for the partition,
+       ``func``, ``func_sw_off`` and ``shift`` for the top)
+   * - ``LEVEL.scan_chains.txt``
+     - Scan chain table, described below
+   * - ``LEVEL.odb``, ``LEVEL.def``
+     - Routed database in the router's own format, and as DEF for other tools
+   * - ``ecc_merge.upf``
+     - Power domains ``PD_AO`` and ``PD_SW``, their supplies and states, and
+       the isolation and level-shift strategies of channels 4 to 7
+   * - ``manifest.txt``
+     - Size, SHA-256 and origin of every file above, the commit that wrote
+       them (marked dirty if the tree had changes) and the input stamp of each
+       level's final stage
+
+The Liberty corners are those of the kit's cell libraries:
+
+====== ======= ============
+Corner Supply  Temperature
+====== ======= ============
+SS     0.63 V  100 C
+TT     0.70 V  25 C
+FF     0.77 V  0 C
+====== ======= ============
+
+Each timing view is written with one corner loaded, because with several
+loaded the fast view takes the slow corner's delays. The views use the
+functional constraints without port driving cells, whose delay on ``clk``
+would otherwise go into every arc. The top's view sees each partition through
+the partition's view of the same corner. The register files have a typical view
+only, which serves all three corners. Note that the views leave out the
+exceptions that name ``-to`` or ``-through``. The top's port paths that cross
+between ``clk`` and ``reg_clk``, which the constraints bound to one core
+period, may therefore come out tighter in its views than they are.
+
+The kit's extraction rules hold a single corner, so the three SPEF files of a
+level carry the same extraction (their checksums are equal). The corners
+differ in the cell libraries only.
+
+The constraint files are the effective constraints as the router's timer holds
+them at SS after the clock tree, with propagated clocks. Each port budget
+counts from the clock pin of one routed register near the mean arrival
+(``-reference_pin``), so the files need none of the flow's procedures. The
+port driving cells (``BUFx4_ASAP7_75t_R``) and loads (10 fF) are included.
+
+Scan chain table
+----------------
+
+The table is traced in the routed database from each ``scan_out`` port back to
+its ``scan_in``, through buffers, inverters and the isolation clamps, and in
+the top through the partition instances. A chain's header line gives its scan
+port, the instance that holds it (the level's own name for its own flops), the
+supply and clock of its flops, its length and the inversions between
+``scan_in`` and the first flop. One line per flop follows, in shift order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Meaning
+   * - Position
+     - 0 for the flop next to ``scan_in``
+   * - Flop
+     - Instance name, under its partition instance in the top's table
+   * - Cell
+     - Scan flop cell. ``SDFHx1_ASAP7_75t_R`` and its kin have only ``QN``,
+       so every stage inverts.
+   * - Inversions
+     - Inversions from this flop's state to the next flop's scan input (or to
+       ``scan_out``), its own ``QN`` included
+   * - Polarity
+     - 1 if this flop's state appears inverted at ``scan_out``
+
+Unload cycle k is the bit at ``scan_out`` after k shift clocks (0 is the bit
+before the first one). In a chain of n flops it comes from the flop at position
+n - 1 - k, whose captured state is the bit XOR its polarity. For example,
+chain 323 is held by ``u_channel_5`` on ``VDD_SW`` and has 230 flops, so a
+failing bit at unload cycle 115 belongs to position 114,
+``u_channel_5/u_ingress.g_skid[0].data[146]$_DFF_P_``, whose polarity is 0.
+A bit shifted in reaches the flop at position i inverted by the chain's input
+inversions plus the inversions of positions 0 to i - 1.
+
+``make check-scan-shift-top`` reads its chains from the top's table, traces
+every chain in the routed netlists, and fails unless each gives the table's
+flops, order and inversions before it shifts them.
