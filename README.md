@@ -92,6 +92,7 @@ test-mode and scan shift checks with their bad inputs. Other targets:
 | `make synth-channel`, `make synth-merge` | synthesis of each level |
 | `make gds-channel`, `make views-channel` | the partition to GDS, and its timing view at each corner |
 | `make gds-merge` | the top to GDS, with the partition's GDS merged in |
+| `make handoff` | hand-off views of both levels into `build/handoff/`, from the final folders without rebuilding them; `make check-scan-shift-top` reads the top's scan chain table from there |
 | `make check-scan-shift-top`, `make check-flat-timing`, `make check-idle-power`, `make check-targets` | own checks of the routed chip |
 | `make check-faults`, `make check-fault-targets` | the own checks' planted faults, each of which must fail |
 
