@@ -20,7 +20,7 @@ stitch_top_chains [expr {8 * $channel_chains}] $top_chains $scan_max_chain_lengt
 global_connect
 
 # Isolation flops beside their clamps
-# Each switched partition's isolation flop drives its 350 or so clamps in the south strip. Left to the placer,
+# Each switched partition's isolation flop drives its 409 clamps in the south strip. Left to the placer,
 # one of them went to the sequencer in the north strip, and the tree across the die then took the clamp paths
 # to the ports 32 ps past their budget. Each flop is held at its clamps' centre during timing-driven placement,
 # so the long wire falls on its input, which has the whole cycle.
@@ -34,24 +34,28 @@ if {[dict size $isolation_flops] != [llength $switched_partitions]} {
   error "found [dict size $isolation_flops] isolation flops for [llength $switched_partitions] switched partitions"
 }
 dict for {channel flop} $isolation_flops {
-  set x 0
-  set y 0
-  set count 0
+  set clamp_x 0
+  set clamp_y 0
+  set clamp_count 0
   foreach inst [$block getInsts] {
     if {[string match "u_clamp_$channel.*" [$inst getName]]} {
       lassign [$inst getLocation] inst_x inst_y
-      incr x $inst_x
-      incr y $inst_y
-      incr count
+      incr clamp_x $inst_x
+      incr clamp_y $inst_y
+      incr clamp_count
     }
   }
-  if {$count == 0} {
+  if {$clamp_count == 0} {
     error "no clamps of channel $channel"
   }
-  $flop setLocation [expr {$x / $count}] [expr {$y / $count}]
-  $flop setPlacementStatus FIXED
-  puts [format "isolation: [$flop getName] at %.2f %.2f um beside %d clamps" [expr {$x / $count / 1000.0}] \
-    [expr {$y / $count / 1000.0}] $count]
+  # The first placement spreads the clamps up the channels beside the partition, so the flop takes their mean x
+  # in the middle of the south strip, clear of the partition.
+  set clamp_x [expr {$clamp_x / $clamp_count}]
+  set clamp_y [expr {round($south_strip_height / 2 * [$block getDbUnitsPerMicron])}]
+  $flop setLocation $clamp_x $clamp_y
+  $flop setPlacementStatus FIRM
+  puts [format "isolation: %s at %.2f %.2f um beside %d clamps" [$flop getName] [expr {$clamp_x / 1000.0}] \
+    [expr {$clamp_y / 1000.0}] $clamp_count]
 }
 
 # Timing-driven placement
