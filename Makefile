@@ -78,7 +78,6 @@ SIGNOFF_STEPS := build/signoff/steps
 SIGNOFF_VERDICTS := build/signoff/verdicts.txt
 ROUTED_CHECKS = CHECKS=build/checks/routed CHECK_CHANNEL_NETLIST=build/ecc_channel/final/final.v \
   CHECK_MERGE_NETLIST=build/ecc_merge/final/final.v
-FLAT_MODES := func func_sw_off shift
 
 # $(1) step, $(2) command, $(3) line that its log must hold to pass, if any
 define verdict_step
@@ -103,9 +102,9 @@ signoff:
 	$(call verdict_step,signoff_ecc_merge,$(SIGNOFF) run signoff/ecc_merge.toml $(SIGNOFF_FLAGS) \
 	  --out build/signoff/ecc_merge,^SIGNOFF PASS)
 	$(call verdict_step,scan_shift_top,$(MAKE) check-scan-shift-top check-fault-scan-top)
-	$(foreach mode,$(FLAT_MODES),$(call verdict_step,flat_timing_$(mode),$(MAKE) check-flat-timing \
-	  FLAT_SDC=constraints/ecc_merge.$(mode).sdc)
-	)
+	$(call verdict_step,flat_timing_func,$(MAKE) check-flat-timing FLAT_SDC=constraints/ecc_merge.func.sdc)
+	$(call verdict_step,flat_timing_func_sw_off,$(MAKE) check-flat-timing FLAT_SDC=constraints/ecc_merge.func_sw_off.sdc)
+	$(call verdict_step,flat_timing_shift,$(MAKE) check-flat-timing FLAT_SDC=constraints/ecc_merge.shift.sdc)
 	$(call verdict_step,flat_timing_fault,$(MAKE) check-fault-flat-timing)
 	$(call verdict_step,isolation,$(MAKE) $(ROUTED_CHECKS) check-isolation check-fault-isolation)
 	$(call verdict_step,reset,$(MAKE) $(ROUTED_CHECKS) check-reset check-fault-reset)
