@@ -12,6 +12,28 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # First placement for the chain order
 global_placement -density $placement_density
 
+# Channel logic in the north strip
+# Each channel's transport register and branch control lie between the distributor and the partition's north
+# pins. The first placement put 32 of their flops in the south strip, and the chains stitched on it held them
+# there, so their data crossed the die twice on M7 over partitions 3 and 4. Any that land south are moved to
+# the middle of the north strip before the chains are stitched. A fence does not serve here, because the
+# legalizer then keeps every other cell out of the strip.
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set north_bottom [expr {[[[$block findInst u_channel_0] getBBox] yMax] + round($partition_halo * $dbu)}]
+set north_middle [expr {($north_bottom + [$die yMax]) / 2}]
+set moved 0
+foreach inst [$block getInsts] {
+  if {[regexp {^gen_channel\\?\[\d\\?\]\.u_(transport|branch)\.} [$inst getName]]} {
+    lassign [$inst getLocation] inst_x inst_y
+    if {$inst_y < $north_bottom} {
+      $inst setLocation $inst_x $north_middle
+      incr moved
+    }
+  }
+}
+puts "placement: $moved channel cells moved from the south strip to the north strip"
+
 # Top scan chains, after the partitions' chains
 set channel_chains [package_parameter $::env(ECC_PKG) CHANNEL_SCAN_CHAINS]
 set top_chains [package_parameter $::env(ECC_PKG) TOP_SCAN_CHAINS]
