@@ -162,19 +162,25 @@ proc top_mean_arrival {clock} {
     [lindex $chosen 0]]
   return [list -clock $clock -reference_pin [lindex $chosen 2]]
 }
-set handle [open $::env(SDC)]
-set constraints [read $handle]
-close $handle
-set references [regsub -all {\[at_mean_arrival } $constraints {[top_mean_arrival } constraints]
-if {$references == 0} {
-  error "the constraints take no budget from at_mean_arrival"
+# The constraints source the clock-arrival helper, which defines at_mean_arrival, and call it at once. Each time
+# a file has been sourced, at_mean_arrival is pointed at the reference above, so that every budget, those of
+# constraints that source other constraints included, counts from it.
+set ::top_references 0
+proc use_top_reference {args} {
+  if {[info commands ::at_mean_arrival] ne ""} {
+    proc ::at_mean_arrival {clock} {
+      incr ::top_references
+      top_mean_arrival $clock
+    }
+  }
 }
-set handle [open $result_dir/constraints.sdc w]
-puts $handle $constraints
-close $handle
-
+trace add execution source leave use_top_reference
 set ::clock_tree_built 1
-read_sdc $result_dir/constraints.sdc
+read_sdc $::env(SDC)
+trace remove execution source leave use_top_reference
+if {$::top_references == 0} {
+  error "the constraints took no budget from the mean clock arrival"
+}
 set_propagated_clock [all_clocks]
 if {$channel_views eq ""} {
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
