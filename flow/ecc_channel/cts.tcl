@@ -65,6 +65,23 @@ while {[llength $nets] > 0} {
 
 set dbu [$block getDbUnitsPerMicron]
 set macro_buffer_master [[ord::get_db] findMaster $regfile_clock_buffer]
+
+# VDD straps of the core grid
+# A register file's clock buffer draws about 1 mA, the most of any cell. Three microns from the pins, at the end
+# of the rails beside the macro, its rail took the partition's VDD drop to 0.41% against 0.4%. The buffer is
+# centred on the nearest VDD strap outside the macro instead, so its current leaves the rails at once.
+set vdd_straps {}
+foreach wire [[$block findNet VDD] getSWires] {
+  foreach box [$wire getWires] {
+    if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box getDX] == round(0.12 * $dbu)} {
+      lappend vdd_straps [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+}
+if {[llength $vdd_straps] == 0} {
+  error "no VDD straps on M5"
+}
+set buffer_half_width [expr {[$macro_buffer_master getWidth] / 2}]
 set macro_index 0
 foreach {wclk rclk} $macro_clock_pins {
   lassign [$wclk getAvgXY] found pin_x pin_y
@@ -90,7 +107,17 @@ foreach {wclk rclk} $macro_clock_pins {
   $rclk connect $clock_net
   set macro_box [[$wclk getInst] getBBox]
   set step [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -$regfile_buffer_offset * $dbu : $regfile_buffer_offset * $dbu}]
-  $buffer setLocation [expr {$pin_x + $step}] $pin_y
+  set target [expr {$pin_x + $step}]
+  set centre ""
+  foreach strap $vdd_straps {
+    if {$strap + $buffer_half_width > [$macro_box xMin] && $strap - $buffer_half_width < [$macro_box xMax]} {
+      continue
+    }
+    if {$centre eq "" || abs($strap - $target) < abs($centre - $target)} {
+      set centre $strap
+    }
+  }
+  $buffer setLocation [expr {$centre - $buffer_half_width}] $pin_y
   $buffer setPlacementStatus PLACED
   incr macro_index
 }
