@@ -63,35 +63,83 @@ proc partition_clock_gate {index} {
   error "no clock gate found ahead of u_channel_$index/clk"
 }
 
-proc advance_partition_clocks {target_ps max_moves} {
+proc partition_offset {index insertion} {
+  expr {[get_property [get_pins u_channel_$index/clk] arrival_min_rise] + $insertion \
+    - [mean_flop_arrival arrival_min_rise]}
+}
+
+# A gate moved one level up the tree could land 90 ps early, and the load it adds to the upper net made every
+# flop below that net later, so the top's mean moved by 37 ps. The gate's clock pin is instead tried on the few
+# buffered nets of the root tree within reach whose arrival comes nearest the aim, a few picoseconds inside the
+# target, and stays on the one whose measured offset, load included, comes nearest the aim without passing the
+# target.
+proc advance_partition_clocks {target_ps reach_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set insertion [view_min_insertion_ps ff]
-  set moves 0
-  for {set round 0} {$round < $max_moves} {incr round} {
-    estimate_parasitics -placement
-    set reference [mean_flop_arrival arrival_min_rise]
-    set moved 0
-    for {set index 0} {$index < 8} {incr index} {
-      set offset [expr {[get_property [get_pins u_channel_$index/clk] arrival_min_rise] + $insertion - $reference}]
-      if {$offset <= $target_ps} {
-        continue
-      }
-      set gate [partition_clock_gate $index]
-      set clock_pin [$gate findITerm CLK]
-      set driver [[$clock_pin getNet] getFirstOutput]
-      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        continue
-      }
-      set upper [[[$driver getInst] findITerm A] getNet]
-      $clock_pin disconnect
-      $clock_pin connect $upper
-      incr moved
+  set aim [expr {$target_ps - 5}]
+  estimate_parasitics -placement
+
+  set root_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
     }
-    incr moves $moved
-    if {$moved == 0} {
-      break
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
     }
+    if {[gate_of_net $net] ne "clk"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    lappend root_nets [list $net $x $y [get_property [get_pins [$driver getName]] arrival_min_rise]]
   }
-  puts "tree: partition clock gates moved up $moves levels in all"
+
+  set moves 0
+  for {set index 0} {$index < 8} {incr index} {
+    set offset [partition_offset $index $insertion]
+    if {$offset <= $target_ps} {
+      continue
+    }
+    set gate [partition_clock_gate $index]
+    set clock_pin [$gate findITerm CLK]
+    set home [$clock_pin getNet]
+    set home_arrival [get_property [get_pins [[$home getFirstOutput] getName]] arrival_min_rise]
+    lassign [$gate getLocation] gate_x gate_y
+
+    set ranked {}
+    foreach candidate $root_nets {
+      lassign $candidate net x y arrival
+      if {$net eq $home || abs($x - $gate_x) + abs($y - $gate_y) > $reach_um * $dbu} {
+        continue
+      }
+      lappend ranked [list [expr {abs($offset + $arrival - $home_arrival - $aim)}] $net]
+    }
+    set best $home
+    set best_offset $offset
+    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 3] {
+      set net [lindex $candidate 1]
+      $clock_pin disconnect
+      $clock_pin connect $net
+      estimate_parasitics -placement
+      set trial [partition_offset $index $insertion]
+      set better [expr {$best_offset > $target_ps ? $trial < $best_offset : abs($trial - $aim) < abs($best_offset - $aim)}]
+      if {$trial <= $target_ps && $better || $best_offset > $target_ps && $trial < $best_offset} {
+        set best $net
+        set best_offset $trial
+      }
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best
+    estimate_parasitics -placement
+    if {$best ne $home} {
+      incr moves
+    }
+    puts [format "tree: u_channel_%d flops %+.1f ps from the top's flops at FF, %+.1f ps before" $index \
+      [partition_offset $index $insertion] $offset]
+  }
+  puts "tree: $moves partition clock gates moved"
 }
 
 proc view_min_insertion_ps {corner} {

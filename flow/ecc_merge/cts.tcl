@@ -28,7 +28,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source $flow_dir/balance.tcl
 report_partition_clocks $result_dir/partition_clocks_before.rpt
-advance_partition_clocks $partition_clock_target 3
+advance_partition_clocks $partition_clock_target $partition_clock_reach
 balance_port_registers $port_register_window $port_register_reach
 detailed_placement
 estimate_parasitics -placement

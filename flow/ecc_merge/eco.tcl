@@ -23,6 +23,10 @@ proc read_extracted_wires {spef_file} {
 # see the slews on their trees. Sign-off judges every pin, the partitions' own input limits included (scan_en
 # at 275 ps), so the constants are lifted for the count and the repair.
 set test_ports [get_ports {scan_en test_mode}]
+
+# Sign-off's extraction put long wires up to 12% over the flow's, so the stage counts and repairs against the
+# slew limit less the repair margin.
+set_max_transition [expr {(100 - $slew_margin) / 100.0 * $max_slew_ps}] [current_design]
 proc electrical_violations {file} {
   unset_case_analysis $::test_ports
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $file

@@ -15,24 +15,30 @@ global_placement -density $placement_density
 # Channel logic in the north strip
 # Each channel's transport register and branch control lie between the distributor and the partition's north
 # pins. The first placement put 32 of their flops in the south strip, and the chains stitched on it held them
-# there, so their data crossed the die twice on M7 over partitions 3 and 4. Any that land south are moved to
-# the middle of the north strip before the chains are stitched. A fence does not serve here, because the
-# legalizer then keeps every other cell out of the strip.
-set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set north_bottom [expr {[[[$block findInst u_channel_0] getBBox] yMax] + round($partition_halo * $dbu)}]
-set north_middle [expr {($north_bottom + [$die yMax]) / 2}]
-set moved 0
-foreach inst [$block getInsts] {
-  if {[regexp {^gen_channel\\?\[\d\\?\]\.u_(transport|branch)\.} [$inst getName]]} {
-    lassign [$inst getLocation] inst_x inst_y
-    if {$inst_y < $north_bottom} {
-      $inst setLocation $inst_x $north_middle
-      incr moved
+# there, so their data crossed the die twice on M7 over partitions 3 and 4, and sign-off found their inputs
+# over the slew limit. Any that land south are moved to the middle of the north strip, after each global
+# placement. rd_idle_q stays where it falls, since it takes a south port. A fence does not serve here, because
+# the legalizer then keeps every other cell out of the strip.
+proc move_channel_logic_north {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set north_bottom [expr {[[[$block findInst u_channel_0] getBBox] yMax] \
+    + round($::partition_halo * [$block getDbUnitsPerMicron])}]
+  set north_middle [expr {($north_bottom + [$die yMax]) / 2}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^gen_channel\\?\[\d\\?\]\.u_(transport|branch)\.} $name] && ![string match *rd_idle_q* $name]} {
+      lassign [$inst getLocation] inst_x inst_y
+      if {$inst_y < $north_bottom} {
+        $inst setLocation $inst_x $north_middle
+        incr moved
+      }
     }
   }
+  return $moved
 }
-puts "placement: $moved channel cells moved from the south strip to the north strip"
+puts "placement: [move_channel_logic_north] channel cells moved to the north strip after the first placement"
 
 # Top scan chains, after the partitions' chains
 set channel_chains [package_parameter $::env(ECC_PKG) CHANNEL_SCAN_CHAINS]
@@ -82,6 +88,7 @@ dict for {channel flop} $isolation_flops {
 
 # Timing-driven placement
 global_placement -timing_driven -skip_initial_place -density $placement_density
+puts "placement: [move_channel_logic_north] channel cells moved to the north strip after timing-driven placement"
 dict for {channel flop} $isolation_flops {
   $flop setPlacementStatus PLACED
 }

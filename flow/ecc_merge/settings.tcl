@@ -49,6 +49,7 @@ set clock_buffers {BUFx12_ASAP7_75t_L}
 set clock_cluster_size 24
 # The partitions' flops are clocked up to 15 ps ahead of the top's, at the fast corner.
 set partition_clock_target -15
+set partition_clock_reach 60
 # Registers on port paths are kept within 30 ps of the mean arrival at SS, for the 50 ps that sign-off allows at
 # every corner, by leaf nets within 40 um.
 set port_register_window 30
@@ -58,6 +59,8 @@ set port_register_reach 40
 # Slew and load keep a fifth of their limits in hand: the sign-off extraction and the typical corner, which the
 # flow does not repair, put 37 scan-enable pins and a long data net up to 9% over the 320 ps slew limit.
 set slew_margin 20
+# The kit's default slew limit, as the final repair counts it
+set max_slew_ps 320
 set cap_margin 10
 # Hold is padded 10 ps beyond the uncertainty, as in the partition. With 4 ps, flat timing of the routed chip
 # read -1.7 ps at FF on paths between partition and top registers, which the partition views, whose insertion
