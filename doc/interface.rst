@@ -450,6 +450,60 @@ code-half write, when the coalescer writes the line back or, if no line is
 free, straight behind the data write. A poisoned word is marked only in its
 check byte there.
 
+Code-half write-back
+--------------------
+
+The coalescer of a channel holds up to 16 code lines, each in one of 16
+places (specification, section Address map and code lines). A new line takes
+the lowest free place. A reset of the partition empties every place, so after
+a core reset, and after every wake of channels 4 to 7, the lines take places 0,
+1, 2 and so on in the order in which the channel's writes first reach them.
+
+A dirty half is written back when its line's fold window has passed, when the
+channel is flushed for a park, or when a new line needs a place and none is
+free. Halves that are due together leave round robin over the places. The next
+write-back takes the lowest due place above the place last written back, and
+wraps to the lowest due place when there is none above. A line with both
+halves dirty sends half 0 first and half 1 when the round comes back to it.
+When no place is free, the due halves of lines that no write in flight still
+needs go first, in the same round. After a reset of the partition the round
+starts at place 0.
+
+For example, after a wake a channel gets writes to lines 0x5, 0x2 and 0x7 in
+that order, the one to line 0x2 in both halves. The next park flushes the
+channel, and its code-half writes leave in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write-back
+     - Line
+     - Place
+     - Half
+   * - 1
+     - 0x5
+     - 0
+     - 0
+   * - 2
+     - 0x2
+     - 1
+     - 0
+   * - 3
+     - 0x7
+     - 2
+     - 0
+   * - 4
+     - 0x2
+     - 1
+     - 1
+
+The fold window is counted in ticks of 16 cycles of the partition's own clock.
+That clock stops while the partition is idle and holds no dirty line, and the
+tick count stops with it. A write that reaches an idle channel therefore finds
+the ticks in the phase that the channel's last activity left, and its code-half
+write follows its data write by the same number of cycles however long the
+channel was idle. The phase is lost only by a reset of the partition.
+
 
 Register map
 ============
@@ -666,6 +720,52 @@ ports is held at 0 by the clamps, including ``chN_rsp_ready``, and their
 channel inputs are ignored. A write to them is refused as described above.
 ``pwr_sw_idle`` is high only in the parked state. The park and wake sequences
 are given in the specification (section Power intent).
+
+Each step of the wake takes a fixed number of ``clk`` cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Channels 4 to 7
+   * - Fixed wait
+     - ``WAKE_WAIT_CYCLES`` = 1024
+     - Clamped
+   * - Supply check
+     - 1, or until the synchronized ``pwr_sw_good`` is 1
+     - Clamped
+   * - Partition reset
+     - ``WAKE_RESET_CYCLES`` = 16
+     - Clamped, partitions in reset
+   * - Release
+     - 4
+     - Clamped, partitions out of reset
+   * - Open
+     - 1
+     - Clamps open, writes still refused
+
+The sequencer then reads running, and writes to channels 4 to 7 are served. The
+partitions leave their reset before the clamps open, so ``chN_rsp_ready`` of
+channels 4 to 7 rises at the edge at which the clamps open. Counted at the
+ports, that is this rising edge of ``clk``, where edge 1 is the first one after
+the event:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Clamps open at edge
+   * - ``rst_n`` rises, with ``pwr_sw_good`` high
+     - 1047
+   * - ``pwr_sw_idle`` falls, with ``pwr_sw_good`` high
+     - 1045
+   * - ``pwr_sw_good`` rises after the fixed wait
+     - 23
+
+The counts for ``rst_n`` and ``pwr_sw_good`` include the two edges of their
+synchronizers, which may take one edge more. When ``pwr_sw_good`` is low as
+the wake starts, the later of the last two rows applies.
 
 
 Resets
