@@ -560,3 +560,104 @@ The six runs of ``make bench-merge`` pass and take 10.2 s together (park 4.1 s, 
 7.3 s before and the bench's budget of 20 s. With the new bench, ``--only design,bench`` passes 14 of 14
 and 10 of 10 items (2 min 22 s), and ``--only gatesim`` passes 12 of 12 items on the synthesized and
 routed netlists then in the build folder (4 min 43 s).
+
+The interface now gives the wake's step lengths, the order of code-half write-backs and the behaviour of
+the fold ticks over idle periods, each as the RTL behaves (Interface specification, sections Channel port
+traffic and Park and wake at the ports). The reasons above for 8, 24, 102 and 109 held only while none of
+these was specified. With them, all four can be told from the RTL at the ports, and we added three checks
+to ``merge_tb`` (commit 7864fc7):
+
+* Every run, the edge at which the clamps open. After each core reset and each wake the bench counts
+  ``clk`` edges from the rise of ``rst_n`` (1047), the fall of ``pwr_sw_idle`` (1045) or a late rise of
+  ``pwr_sw_good`` (23). ``chN_rsp_ready`` of channels 4 to 7 must stay low up to that edge and be high
+  one edge later. The six runs time 27 wakes (7 from ``rst_n``, 19 from ``pwr_sw_idle`` and 1 from
+  ``pwr_sw_good``), and the RTL opens the clamps at exactly the stated edge in each.
+* ``park``, flush order. After the last wake of the park sweep, channels 4 to 7 get full writes to lines
+  0xD0005, 0xD0002, 0xD0007, 0xD0000, 0xD0003 and 0xD0006 in that order, every second one in both
+  halves, with ``FOLD_WINDOW`` at 255 so that nothing leaves before the flush. The flush of the next park
+  must offer the nine code halves in place order, second halves last.
+* ``throughput``, fold ticks held. With ``FOLD_WINDOW`` at 1, every channel gets one full write in each
+  of five rounds, with idle gaps of 256, 261, 266 and 271 cycles, so the gaps end at four different
+  phases of the 16-cycle tick. From the second round on, each code-half write must follow its data
+  write by the same number of cycles. On the RTL that is 39 cycles in every channel and round.
+
+Each mutant's own command line, on a bench built with the new checks against the mutated netlist of the
+draw, gave these verdicts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Caught by
+   * - 8, release step of the wake 2 cycles instead of 4
+     - The clamp-open edge, in the ``resets`` run: "clamps of channels 4 to 7 open at edge 1045 after the
+       end of a core reset, expected edge 1047"
+   * - 24, partition reset tail of channel 2 stuck low
+     - Fold ticks held. The branch clock of channel 2 keeps running while the channel is idle, so the
+       ticks move on through each gap, and the code-half write came 38, 33 and 39 cycles after the data
+       in rounds 1, 3 and 4.
+   * - 109, ingress of channel 2 never empty
+     - Fold ticks held, with the same delays as 24
+   * - 102, write-back order of channel 4 updated every cycle
+     - Flush order. The round pointer follows the registered choice in every cycle, so the flush starts
+       at place 1, and channel 4 sends line 0xD0002 before 0xD0005.
+
+The full check then ran with this command, on commit 7864fc7::
+
+    signoff run signoff/ecc_merge.toml --only mutants -j 4 --out build/signoff/mut1
+
+The RTL is still that of bbf75c9, so the draw has not moved. The check reports::
+
+    pass all: 90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+    pass control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+Both bars pass. The only failed item was the ``ecc_merge:mutants`` row of the pending list, which the
+check asks to remove once nothing fails under it, and the row is gone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - All modules
+     - Control logic
+     - Verdict
+     - Time of the check
+   * - With every check above (``ecc_merge.mutants``)
+     - 25 of 30
+     - 16 of 20
+     - FAIL
+     - 20 min
+   * - With the clamp-open edge, the flush order and the fold ticks (``mut1``)
+     - 27 of 30
+     - 18 of 20
+     - PASS
+     - 13 min 51 s
+
+Five mutants survive, and no test at the ports can tell them from the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Reason
+   * - 2, slot valid bits of channel 7 not cleared by reset (all modules)
+     - Equivalent. Every read of a line's slot valid bits goes through ``line_present``, a valid fill
+       buffer or a correction in flight, all of which the reset clears, and allocating a line clears its
+       bits.
+   * - 15, read enable of merge macro 2 of channel 3 stuck high (all modules)
+     - Extra reads of an idle RAM. Its data is used only in R1, which takes it from the read in R0 of the
+       cycle before and never stalls. The analysis that sets such mutants aside does not finish on the
+       top.
+   * - 26, pending fills ignored in the quiet flag of channel 2 (all modules)
+     - Equivalent. A fill is requested only for a new partial entry, whose data read is issued after
+       the fill and answered after it, so the tracker is never empty while a fill is outstanding. Quiet
+       of channel 2 feeds only its idle, since channels 0 to 3 are never flushed.
+   * - 99, slot valid bits of channel 6 not reset (control)
+     - Equivalent, as 2
+   * - 103, corrected counter never saturates (control)
+     - Needs 2^32 corrected granules in one channel, and the counters cannot be loaded.
+
+In the sign-off bench (``bench1``, 96 s) the six runs pass 10 of 10 items and take 5.8 s together, with
+park the longest at 1.7 s. Coverage (``cov1``, 171 s) passes with the figures of the last round, 993 of
+1,001 lines (99.2%) and 409 of 416 branches (98.3%), and the same points stay uncovered. The gate-level
+runs were not repeated with the new bench.
