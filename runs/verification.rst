@@ -612,7 +612,9 @@ The RTL is still that of bbf75c9, so the draw has not moved. The check reports::
     pass control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
 
 Both bars pass. The only failed item was the ``ecc_merge:mutants`` row of the pending list, which the
-check asks to remove once nothing fails under it, and the row is gone.
+check asks to remove once nothing fails under it. With the row gone, the same command on commit 9c8e5ce
+(``mut2``, 14 min 12 s) gives the same counts and the same five survivors, and the check passes 2 of 2
+items.
 
 .. list-table::
    :header-rows: 1
