@@ -32,24 +32,24 @@ if {![info exists ::no_port_drivers]} {
 }
 
 # Budgets count from the mean clock arrival at the registers
-# The minimum input delays are the earliest arrival that the top gives, as derived in the plan (Hold budgets of
-# the partition): the top clocks the partition's flops at least 15 ps ahead of its own at the fast corner, so
-# data from the top's registers arrives 20 ps or more after the partition's mean, and data from the top's ports
-# 10 ps or more. The minimum output delays stay at 0 ps, because the top pads its own hold paths, where each
+# The minimum input delays are the earliest arrivals that the top gives, as derived in the plan (Hold budgets of
+# the partition): the top clocks the partition's flops 5 to 15 ps ahead of its own at the fast corner, so data
+# from the top's registers arrives 10 ps or more after the partition's mean arrival, and data from its ports 5 ps
+# or more. The minimum output delays stay at 0 ps, because the top pads its own hold paths, where each
 # instance's offset is known.
 set core [at_mean_arrival clk]
 
 # Request port (north)
 set request_in [get_ports {req_valid req_addr[*] req_data[*] req_strb[*]}]
 set_input_delay {*}$core -max 300 $request_in
-set_input_delay {*}$core -min 20 $request_in
+set_input_delay {*}$core -min 10 $request_in
 set_output_delay {*}$core -max 500 [get_ports req_ready]
 set_output_delay {*}$core -min 0 [get_ports req_ready]
 
 # Control and status (north)
 set control_in [get_ports {rst_n flush cfg_code_base[*] cfg_fold_window[*] rd_idle}]
 set_input_delay {*}$core -max 300 $control_in
-set_input_delay {*}$core -min 20 $control_in
+set_input_delay {*}$core -min 10 $control_in
 set status_out [get_ports {flush_done idle err_corrected err_uncorrectable}]
 set_output_delay {*}$core -max 500 $status_out
 set_output_delay {*}$core -min 0 $status_out
@@ -59,7 +59,7 @@ set_output_delay {*}$core -min 0 $status_out
 # of the top's 500 ps budgets.
 set channel_in [get_ports {wr_ready rd_ready rsp_valid rsp_data[*] rsp_tag[*]}]
 set_input_delay {*}$core -max 600 $channel_in
-set_input_delay {*}$core -min 10 $channel_in
+set_input_delay {*}$core -min 5 $channel_in
 set channel_out [get_ports {wr_valid wr_addr[*] wr_data[*] wr_strb[*] rd_valid rd_addr[*] rd_tag[*] rsp_ready}]
 set_output_delay {*}$core -max 600 $channel_out
 set_output_delay {*}$core -min 0 $channel_out
@@ -69,8 +69,8 @@ set_output_delay {*}$core -min 0 $channel_out
 # partition, so the partition takes scan_in at 600 ps and gives scan_out by 650 ps before the edge, leaving
 # the top's buffers, clamps and wires 100 to 150 ps.
 set_input_delay {*}$core -max 300 [get_ports scan_en]
-set_input_delay {*}$core -min 10 [get_ports scan_en]
+set_input_delay {*}$core -min 5 [get_ports scan_en]
 set_input_delay {*}$core -max 600 [get_ports scan_in[*]]
-set_input_delay {*}$core -min 10 [get_ports scan_in[*]]
+set_input_delay {*}$core -min 5 [get_ports scan_in[*]]
 set_output_delay {*}$core -max 650 [get_ports scan_out[*]]
 set_output_delay {*}$core -min 0 [get_ports scan_out[*]]

@@ -37,7 +37,7 @@ if {![info exists ::no_port_drivers]} {
 set core [at_mean_arrival clk]
 set register_driven [get_ports {req_valid req_addr[*] req_data[*] req_strb[*] rst_n flush cfg_code_base[*] cfg_fold_window[*] rd_idle}]
 set_input_delay {*}$core -max 4100 [all_inputs -no_clocks]
-set_input_delay {*}$core -min 10 [delete_from_list [all_inputs -no_clocks] $register_driven]
-set_input_delay {*}$core -min 20 $register_driven
+set_input_delay {*}$core -min 5 [delete_from_list [all_inputs -no_clocks] $register_driven]
+set_input_delay {*}$core -min 10 $register_driven
 set_output_delay {*}$core -max 4100 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]

@@ -983,39 +983,42 @@ Hold budgets of the partition
 -----------------------------
 
 The table above gives the maximum delays. The minimum delays of the top's own
-ports stay at 0 ps, since the specification states no neighbour's minimum.
-The partition's minimum input delays are derived from what drives them at the
-top, at FF with the early derate, because that is where hold binds:
+ports stay at 0 ps, since the specification states no neighbour's minimum and
+the limits allow no more. The partition's minimum input delays are derived
+from what drives them at the top, at FF with the early derate, because that
+is where hold binds:
 
-* The top clocks every partition's flops ahead of its own. The balance step
-  after the tree moves a partition's clock pin up the tree until its flops
-  (the pin's arrival plus the fast view's shortest insertion) are at least
-  15 ps ahead of the mean arrival at the top's flops.
-* The top's own flops spread from 11.1 ps before that mean to 34.6 ps after it,
-  and those that drive the request and control inputs were measured 12.2 to
-  43.5 ps after the partitions' flops (routed top of ``merge_whole3``).
+* After the tree, the top moves each partition's clock so that its flops (the
+  clock pin's arrival plus the fast view's shortest insertion) lead the mean
+  arrival at the top's flops by 5 to 15 ps at FF. A partition that leads by
+  more gets delay buffers ahead of its clock gate, and one that leads by less
+  has its clock gate moved to an earlier net of the tree within 150 um, where
+  there is one.
+* The top's own flops spread from 11.1 ps before that mean to 34.6 ps after it
+  (routed top of ``merge_whole3``).
 * The fastest flop of the kit at FF (``DFFHQNx1`` in SLVT) has a clock-to-output
   delay of 22.3 ps, or 21.1 ps with the early derate.
 
 A request or control input (``req_*``, ``cfg_*``, ``flush``, ``rd_idle``,
-``rst_n``) therefore changes no earlier than 15 - 11.1 + 21.1 = 25.0 ps after the
-partition's mean arrival, and takes a minimum input delay of 20 ps, which
-leaves 5 ps for the difference between flat timing and the views. A channel
-input (``wr_ready``, ``rd_ready``, ``rsp_*``) and ``scan_in`` come from the top's
-ports, whose minimum is 0 ps at the top's reference, so at least 15 ps after
-the partition's flops at FF. At SS the balance is looser (partition flops up
-to 4.3 ps after the top's mean in ``merge_whole3``), and the top's input buffer
-and wire make up for it, so these inputs take 10 ps. In the shift mode every
-input takes 10 ps.
+``rst_n``) comes from a top register, so it changes no earlier than
+5 - 11.1 + 21.1 = 15.0 ps after the partition's mean arrival. It takes a
+minimum input delay of 10 ps, which leaves 5 ps for the difference between
+flat timing and the views. A channel input (``wr_ready``, ``rd_ready``,
+``rsp_*``), ``scan_in`` and ``scan_en`` come from the top's ports, whose
+minimum is 0 ps at the top's reference, so at least 5 ps after the
+partition's flops, and take 5 ps. The shift mode uses the same figures.
 
-The outputs keep a minimum output delay of 0 ps. The top's registers and
-ports that take them are clocked 38 to 57 ps after the partition's flops at FF
-(measured on ``merge_whole3``), so the top needs these outputs held longer
-than 0 ps gives. That hold is padded at the top, where each instance's own
-offset is known, rather than inside the partition, where it would be padded
-eight times for the worst instance. The measured figures above come from
-``make report-port-offsets`` on the routed top, and the flat hold check of the
-routed chip at FF and SS proves the budgets (Verification, Flat timing).
+The outputs keep a minimum output delay of 0 ps. The top's registers that take
+them are clocked up to 15 + 34.6 ps after the partition's flops, so the top
+pads those hold paths itself, where each instance's own offset is known,
+rather than inside the partition, where they would be padded eight times for
+the worst instance.
+
+Where the tree offers no earlier net, a partition stays later than the window
+and the top's hold repair pads its inputs against the view. Either way the
+flat hold check of the routed chip at FF and SS proves the budgets
+(Verification, Flat timing), and ``make report-port-offsets`` measures the
+arrivals that the top gives.
 
 
 Targets

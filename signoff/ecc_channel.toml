@@ -28,21 +28,28 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after the floorplan, so the RTL ties scan_out low"
 
-# Partition port budgets, derived from the top's less 100 ps for its buffers, clamps and wires
+# Partition port budgets, derived from the top's less 100 ps for its buffers, clamps and wires. The minimum
+# input delays are the earliest arrivals that the top gives (the plan, Hold budgets of the partition): 10 ps from
+# the top's registers, 5 ps from its ports.
 [[timing.port]]
-name = ["rst_n", "flush", "cfg_*", "rd_idle", "scan_en"]
+name = ["rst_n", "flush", "cfg_*", "rd_idle"]
 modes = ["func"]
-input_ns = [0.0, 0.3]
+input_ns = [0.01, 0.3]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func"]
+input_ns = [0.005, 0.3]
 
 [[timing.port]]
 name = ["scan_in"]
 modes = ["func"]
-input_ns = [0.0, 0.6]
+input_ns = [0.005, 0.6]
 
 [[timing.port]]
 name = ["req_*"]
 modes = ["func"]
-input_ns = [0.0, 0.3]
+input_ns = [0.01, 0.3]
 output_ns = [0.0, 0.5]
 
 [[timing.port]]
@@ -58,13 +65,19 @@ output_ns = [0.0, 0.65]
 [[timing.port]]
 name = ["wr_*", "rd_*", "rsp_*"]
 modes = ["func"]
-input_ns = [0.0, 0.6]
+input_ns = [0.005, 0.6]
 output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["req_*", "rst_n", "flush", "cfg_*", "rd_idle"]
+modes = ["shift"]
+input_ns = [0.01, 4.1]
+output_ns = [0.0, 4.1]
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 4.1]
+input_ns = [0.005, 4.1]
 output_ns = [0.0, 4.1]
 
 [[timing.port]]

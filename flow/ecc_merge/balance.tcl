@@ -68,21 +68,27 @@ proc partition_offset {index insertion} {
     - [mean_flop_arrival arrival_min_rise]}
 }
 
-# A gate moved one level up the tree could land 90 ps early, and the load it adds to the upper net made every
-# flop below that net later, so the top's mean moved by 37 ps. The gate's clock pin is instead tried on the few
-# buffered nets of the root tree within reach whose arrival comes nearest the aim, a few picoseconds inside the
-# target, and stays on the one whose measured offset, load included, comes nearest the aim without passing the
-# target.
-proc advance_partition_clocks {target_ps reach_um} {
+# Partition clocks in a window ahead of the top's flops
+# At the fast corner each partition's flops (its clk pin plus the fast view's shortest insertion) should lead the
+# mean arrival at the top's flops by an amount inside the window. Leading by less, the top pads the partition's
+# inputs from its registers; leading by more, it pads the partition's outputs to its ports and registers, which
+# the tree builder's own balance left at 25 to 56 ps ahead and cost about 8,000 hold buffers. A partition that
+# leads by too little has its clock gate tried on a few earlier nets of the root tree. One that leads by too much
+# gets delay buffers ahead of its clock gate, one at a time.
+proc clock_window_move {index insertion low high reach_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set insertion [view_min_insertion_ps ff]
-  set aim [expr {$target_ps - 5}]
-  estimate_parasitics -placement
+  set aim [expr {($low + $high) / 2.0}]
+  set offset [partition_offset $index $insertion]
+  set gate [partition_clock_gate $index]
+  set clock_pin [$gate findITerm CLK]
+  set home [$clock_pin getNet]
+  set home_arrival [get_property [get_pins [[$home getFirstOutput] getName]] arrival_min_rise]
+  lassign [$gate getLocation] gate_x gate_y
 
-  set root_nets {}
+  set ranked {}
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
+    if {[$net getSigType] ne "CLOCK" || $net eq $home} {
       continue
     }
     set driver [$net getFirstOutput]
@@ -93,53 +99,80 @@ proc advance_partition_clocks {target_ps reach_um} {
       continue
     }
     lassign [[$driver getInst] getLocation] x y
-    lappend root_nets [list $net $x $y [get_property [get_pins [$driver getName]] arrival_min_rise]]
-  }
-
-  set moves 0
-  for {set index 0} {$index < 8} {incr index} {
-    set offset [partition_offset $index $insertion]
-    if {$offset <= $target_ps} {
+    if {abs($x - $gate_x) + abs($y - $gate_y) > $reach_um * $dbu} {
       continue
     }
-    set gate [partition_clock_gate $index]
-    set clock_pin [$gate findITerm CLK]
-    set home [$clock_pin getNet]
-    set home_arrival [get_property [get_pins [[$home getFirstOutput] getName]] arrival_min_rise]
-    lassign [$gate getLocation] gate_x gate_y
-
-    set ranked {}
-    foreach candidate $root_nets {
-      lassign $candidate net x y arrival
-      if {$net eq $home || abs($x - $gate_x) + abs($y - $gate_y) > $reach_um * $dbu} {
-        continue
-      }
-      lappend ranked [list [expr {abs($offset + $arrival - $home_arrival - $aim)}] $net]
+    set arrival [get_property [get_pins [$driver getName]] arrival_min_rise]
+    lappend ranked [list [expr {abs($offset + $arrival - $home_arrival - $aim)}] $net]
+  }
+  set best $home
+  set best_offset $offset
+  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 5] {
+    $clock_pin disconnect
+    $clock_pin connect [lindex $candidate 1]
+    estimate_parasitics -placement
+    set trial [partition_offset $index $insertion]
+    if {abs($trial - $aim) < abs($best_offset - $aim)} {
+      set best [lindex $candidate 1]
+      set best_offset $trial
     }
-    set best $home
-    set best_offset $offset
-    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 3] {
-      set net [lindex $candidate 1]
+  }
+  $clock_pin disconnect
+  $clock_pin connect $best
+  estimate_parasitics -placement
+  return [expr {$best ne $home}]
+}
+
+proc clock_window_delay {index insertion low high buffer_master max_buffers} {
+  set block [ord::get_db_block]
+  set gate [partition_clock_gate $index]
+  set clock_pin [$gate findITerm CLK]
+  lassign [$gate getLocation] gate_x gate_y
+  set added 0
+  while {$added < $max_buffers && [partition_offset $index $insertion] < $low} {
+    set net [$clock_pin getNet]
+    set name "partition_delay_${index}_$added"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set delayed [odb::dbNet_create $block $name]
+    $delayed setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    $clock_pin disconnect
+    $clock_pin connect $delayed
+    $buffer setLocation $gate_x $gate_y
+    $buffer setPlacementStatus PLACED
+    incr added
+    estimate_parasitics -placement
+    if {[partition_offset $index $insertion] > $high} {
       $clock_pin disconnect
       $clock_pin connect $net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $delayed
+      incr added -1
       estimate_parasitics -placement
-      set trial [partition_offset $index $insertion]
-      set better [expr {$best_offset > $target_ps ? $trial < $best_offset : abs($trial - $aim) < abs($best_offset - $aim)}]
-      if {$trial <= $target_ps && $better || $best_offset > $target_ps && $trial < $best_offset} {
-        set best $net
-        set best_offset $trial
-      }
+      break
     }
-    $clock_pin disconnect
-    $clock_pin connect $best
-    estimate_parasitics -placement
-    if {$best ne $home} {
-      incr moves
+  }
+  return $added
+}
+
+proc balance_partition_clocks {low high reach_um buffer_name max_buffers} {
+  set buffer_master [[ord::get_db] findMaster $buffer_name]
+  set insertion [view_min_insertion_ps ff]
+  estimate_parasitics -placement
+  set moves 0
+  set buffers 0
+  for {set index 0} {$index < 8} {incr index} {
+    set offset [partition_offset $index $insertion]
+    if {$offset > $high} {
+      incr moves [clock_window_move $index $insertion $low $high $reach_um]
+    } elseif {$offset < $low} {
+      incr buffers [clock_window_delay $index $insertion $low $high $buffer_master $max_buffers]
     }
     puts [format "tree: u_channel_%d flops %+.1f ps from the top's flops at FF, %+.1f ps before" $index \
       [partition_offset $index $insertion] $offset]
   }
-  puts "tree: $moves partition clock gates moved"
+  puts "tree: $moves partition clock gates moved, $buffers delay buffers put ahead of them"
 }
 
 proc view_min_insertion_ps {corner} {

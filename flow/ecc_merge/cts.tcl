@@ -28,7 +28,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source $flow_dir/balance.tcl
 report_partition_clocks $result_dir/partition_clocks_before.rpt
-advance_partition_clocks $partition_clock_target $partition_clock_reach
+balance_partition_clocks {*}$partition_clock_window $partition_clock_reach $partition_delay_buffer 4
 balance_port_registers $port_register_window $port_register_reach
 detailed_placement
 estimate_parasitics -placement
@@ -43,9 +43,11 @@ puts "tree: setup WNS [format %.1f $before_setup] ps at SS, hold WNS [format %.1
 # Timing repair
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
 repair_timing -setup -setup_margin $setup_margin
-set hold_cells_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin
-puts "tree: hold repair added [expr {[llength [$block getInsts]] - $hold_cells_before}] cells"
+if {$tree_hold_repair} {
+  set hold_cells_before [llength [$block getInsts]]
+  repair_timing -hold -hold_margin $hold_margin
+  puts "tree: hold repair added [expr {[llength [$block getInsts]] - $hold_cells_before}] cells"
+}
 detailed_placement
 global_connect
 

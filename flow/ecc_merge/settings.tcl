@@ -47,9 +47,11 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L}
 set clock_cluster_size 24
-# The partitions' flops are clocked up to 15 ps ahead of the top's, at the fast corner.
-set partition_clock_target -15
-set partition_clock_reach 60
+# The partitions' flops lead the top's by 5 to 15 ps at the fast corner, by moving their clock gates to root-tree
+# nets within 150 um or by delay buffers ahead of them.
+set partition_clock_window {-15 -5}
+set partition_clock_reach 150
+set partition_delay_buffer BUFx2_ASAP7_75t_L
 # Registers on port paths are kept within 30 ps of the mean arrival at SS, for the 50 ps that sign-off allows at
 # every corner, by leaf nets within 40 um.
 set port_register_window 30
@@ -67,6 +69,10 @@ set cap_margin 10
 # delay takes no early derate, read about 10 ps better.
 set setup_margin 10
 set hold_margin 10
+# No hold repair after the tree. On placement wires it padded paths that routed 70 ps and more over their hold
+# need (the channel data ports), and the routed top kept 20,651 hold buffers with it against 14,751 without.
+# Global route and detailed route repair hold on their own wires.
+set tree_hold_repair 0
 
 # Routing
 set min_clock_routing_layer M4
