@@ -71,10 +71,10 @@ proc partition_offset {index insertion} {
 # Partition clocks in a window ahead of the top's flops
 # At the fast corner each partition's flops (its clk pin plus the fast view's shortest insertion) should lead the
 # mean arrival at the top's flops by an amount inside the window. Leading by less, the top pads the partition's
-# inputs from its registers; leading by more, it pads the partition's outputs to its ports and registers, which
-# the tree builder's own balance left at 25 to 56 ps ahead and cost about 8,000 hold buffers. A partition that
-# leads by too little has its clock gate tried on a few earlier nets of the root tree. One that leads by too much
-# gets delay buffers ahead of its clock gate, one at a time.
+# inputs from its registers; leading by more, the partition's outputs to the top's registers. The tree builder
+# left them anywhere from 56 ps ahead to 40 ps behind. A partition that leads by too little has its clock gate
+# tried on the three nets above it and on root-tree nets within reach, and keeps the latest that is early
+# enough. One that then leads by too much gets delay buffers ahead of its clock gate, one at a time.
 proc clock_window_move {index insertion low high reach_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -86,7 +86,17 @@ proc clock_window_move {index insertion low high reach_um} {
   set home_arrival [get_property [get_pins [[$home getFirstOutput] getName]] arrival_min_rise]
   lassign [$gate getLocation] gate_x gate_y
 
+  # Candidates: the three nets above the gate's own, and the root tree's nets within reach
   set ranked {}
+  set net $home
+  for {set level 0} {$level < 3} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    lappend ranked [list $level $net]
+  }
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || $net eq $home} {
       continue
@@ -105,14 +115,15 @@ proc clock_window_move {index insertion low high reach_um} {
     set arrival [get_property [get_pins [$driver getName]] arrival_min_rise]
     lappend ranked [list [expr {abs($offset + $arrival - $home_arrival - $aim)}] $net]
   }
+  # The latest trial that is early enough wins, since delay buffers can then bring it back into the window.
   set best $home
   set best_offset $offset
-  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 5] {
+  foreach candidate [lrange [lsort -real -index 0 [lsort -unique -index 1 $ranked]] 0 7] {
     $clock_pin disconnect
     $clock_pin connect [lindex $candidate 1]
     estimate_parasitics -placement
     set trial [partition_offset $index $insertion]
-    if {abs($trial - $aim) < abs($best_offset - $aim)} {
+    if {$trial <= $high && ($best_offset > $high || $trial > $best_offset) || $best_offset > $high && $trial < $best_offset} {
       set best [lindex $candidate 1]
       set best_offset $trial
     }
@@ -166,7 +177,8 @@ proc balance_partition_clocks {low high reach_um buffer_name max_buffers} {
     set offset [partition_offset $index $insertion]
     if {$offset > $high} {
       incr moves [clock_window_move $index $insertion $low $high $reach_um]
-    } elseif {$offset < $low} {
+    }
+    if {[partition_offset $index $insertion] < $low} {
       incr buffers [clock_window_delay $index $insertion $low $high $buffer_master $max_buffers]
     }
     puts [format "tree: u_channel_%d flops %+.1f ps from the top's flops at FF, %+.1f ps before" $index \
