@@ -992,8 +992,8 @@ is where hold binds:
   clock pin's arrival plus the fast view's shortest insertion) lead the mean
   arrival at the top's flops by 5 to 15 ps at FF. A partition that leads by
   more gets delay buffers ahead of its clock gate, and one that leads by less
-  has its clock gate moved to an earlier net of the tree within 150 um, where
-  there is one.
+  has its clock gate moved to an earlier net of the tree whose buffer stands
+  within 60 um, where there is one, and delay buffers after that if needed.
 * The top's own flops spread from 11.1 ps before that mean to 34.6 ps after it
   (routed top of ``merge_whole3``).
 * The fastest flop of the kit at FF (``DFFHQNx1`` in SLVT) has a clock-to-output

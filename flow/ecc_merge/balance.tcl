@@ -73,8 +73,8 @@ proc partition_offset {index insertion} {
 # mean arrival at the top's flops by an amount inside the window. Leading by less, the top pads the partition's
 # inputs from its registers; leading by more, the partition's outputs to the top's registers. The tree builder
 # left them anywhere from 56 ps ahead to 40 ps behind. A partition that leads by too little has its clock gate
-# tried on the three nets above it and on root-tree nets within reach, and keeps the latest that is early
-# enough. One that then leads by too much gets delay buffers ahead of its clock gate, one at a time.
+# tried on the three nets above it and on root-tree nets, all driven within reach, and keeps the latest that is
+# early enough. One that then leads by too much gets delay buffers ahead of its clock gate, one at a time.
 proc clock_window_move {index insertion low high reach_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -86,7 +86,8 @@ proc clock_window_move {index insertion low high reach_um} {
   set home_arrival [get_property [get_pins [[$home getFirstOutput] getName]] arrival_min_rise]
   lassign [$gate getLocation] gate_x gate_y
 
-  # Candidates: the three nets above the gate's own, and the root tree's nets within reach
+  # Candidates: the three nets above the gate's own and the root tree's nets, each driven by a buffer within
+  # reach. A farther driver left 450 ps of slew at the gate, and the clock port itself can't take the load.
   set ranked {}
   set net $home
   for {set level 0} {$level < 3} {incr level} {
@@ -95,7 +96,14 @@ proc clock_window_move {index insertion low high reach_um} {
       break
     }
     set net [[[$driver getInst] findITerm A] getNet]
-    lappend ranked [list $level $net]
+    set upper_driver [$net getFirstOutput]
+    if {$upper_driver eq "NULL" || ![string match BUF* [[[$upper_driver getInst] getMaster] getName]]} {
+      break
+    }
+    lassign [[$upper_driver getInst] getLocation] x y
+    if {abs($x - $gate_x) + abs($y - $gate_y) <= $reach_um * $dbu} {
+      lappend ranked [list $level $net]
+    }
   }
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || $net eq $home} {

@@ -48,9 +48,9 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L}
 set clock_cluster_size 24
 # The partitions' flops lead the top's by 5 to 15 ps at the fast corner, by moving their clock gates to root-tree
-# nets within 150 um or by delay buffers ahead of them.
+# nets driven within 60 um or by delay buffers ahead of them.
 set partition_clock_window {-15 -5}
-set partition_clock_reach 150
+set partition_clock_reach 60
 set partition_delay_buffer BUFx2_ASAP7_75t_L
 # Registers on port paths are kept within 30 ps of the mean arrival at SS, for the 50 ps that sign-off allows at
 # every corner, by leaf nets within 40 um.
