@@ -72,7 +72,8 @@ check-fault-targets:
 # Whole sign-off
 # Both levels to GDS, the sign-off command on each, then every own check of the routed chip with its bad input.
 # Each step runs even when one before it failed, and the table at the end gives every verdict. A sign-off step
-# passes only on SIGNOFF PASS. SIGNOFF_FLAGS passes --record or --release to both sign-off runs.
+# passes only on SIGNOFF PASS. SIGNOFF_FLAGS passes --record to both sign-off runs; a release is a run of its own
+# after a recorded one. The hand-off views come before the top's scan shift, which reads their chain tables.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := build/signoff/steps
 SIGNOFF_VERDICTS := build/signoff/verdicts.txt
@@ -101,6 +102,7 @@ signoff:
 	  --out build/signoff/ecc_channel,^SIGNOFF PASS)
 	$(call verdict_step,signoff_ecc_merge,$(SIGNOFF) run signoff/ecc_merge.toml $(SIGNOFF_FLAGS) \
 	  --out build/signoff/ecc_merge,^SIGNOFF PASS)
+	$(call verdict_step,handoff,$(MAKE) handoff check-fault-handoff)
 	$(call verdict_step,scan_shift_top,$(MAKE) check-scan-shift-top check-fault-scan-top)
 	$(call verdict_step,flat_timing_func,$(MAKE) check-flat-timing FLAT_SDC=constraints/ecc_merge.func.sdc)
 	$(call verdict_step,flat_timing_func_sw_off,$(MAKE) check-flat-timing FLAT_SDC=constraints/ecc_merge.func_sw_off.sdc)
