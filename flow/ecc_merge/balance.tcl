@@ -150,9 +150,8 @@ proc clock_window_delay {index insertion low high buffer_master max_buffers} {
   set added 0
   while {$added < $max_buffers && [partition_offset $index $insertion] < $low} {
     set net [$clock_pin getNet]
-    set name "partition_delay_${index}_$added"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set delayed [odb::dbNet_create $block $name]
+    set buffer [odb::dbInst_create $block $buffer_master "partition_delay_${index}_$added"]
+    set delayed [odb::dbNet_create $block "clk_partition_delay_${index}_$added"]
     $delayed setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $delayed
