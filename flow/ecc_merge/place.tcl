@@ -17,8 +17,9 @@ global_placement -density $placement_density
 # pins. The first placement put 32 of their flops in the south strip, and the chains stitched on it held them
 # there, so their data crossed the die twice on M7 over partitions 3 and 4, and sign-off found their inputs
 # over the slew limit. Any that land south are moved to the middle of the north strip, after each global
-# placement. rd_idle_q stays where it falls, since it takes a south port. A fence does not serve here, because
-# the legalizer then keeps every other cell out of the strip.
+# placement. That includes rd_idle_q, which takes a south port: left in the south strip, where the tree has few
+# leaves, it was clocked 55 ps before the mean arrival, past the 50 ps that sign-off allows a port register.
+# A fence does not serve here, because the legalizer then keeps every other cell out of the strip.
 proc move_channel_logic_north {} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -28,7 +29,7 @@ proc move_channel_logic_north {} {
   set moved 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[regexp {^gen_channel\\?\[\d\\?\]\.u_(transport|branch)\.} $name] && ![string match *rd_idle_q* $name]} {
+    if {[regexp {^gen_channel\\?\[\d\\?\]\.u_(transport|branch)\.} $name]} {
       lassign [$inst getLocation] inst_x inst_y
       if {$inst_y < $north_bottom} {
         $inst setLocation $inst_x $north_middle
