@@ -15,39 +15,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 
 # Wide M7 across the partitions
-# A net between the strips crosses the partitions on M7 alone, with no room for a buffer on the way. Sign-off's
-# extraction put three such nets of 243 um 7% over the slew limit where the flow's read them under 256 ps, so
-# each net whose pins span more than the partitions' height gets M7 at the next width that the layer allows.
-create_ndr -name across_partitions -width [list M7 $across_width] -spacing [list M7 $across_spacing]
-set dbu [$block getDbUnitsPerMicron]
-set across_nets 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set low ""
-  set high ""
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-      lassign [[$iterm getInst] getLocation] x y
-    }
-    if {$low eq "" || $y < $low} { set low $y }
-    if {$high eq "" || $y > $high} { set high $y }
-  }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    foreach y [list [$box yMin] [$box yMax]] {
-      if {$low eq "" || $y < $low} { set low $y }
-      if {$high eq "" || $y > $high} { set high $y }
-    }
-  }
-  if {$low ne "" && $high - $low > $across_span * $dbu} {
-    assign_ndr -ndr across_partitions -net [$net getName]
-    incr across_nets
-  }
-}
-puts "global route: $across_nets nets across the partitions on wide M7"
+source $flow_dir/across.tcl
+puts "global route: [assign_across_rule] nets across the partitions on wide M7"
 
 # Global routes
 global_route -congestion_report_file $result_dir/congestion.rpt
@@ -65,6 +34,7 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
 puts "global route: hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 detailed_placement
 global_connect
+puts "global route: [assign_across_rule] nets across the partitions on wide M7 after repair"
 global_route -end_incremental -congestion_report_file $result_dir/congestion.rpt
 
 # Stage checks
