@@ -14,16 +14,19 @@ while software has them parked.
 The ports, the registers and every ordering rule are given in the interface
 specification, and the park and wake steps in the specification (section Power
 intent). These notes add what the chip must provide around the block. The
-layout figures come from the top's final layout run ``merge_route_final``
-(commit 32b7700) and its sign-off run ``merge_whole3``, and the partition's
-from its sign-off run ``ch_record5``. Each figure names its run, because all of
-them will be measured again after the closure runs.
+layout figures come from the closure run of commit 5d543b4, called
+``closure_5d543b4`` below, which built the final layouts of both levels, ran
+sign-off on them and wrote the hand-off views. The partition passes its sign-off, and
+the top fails only its electrical check (see Limits of the figures). Every
+figure names its run. The idle power still comes from the top's earlier layout
+run ``merge_route_final`` (commit 32b7700), and that run and its sign-off run
+``merge_whole3`` are named where a result has changed since.
 
 
 Outline
 =======
 
-.. list-table:: Outline (floorplan of ``merge_route_final``)
+.. list-table:: Outline (floorplan of ``closure_5d543b4``)
    :header-rows: 1
 
    * - Item
@@ -55,11 +58,12 @@ Pins
 Every signal pin touches the die edge. North and south pins are on M3
 (0.018 x 0.037 um) and M5 (0.024 x 0.084 um), west pins on M4
 (0.084 x 0.024 um) and M6 (0.069 x 0.032 um), and the east edge has none. The
-positions below are those of the routed DEF of ``merge_route_final``. Only
+positions below are those of the routed DEF of ``closure_5d543b4``. Only
 ``clk`` is fixed by the floorplan, and the pin placer may move the others
-along their edges in a later layout.
+along their edges in a later layout, as it did between ``merge_route_final``
+and this run.
 
-.. list-table:: Pins by edge (routed DEF of ``merge_route_final``, in um)
+.. list-table:: Pins by edge (routed DEF of ``closure_5d543b4``, in um)
    :header-rows: 1
    :widths: 10 42 10 38
 
@@ -70,7 +74,7 @@ along their edges in a later layout.
    * - North
      - ``noc0_*`` and ``noc1_*``, interleaved
      - 676
-     - x 217.881 to 326.220
+     - x 223.308 to 332.556
    * - North
      - ``clk``
      - 1
@@ -78,7 +82,7 @@ along their edges in a later layout.
    * - North
      - ``scan_en``, ``test_mode``
      - 2
-     - x 288.492 and 351.276
+     - x 295.020 and 345.249
    * - North
      - ``scan_in`` and ``scan_out`` [54 N to 54 N + 53] of partition N
      - 108 each
@@ -94,7 +98,7 @@ along their edges in a later layout.
    * - North
      - ``scan_out[432]`` to ``scan_out[457]``
      - 26
-     - x 248.121 to 251.865
+     - x 249.996 to 254.604
    * - South
      - ``ch0_*``
      - 617
@@ -114,27 +118,27 @@ along their edges in a later layout.
    * - South
      - ``ch4_*``
      - 617
-     - x 295.209 to 350.721
+     - x 295.065 to 350.988
    * - South
      - ``ch5_*``
      - 617
-     - x 366.921 to 422.700
+     - x 366.633 to 422.937
    * - South
      - ``ch6_*``
      - 617
-     - x 438.705 to 494.361
+     - x 438.156 to 494.700
    * - South
      - ``ch7_*``
      - 617
-     - x 507.177 to 566.145
+     - x 507.177 to 566.433
    * - West
      - ``pwr_sw_idle``, ``pwr_sw_good``, ``rst_n``, ``irq``
      - 4
-     - y 260.844, 262.284, 263.148 and 266.412
+     - y 263.436, 262.956, 263.184 and 267.280
    * - West
      - ``reg_clk``, ``reg_rst_n``
      - 2
-     - y 268.524 and 269.100
+     - y 268.236 and 267.660
    * - West
      - ``reg_req``, ``reg_ack``, ``reg_write``, ``reg_addr``,
        ``reg_wdata``, ``reg_rdata``, ``reg_error``
@@ -169,7 +173,7 @@ Supplies and bumps
 
 Both supplies run at the same voltage, 0.70 V nominal. The timing views are
 characterized at SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C (partition
-views read by ``merge_whole3``). The block has no switch cell and no level
+views read by ``closure_5d543b4``). The block has no switch cell and no level
 shifter, so VDD_SW must be at the level of VDD_AO whenever it is on, and it must
 never be on while VDD_AO is off.
 
@@ -178,7 +182,7 @@ at x = 12.064 + 50 i and y = 18.505 + 50 j um. VSS takes every second site, so
 each supply bump has ground bumps on all four sides. The other sites over the
 rectangle of partitions 4 to 7 (x 292.032 to 568.944, y 10.260 to 251.910 um)
 are VDD_SW, and the rest are VDD_AO. That gives 36 VSS, 21 VDD_AO and 15 VDD_SW
-bumps (bump table of ``merge_route_final``).
+bumps (bump table of ``closure_5d543b4``).
 
 .. list-table:: Bump map, north at the top (G = VSS, A = VDD_AO, S = VDD_SW)
    :header-rows: 1
@@ -277,8 +281,10 @@ bumps (bump table of ``merge_route_final``).
 
 A bump's pad is taken as a square of 25 um on the M9 straps under it, and the
 block's supply pins are the parts of those straps inside the square: 63 shapes
-of VDD_AO, 42 of VDD_SW and 108 of VSS, each 2.0 x 25.0 um on M9 (routed DEF of
-``merge_route_final``). The grid is fed at the bumps and nowhere else.
+of VDD_AO, 42 of VDD_SW and 108 of VSS on M9 (routed DEF of
+``closure_5d543b4``). Of these 213 shapes, 178 are whole 2.0 x 25.0 um pieces,
+and the other 35 are cut narrower by the edge of the square or shorter by the
+end of the strap. The grid is fed at the bumps and nowhere else.
 
 M8 and M9 carry straps of VDD_AO, VSS and VDD_SW side by side over the whole
 block, 2.0 um wide and 1.0 um apart in groups of three at a pitch of 9.0 um,
@@ -292,24 +298,26 @@ VDD_AO.
    :header-rows: 1
 
    * - Net
-     - Top, bumps to partition pins (``merge_whole3``)
-     - Inside a partition (``ch_record5``)
-     - Both at 1.25 x peak load (``make check-targets`` on those runs)
+     - Top, bumps to partition pins (``closure_5d543b4``)
+     - Inside a partition (``closure_5d543b4``)
+     - Both at 1.25 x peak load
    * - VDD_AO
-     - 1.68% (11.7 mV)
-     - 0.394%
-     - 2.59%
+     - 1.67% (11.7 mV)
+     - 0.251% (1.75 mV)
+     - 2.40%
    * - VDD_SW
-     - 1.95% (13.7 mV)
-     - 0.394%
-     - 2.93%
+     - 1.95% (13.6 mV)
+     - 0.251% (1.75 mV)
+     - 2.75%
    * - VSS
-     - 1.87% (13.1 mV)
-     - 0.354%
-     - 2.78%
+     - 1.86% (13.0 mV)
+     - 0.263% (1.84 mV)
+     - 2.65%
 
 The requirement is at most 3% at 1.25 times peak load, from the bumps down.
-Any drop in the package and the board comes on top of these figures.
+The last column is 1.25 times the sum of the other two, as the target check
+works it out (see Limits of the figures). Any drop in the package and the board
+comes on top of these figures.
 
 .. list-table:: Power at TT (estimates, see Limits of the figures)
    :header-rows: 1
@@ -318,22 +326,25 @@ Any drop in the package and the board comes on top of these figures.
      - Power
      - Source
    * - Peak load, whole block
-     - 523.4 mW
-     - ``merge_whole3``, workload run of the top bench
+     - 521.2 mW
+     - ``closure_5d543b4``, workload run of the top bench
    * - One partition at peak load
-     - 62.8 mW, of which 45.2 mW in its register files
-     - ``ch_record5``
+     - 62.7 mW, of which 45.2 mW in its register files
+     - ``closure_5d543b4``
    * - VDD_SW at peak load
-     - 251.2 mW
-     - four partitions of ``ch_record5``
+     - 250.6 mW
+     - four partitions of ``closure_5d543b4``
    * - VDD_AO at peak load
-     - 272.2 mW
-     - ``merge_whole3`` less the VDD_SW share
+     - 270.6 mW
+     - ``closure_5d543b4`` less the VDD_SW share
    * - Idle with both clocks running, standard cells only
      - 10.81 mW (10.61% of their 101.85 mW at full load)
-     - ``make check-idle-power`` on the final layouts
+     - ``make check-idle-power`` on the layouts of ``merge_route_final``
 
-Power with channels 4 to 7 parked has not been measured.
+The top's sign-off counts each partition with the 62.65 mW of the partition's
+own sign-off, so the whole block is the top's 20.0 mW plus eight times that.
+The idle figure has not been measured on ``closure_5d543b4``, and power with
+channels 4 to 7 parked has not been measured at all.
 
 
 Clocks
@@ -347,11 +358,16 @@ has no required relation to ``clk``. Both are characterized as driven by
 
 The insertion delay of each clock is its mean arrival over the top's own
 registers (5,769 of them). The partitions count as macros in that mean. The
-top's tree clocks their ``clk`` pins about 300 ps ahead, so that their own
-trees bring their flops level with the top's, within -37 to +4 ps of the top's
-mean at the clock tree stage of ``merge_route_final``.
+top's tree clocks their ``clk`` pins early, so that the partitions' own trees
+(300.6 ps at SS and 139.2 ps at FF in their views) bring their flops close to
+the top's. At the clock tree stage of ``closure_5d543b4`` the pins led the top's
+mean (531.9 ps at SS and 292.2 ps at FF at that stage) by 254.3 to 271.6 ps at
+SS and by 144.9 to 153.6 ps at FF. The partitions' flops were then 29.0 to
+46.3 ps behind the top's mean at SS and 5.7 to 14.4 ps ahead of it at FF, where
+hold is checked (partition clock report of the clock tree stage). The routed
+layout moves the top's mean, and the figures below are those of sign-off.
 
-.. list-table:: Clock insertion delay (sign-off ``merge_whole3``)
+.. list-table:: Clock insertion delay (sign-off ``closure_5d543b4``)
    :header-rows: 1
 
    * - Clock
@@ -362,24 +378,25 @@ mean at the clock tree stage of ``merge_route_final``.
      - Port registers' spread from the mean, SS / TT / FF
    * - ``clk``
      - north, x 287.052 um, M5
-     - 536.3 ps
-     - 396.2 ps
-     - 317.3 ps
-     - 32.4 / 22.5 / 16.7 ps over 1,646 registers
+     - 489.8 ps
+     - 368.9 ps
+     - 300.9 ps
+     - 45.0 / 27.7 / 22.1 ps over 1,648 registers
    * - ``reg_clk``
-     - west, y 268.524 um, M4
-     - 296.6 ps
-     - 222.5 ps
-     - 180.6 ps
-     - 1.8 / 3.1 / 3.7 ps over 70 registers
+     - west, y 268.236 um, M4
+     - 378.0 ps
+     - 284.3 ps
+     - 231.5 ps
+     - 15.2 / 9.4 / 5.9 ps over 70 registers
 
 The SoC must balance each clock at its pin. In the SoC's tree the pin is one
 sink with the insertion delay above, so the edge reaches the block's registers
 at the same time as it reaches the SoC's registers that drive and capture the
 block's ports. For example, at SS the SoC delivers the ``clk`` edge to the pin
-536.3 ps before it reaches those registers. Sign-off allows the port registers
-50 ps from the mean, and the worst clock-pin slew in the top is 26.4 ps at TT
-(``merge_whole3``).
+489.8 ps before it reaches those registers. Sign-off allows the port registers
+50 ps from the mean, and the worst clock-pin slew in the top is 28.7 ps at TT
+(``closure_5d543b4``). The port register furthest from the mean at SS is
+``u_power_sequencer.iso_en[2]``, 45.0 ps early.
 
 
 Port budgets
@@ -392,24 +409,24 @@ and an input delay of 450 ps means that the input reaches the pin 450 ps after
 the clock edge reaches that register. The SoC's own registers at these ports
 must therefore be balanced to that arrival, as given under Clocks. Any
 difference between the two arrivals comes out of one side's budget. Sign-off
-times each corner in a session of its own, so each corner has its own reference
-register.
+times each corner in a session of its own, so each corner picks its own
+reference register, although the same one may win at more than one corner.
 
-.. list-table:: Reference registers in ``merge_whole3``
+.. list-table:: Reference registers and their clock arrival (``closure_5d543b4``)
    :header-rows: 1
 
    * - Corner
      - ``clk``
      - ``reg_clk``
    * - SS
-     - ``gen_port[0].u_response.done_mask[13]``
-     - ``u_reg_port.reg_rdata[27]``
+     - ``gen_channel[0].u_transport.data[78]``, 489.8 ps
+     - ``u_reg_port.hold_wdata[2]``, 377.4 ps
    * - TT
-     - ``gen_channel[1].u_transport.strb[9]``
-     - ``u_reg_port.hold_write``
+     - ``gen_channel[1].u_transport.data[88]``, 368.9 ps
+     - ``u_reg_port.hold_wdata[2]``, 283.8 ps
    * - FF
-     - ``gen_port[1].u_ingress.skid_data[123]``
-     - ``u_reg_port.reg_rdata[0]``
+     - ``gen_channel[6].u_transport.data[165]``, 300.9 ps
+     - ``u_reg_port.hold_wdata[2]``, 231.2 ps
 
 .. list-table:: Port budgets in the functional modes
    :header-rows: 1
@@ -461,9 +478,12 @@ the edge, and the SoC has 500 ps from the pin to its register. Every minimum
 delay is 0 ps, so the SoC must not change an input before the edge reaches the
 reference register, and the block holds every output until 8 ps after it.
 Outputs are characterized with a 10 fF load and inputs with a
-``BUFx4_ASAP7_75t_R`` driver. In ``merge_whole3`` the worst output has +54.5 ps
-of setup slack at SS (``iso_en[1]`` through the clamp to ``ch5_wr_data[182]``)
-and +72.2 ps of hold slack at FF.
+``BUFx4_ASAP7_75t_R`` driver. In ``closure_5d543b4`` the worst output has a
+setup slack of +47.4 ps at SS (``iso_en[0]`` through the clamp to
+``scan_out[263]``) and a hold slack of +70.0 ps at FF. Over the whole top the
+worst setup slack is +34.2 ps at SS (from ``u_channel_0/req_ready``) and the
+worst hold slack +3.3 ps at FF (from ``noc0_data[242]``), both into the NoC
+ingress skid registers.
 
 The three asynchronous inputs each feed two-flop synchronizers, and ``rst_n``
 also sets the isolation state. Inside the block each is bounded to 1.0 ns from
@@ -476,12 +496,17 @@ In shift mode every port has 4.0 ns of the 10 ns period on its own clock
 
 Note that the SoC must not derive the reference again in a flat session, with
 the partitions' netlists in place of their views. The same constraints would
-then pick the reference among the partitions' registers too, which are clocked
-20 to 34 ps earlier, and the port paths from the isolation flops through the
-clamps fail by up to 32.1 ps at SS on 218 endpoints (flat timing check on the
-final layouts, run record "Own four-state and scan shift checks", section Flat
-timing of the routed top). A flat session must name one of the reference
-registers above.
+then pick the reference among the partitions' registers too, whose clocks
+arrive at other times than the top's. On the layouts of
+``merge_route_final`` those were clocked 20 to 34 ps earlier, and the port
+paths from the isolation flops through the clamps failed by up to 32.1 ps at SS
+on 218 endpoints (run record "Own four-state and scan shift checks", section
+Flat timing of the routed top). A flat session must therefore take the
+reference over the top's own registers, or name one of the reference registers
+above. The flat timing check of ``closure_5d543b4`` takes it over the top's
+registers (``gen_channel[3].u_transport.addr[16]``, 0.6 ps from their mean)
+and passes with a setup slack of +19.2 ps at SS and a hold slack of +4.2 ps at
+FF in the functional mode, and +34.2 ps and +4.2 ps with channels 4 to 7 off.
 
 
 Register port crossing
@@ -493,7 +518,7 @@ through a two-flop synchronizer, the core carries out the access, and its
 acknowledge returns through another synchronizer. Address, write data, read data
 and error are held stable by the handshake and cross as plain registers that are
 loaded on the synchronized level. Each of these paths is bounded to 1.0 ns
-without a hold check, and sign-off lists all 91 crossings (``merge_whole3``).
+without a hold check, and sign-off lists all 91 crossings (``closure_5d543b4``).
 
 A third synchronizer brings the core's reset state into ``reg_clk``. It is fed
 by the raw ``rst_n`` together with the core's synchronized reset, so an access
@@ -683,7 +708,7 @@ test enable is on ``scan_en``. Each chain stays within one partition instance or
 the top, on one supply and one clock, with at most 250 flops. The eight
 isolation flops of the sequencer (``iso_en`` and ``parked``) are not scanned.
 
-.. list-table:: Scan chains (chain lists of ``merge_route_final`` and ``ch_record5``)
+.. list-table:: Scan chains (scan chain tables of ``closure_5d543b4``)
    :header-rows: 1
 
    * - Scan ports
@@ -728,13 +753,14 @@ from the south, and the chain numbers rise towards the north.
 ``SDFHx1`` has only a QN output, so every stage inverts. Counting from
 ``scan_in``, stage k holds the bit applied at ``scan_in`` when k is odd and its
 complement when k is even. A chain of odd length returns its pattern inverted
-at ``scan_out``, and a chain of even length returns it as applied. A trace of
-the routed netlists of the top (``merge_route_final``) and of the partition
-(the layout signed off in ``ch_record5``) found an even number of added
-inverters between every two neighbouring stages, so all 104,825 stages follow
-that rule.
+at ``scan_out``, and a chain of even length returns it as applied. The scan
+chain tables of ``closure_5d543b4``, traced in its routed databases, give an
+even number of added inverters ahead of every chain and between every two
+neighbouring stages, so all 104,825 stages follow that rule. Of these stages, 33
+are ``SDFHx2`` or ``SDFHx3`` (four in each partition and one in the top), which
+also have only QN.
 
-The hand-off views will carry a scan chain table for each level. Each chain
+The hand-off views carry a scan chain table for each level. Each chain
 gives its scan port, instance, supply and clock, followed by its flops in shift
 order from ``scan_in``, each with its inversion (1 where the flop holds the
 complement of the bit applied at ``scan_in``). The partition's table lists its
@@ -749,14 +775,14 @@ chain takes 230 shifts. Capture runs with ``scan_en`` low at the same rate and
 is covered by the functional timing. Paths between ``clk`` and ``reg_clk`` have
 no hold check in any mode, so a capture must not depend on them when both clocks
 pulse. Before functional use, lower ``test_mode`` with ``scan_en`` low and apply
-both resets. In ``merge_whole3`` the shift mode has +411.0 ps of setup slack at
-SS and +12.8 ps of hold slack at FF.
+both resets. In ``closure_5d543b4`` the shift mode has +380.5 ps of setup slack
+at SS and +3.3 ps of hold slack at FF.
 
-Shift through all 458 chains was simulated on an earlier layout of the top
-(``merge_route1``) with the partition of ``ch_record1``, and it passed (run
-record "Own four-state and scan shift checks", section Scan shift of the routed
-top). It has not been simulated again on the final layouts. Capture in test mode
-was checked on the RTL only.
+Shift through all 458 chains was simulated on the routed netlists of
+``closure_5d543b4``, with the chains taken from its hand-off table, and it
+passed (longest chain 230 flops, 96 pattern bits each). The simulator takes the
+LVT and SLVT cells as their RVT models. Capture in test mode was checked on the
+RTL only.
 
 
 Limits of the figures
@@ -765,7 +791,7 @@ Limits of the figures
 The register files have a typical Liberty view only. Their timing is taken from
 it with a 10% derate at every corner, and their power is their Liberty power
 plus 2 mW each. Every figure that includes them is therefore an estimate: the
-partition's 62.8 mW (45.2 mW of it in the register files), the block's 523.4 mW
+partition's 62.7 mW (45.2 mW of it in the register files), the block's 521.2 mW
 and its split by supply, the IR drops, which take that power as their load, and
 the timing of every path that starts or ends at a register file. Power comes
 from activity simulated without delays, so glitch power is left out. IR is
@@ -778,33 +804,29 @@ static, with ideal supplies at the bumps.
    * - Check
      - State
      - Run
-   * - DRC of the top
-     - 4,474 M4.W.3 markers, all on the vias under the register files' M5
-       straps inside the partitions. In the merged GDS the register files stay
-       empty cells, so the via's M4 enclosure lacks the register file's M4 pin
-       that the partition's own DRC takes from the LEF.
-     - ``merge_whole3``
    * - Electrical
-     - 3 pins over the slew limit at SS.
-       ``gen_channel[3].u_transport.data[162]/D`` has 346 ps (at most 320 ps)
-       and ``u_channel_6/scan_en`` 294 ps (at most 275 ps).
-     - ``merge_whole3``
-   * - Mutants of the top
-     - 25 of 30 caught, where 26 are needed.
-     - ``merge_whole3``
-   * - Flat timing
-     - Setup -32.1 ps at SS on 218 port paths of the top, from the choice of
-       reference register described under Port budgets. Hold and every path
-       between registers pass.
-     - ``make check-flat-timing`` on the final layouts
-   * - Partition utilization
-     - 60.6% routed against 54%, from hold buffers on the partition's inputs.
-     - ``ch_record5``
+     - 3 pins over the slew limit of 320 ps at SS (``load_slew12292/A``
+       342.6 ps, ``_23679_/A`` 341.4 ps and ``rebuffer105/A`` 327.0 ps), on
+       nets that cross the partitions on M7. The electrical check is settled
+       by the following closure run.
+     - ``closure_5d543b4``
 
-DRC ran on 337 of the top's 1,682 windows, and 361,636 markers in 17 rules that
-stock blocks of the kit also break were not judged (``merge_whole3``). The kit
-has no antenna rules, so antenna was not checked. The four-state isolation and
-reset checks have not run on a routed netlist.
+The other open items of ``merge_whole3`` and of the partition's earlier
+sign-off run ``ch_record5`` are closed in ``closure_5d543b4``. The top's DRC
+passes, the top's mutants pass with 27 of 30 caught (18 of 20 in the control
+draw), the flat timing check passes in both functional modes (see Port
+budgets), and the partition's layout places at 54.6% against its 54% target
+and routes at 60.2%. DRC ran on 337 of the top's 1,682 windows and on 36 of the
+partition's 175, and 359,597 markers in the top and 17,126 in the partition,
+in rules that stock blocks of the kit also break, were not judged. The kit has
+no antenna rules, so antenna was not checked.
+
+The closure run stopped after the flat timing check of the mode with channels
+4 to 7 off. The flat check in shift mode, the four-state checks on the routed
+netlists, the idle power and the target check did not run in it. The idle power
+therefore still comes from the layouts of ``merge_route_final``, and the target
+check's figures (the IR drops at 1.25 times peak load and the partition's
+utilization) are worked out by hand from the run's own results.
 
 
 Hand-off views
