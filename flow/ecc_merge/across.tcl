@@ -1,19 +1,12 @@
 # Wide M7 across the partitions
 # A net between the strips crosses the partitions on M7 alone, with no room for a buffer on the way. Sign-off's
 # extraction put three such nets of 243 um 7% over the slew limit where the flow's read them under 256 ps, so
-# each net whose pins span more than the partitions' height gets the next width that each layer allows from M4
-# to M7, since the router also takes such a net down a channel on M5.
+# each net whose pins span more than the partitions' height gets M7 at the next width that the layer allows.
 # Repairs split nets into new ones, which carry no rule, so every stage gives the rule again before it routes.
 proc assign_across_rule {} {
   set block [ord::get_db_block]
   if {[$block findNonDefaultRule across_partitions] eq "NULL"} {
-    set widths {}
-    set spacings {}
-    foreach {layer width} $::across_widths {
-      lappend widths $layer $width
-      lappend spacings $layer $::across_spacing
-    }
-    create_ndr -name across_partitions -width $widths -spacing $spacings
+    create_ndr -name across_partitions -width [list M7 $::across_width] -spacing [list M7 $::across_spacing]
   }
   set rule [$block findNonDefaultRule across_partitions]
   set dbu [$block getDbUnitsPerMicron]

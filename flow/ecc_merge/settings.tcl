@@ -80,10 +80,10 @@ set hold_buffer_percent 40
 # Routing
 set min_clock_routing_layer M4
 set route_adjustment 0.25
-# Nets whose pins lie more than this apart in y cross the partitions. They take the next width in each layer's
-# width table from M4 to M7, five times the minimum, at the spacing of wide metal.
+# Nets whose pins lie more than this apart in y cross the partitions, and take M7 0.16 um wide (five tracks'
+# worth of width in the layer's width table) at the spacing of wide M7.
 set across_span 200
-set across_widths {M4 0.12 M5 0.12 M6 0.16 M7 0.16}
+set across_width 0.16
 set across_spacing 0.072
 
 # Fill
