@@ -14,7 +14,9 @@ LVT and SLVT cells onto the RVT models of the same function. The register files 
 Results
 -------
 
-The runs below were made on the RTL as it stands, on the synthesized netlists of the partition and the top
+``make signoff`` now runs every one of these checks on the routed chip, the four-state isolation and reset
+checks on the routed netlists too, and the closure record gives their latest verdicts (Closure of both
+levels, Closure runs). The runs below were made on the RTL as it stands, on the synthesized netlists of the partition and the top
 (``build/ecc_channel/synth``, ``build/ecc_merge/synth``), on the placed partition database
 (``build/ecc_channel/place/placed.odb``) and on the routed netlists of both (``final/final.v``).
 
