@@ -807,8 +807,9 @@ static, with ideal supplies at the bumps.
    * - Electrical
      - 3 pins over the slew limit of 320 ps at SS (``load_slew12292/A``
        342.6 ps, ``_23679_/A`` 341.4 ps and ``rebuffer105/A`` 327.0 ps), on
-       nets that cross the partitions on M7. The electrical check is settled
-       by the following closure run.
+       nets that cross the partitions on M7 with no room for a buffer on the
+       way. It stays open: a wide-wire rule for these nets left two pins over
+       and missed hold elsewhere, so it was taken back.
      - ``closure_5d543b4``
 
 The other open items of ``merge_whole3`` and of the partition's earlier

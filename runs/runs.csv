@@ -42,3 +42,10 @@ ch_ir2,2026-12-20,d19bb81,ecc_channel,sign-off (power and IR),,,,,,46682,8036.3,
 ch_record5,2026-12-20,f915176,ecc_channel,sign-off (whole),37.5,0.0,1.7,0,0,46532,8005.2,"SIGNOFF PASS on the final partition: BUFx6f register-file clock buffers, straps every 0.72 um; power 62.8 mW"
 merge_route_final,2026-12-20,32b7700,ecc_merge,detailed route,7.9,0.0,13.3,0,0,51554,6250.6,"final top: port registers near the mean arrival, hold margin 10 ps; flat timing fails on top port paths only (-32.1 ps)"
 merge_whole3,2026-12-20,32b7700,ecc_merge,sign-off (whole),12.0,0.0,12.8,0,4474,51554,6250.6,"recorded; SIGNOFF FAIL: drc (M4.W.3 at the register files' strap vias, whose M4 pins the merged GDS lacks), electrical (3 pins); mutants open (25 of 30); slack, clocks, IR (1.68/1.95/1.87%), power 523.4 mW, LVS, gatesim, equiv, crossings, levels pass"
+ch_check1,2026-12-20,b497901,ecc_channel,sign-off (drc lvs ir slack clocks electrical grid routing),34.2,0.0,-4.0,0,0,45621,7925.6,"vias with a 0.072 um M4 landing: DRC and LVS pass; IR 0.412% VDD at a register-file clock buffer; shift-mode hold -4.0 ps at FF with 10 ps on every input"
+merge_check1,2026-12-20,uncommitted,ecc_merge,sign-off (drc electrical slack clocks; stopped in drc),,,,,0,51485,6190.9,"top of the main build after the isolation-flop placement and the eco stage: no M4.W.3 marker in 144 windows; slack passes; 4 pins at 334 to 358 ps on transport registers in the south strip"
+try_ir,2026-12-20,uncommitted,ecc_channel,sign-off (ir),,,,,,45754,7928.1,"register-file clock buffers centred on a VDD strap: IR 0.25% VDD, 0.24% VSS"
+try_elec,2026-12-20,uncommitted,ecc_merge,sign-off (electrical),,,,,,,,"wide M7 on 38 nets across the partitions: electrical passes, 19 of 19 items; the same trial hit the hold-repair cap with 30 ps of hold left"
+closure_221589d,2026-12-20,221589d,both,make signoff,12.9,0.0,7.6,0,0,,,"partition SIGNOFF PASS; top FAIL: delay buffers' net names stopped the netlist reader, port skew 54.8 ps on rd_idle_q; DRC, electrical, slack, LVS, mutants pass; flat timing +13.2 ps setup, +8.4 ps hold"
+closure_5d543b4,2026-12-20,5d543b4,both,make signoff,34.2,0.0,3.3,0,0,,,"partition SIGNOFF PASS; top FAIL on electrical only (3 pins at 327 to 343 ps on nets across the partitions); 28 checks pass"
+closure_a9e9e40,2026-12-20,a9e9e40,both,make signoff,,,-1.5,0,0,55267,6463.6,"wide M7 on 88 nets across the partitions: partition SIGNOFF PASS; top FAIL on electrical (2 pins at 358 and 325 ps) and slack (hold -1.5 ps at FF on 2 NoC inputs); flat setup -4.1 ps; flow taken back to 5d543b4"
