@@ -18,9 +18,9 @@ layout figures come from the closure run of commit 5d543b4, called
 ``closure_5d543b4`` below, which built the final layouts of both levels, ran
 sign-off on them and wrote the hand-off views. The partition passes its sign-off, and
 the top fails only its electrical check (see Limits of the figures). Every
-figure names its run. The idle power still comes from the top's earlier layout
-run ``merge_route_final`` (commit 32b7700), and that run and its sign-off run
-``merge_whole3`` are named where a result has changed since.
+figure names its run. The earlier layout run ``merge_route_final`` (commit
+32b7700) and its sign-off run ``merge_whole3`` are named where a result has
+changed since.
 
 
 Outline
@@ -338,13 +338,12 @@ comes on top of these figures.
      - 270.6 mW
      - ``closure_5d543b4`` less the VDD_SW share
    * - Idle with both clocks running, standard cells only
-     - 10.81 mW (10.61% of their 101.85 mW at full load)
-     - ``make check-idle-power`` on the layouts of ``merge_route_final``
+     - 10.60 mW (10.54% of their 100.58 mW at full load)
+     - ``make check-idle-power`` on the layouts of ``closure_5d543b4``
 
 The top's sign-off counts each partition with the 62.65 mW of the partition's
 own sign-off, so the whole block is the top's 20.0 mW plus eight times that.
-The idle figure has not been measured on ``closure_5d543b4``, and power with
-channels 4 to 7 parked has not been measured at all.
+Power with channels 4 to 7 parked has not been measured.
 
 
 Clocks

@@ -18,61 +18,69 @@ notes for chip integration.
 
 ## Status
 
-Second milestone: both levels reach GDS and have had whole sign-off runs, and the RTL is frozen.
+Third milestone: closure of both levels. `make signoff` on a fresh clone of commit `5d543b4` (the closure run
+of `5d543b4`, recorded in `runs/signoff.csv`, with the runs that led to it in
+[runs/closure.rst](runs/closure.rst)) gives the verdicts below. The flow and constraints of the current commit
+are those of `5d543b4`: the commits after it hold the records and a wide-wire trial that was taken back. The
+run was stopped after its flat timing steps to free the machine, and its remaining own checks were then run
+on its build with the same make targets.
 
-- **Partition `ecc_channel`: SIGNOFF PASS** (whole run, recorded in `runs/signoff.csv`). Every check
-  passes: timing in both modes at SS and FF, clocks, electrical, power, IR, DRC, LVS, gate-level
-  simulation, equivalence of the routed netlist, crossings, mutants and coverage.
-- **Top `ecc_merge`: SIGNOFF FAIL** (whole run `merge_whole3`, recorded). 26 checks pass: timing in all
-  three modes, clocks, IR on VDD_AO, VDD_SW and VSS, power, LVS, routing, gate-level simulation,
-  equivalence, rtl, crossings, coverage and levels. Failing: `drc` (4,474 M4.W.3 markers on the vias under
-  the register files' straps, whose M4 pins the merged GDS does not carry) and `electrical` (three pins over
-  the slew limit). Open: `mutants` (25 of 30, needs 26).
-- Own checks: scan shift through all 458 chains of the routed chip (passes), four-state isolation and reset
-  (pass), idle power ratio (passes), IR at 1.25 times the load, SLVT share and channel widths (pass), flat
-  timing (fails on the top's port paths only) and partition utilization (a miss).
-- Open items, each with its figure or reason, are listed in [signoff/pending](signoff/pending).
+- **Partition `ecc_channel`: SIGNOFF PASS**, 28 checks: timing in both modes at SS, TT and FF, clocks,
+  electrical, power, IR, DRC, LVS, gate-level simulation, equivalence of the routed netlist, crossings,
+  mutants and coverage.
+- **Top `ecc_merge`: SIGNOFF FAIL** on one check, `electrical`: three pins at 327 to 343 ps against the 320 ps slew limit, on
+  nets that cross the partitions between the strips with no room for a buffer on the way. The other 28 checks
+  pass: timing in all three modes at SS, TT and FF, clocks, IR on VDD_AO, VDD_SW and VSS, power, DRC, LVS,
+  routing, gate-level simulation, equivalence, rtl, crossings, mutants, coverage, sdc and levels.
+- Own checks of the routed chip: every one passes, and each fails as it must on its bad input: scan shift through all 458
+  chains, flat timing in func, func_sw_off and shift, four-state isolation and reset on the routed netlists,
+  test mode, idle power (10.54% of full load), IR at 1.25 times peak load, SLVT share, placed utilization and
+  channel widths. Flat timing and the views agree on hold and in func_sw_off on setup, but in func the flat
+  check reads setup 15 ps below the views' (+19.2 against +34.2 ps), a difference not yet traced.
+- Open items are listed in [signoff/pending](signoff/pending). Release 1.0, with its release run and
+  release note, has not been made yet.
 
-**RTL freeze.** The RTL is frozen at commit `bbf75c9` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The routed partition
-die is 61.776 x 241.650 um with 7,213.8 um2 of placed standard cells (54.6% of the core less its register
-files), and the top die is 574.128 x 287.010 um with eight partitions in a row and 9.936 um channels. The
-outline is fixed from these.
-
-The figures below come from the sources of commit `f7ed660`: the top's layout was built from them, its
-sign-off run `merge_whole3` ran on `32b7700` with that layout, and the partition's run `ch_record5` on
-`f915176`, whose partition files are the same. The runs named in the last column are recorded in
-[runs/](runs/), with sign-off excerpts in [runs/signoff_top.rst](runs/signoff_top.rst).
+**RTL freeze.** The RTL is frozen at commit `bbf75c9` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)) and has
+not changed since. The partition die is 61.776 x 241.650 um (14,928 um2 against the outline goal of 15,000)
+and the top die 574.128 x 287.010 um (164,780 um2 against 166,000), with eight partitions in a row and
+9.936 um channels.
 
 ## Targets and results
 
+Every figure comes from the closure run of `5d543b4` unless its row names another run.
+
 | target | limit | measured | run |
 |---|---|---|---|
-| Setup, partition, SS, 5% OCV, 30 ps | >= 0 | +37.5 ps (func), TNS 0 | sign-off, partition (`ch_record5`) |
-| Hold, partition, SS and FF, 8 ps | >= 0 | +1.7 ps at FF, +5.6 ps at SS | sign-off, partition (`ch_record5`) |
-| Setup and hold, top (partitions by their views) | >= 0 | +12.0 ps, +12.8 ps | sign-off, top (`merge_whole3`) |
-| Flat timing, top with routed partitions | >= 0 | setup -32.1 ps on 218 top port paths (open); hold +10.1 ps; boundary paths +10.6 ps | `make check-flat-timing` |
-| Partial-write throughput, 64 entries, 100-cycle round trip | >= 0.64 | 0.640 partition, 0.640 top (0.627 and 0.626 at 95 cycles) | `channel_tb +test=workload`, `merge_tb +test=throughput` |
+| Setup, partition, SS, 5% OCV, 30 ps | >= 0 | +25.1 ps, TNS 0 | sign-off, partition |
+| Hold, partition, SS and FF, 8 ps | >= 0 | +2.0 ps at FF, +13.6 ps at SS | sign-off, partition |
+| Setup and hold, top (partitions by their views), three modes | >= 0 | +34.2 ps, +3.3 ps | sign-off, top |
+| Flat timing, top with routed partitions | >= 0 | func +19.2 ps setup, +4.2 ps hold; func_sw_off +34.2 ps, +4.2 ps; shift +24.8 ps hold at SS, +4.2 ps at FF, setup with 10 ns | `make check-flat-timing` |
+| Slew, top | <= 320 ps | 3 pins at 327 to 343 ps (open) | sign-off, top |
+| DRC, both levels | none judged | 0 (top: 337 of 1,682 windows; the M4.W.3 markers of `merge_whole3` are gone) | sign-off |
+| Partial-write throughput, 64 entries, 100-cycle round trip | >= 0.64 | 0.640 partition, 0.640 top (0.627 and 0.626 at 95 cycles) | benches in sign-off |
 | Full-granule write latency | <= 11 cycles | 8 cycles | `merge_tb +test=latency` |
 | Scattered-address and full-stream rates (stated) | 0.16, 0.89 | 0.1395, 0.8883 | `channel_tb +test=scatter` |
-| SLVT share | <= 32% | 7.5% of 423,810 cells | `make check-targets` |
-| Utilization, partition | 54% | 54.6% placed, 60.6% routed (open) | `make check-targets` |
+| SLVT share | <= 32% | 6.8% of 418,833 cells | `make check-targets` |
+| Utilization, partition (placed, before the tree and hold repair) | 54 +- 1% | 54.6% placed, 60.2% routed | `make check-targets` |
+| Outline goals | <= 15,000 um2, <= 166,000 um2 | 14,928 um2, 164,780 um2 | sign-off goals |
 | Channels between partitions | <= 12 um | 9.936 um | `make check-targets` |
 | Scan chains | <= 250 flops, one clock | 458 chains, 104,825 flops, all shift | `make check-scan-shift-top` |
-| Static IR at peak load, partition | <= 0.4% | 0.394% VDD, 0.354% VSS | sign-off, partition (`ch_record5`) |
-| Static IR at peak load, top (bumps to partition pins) | <= 2.0% | 1.68% VDD_AO, 1.95% VDD_SW, 1.87% VSS | sign-off, top (`merge_whole3`) |
-| Static IR at 1.25 x peak, VDD_AO, VDD_SW, VSS | <= 3% | 2.59%, 2.93%, 2.78% (both levels' drops added) | `make check-targets` |
-| Idle standard-cell power | <= 15% of full load | 10.61% (10.81 of 101.85 mW, TT) | `make check-idle-power` |
-| Power at peak load (estimate) | (stated) | 62.8 mW a partition (45.2 mW of it register files); 523.4 mW the block | sign-off power |
-| No unknown past the clamps, four-state | none | none, RTL and netlist | `make check-isolation` |
+| Static IR at peak load, partition | <= 0.4% | 0.251% VDD, 0.263% VSS | sign-off, partition |
+| Static IR at peak load, top (bumps to partition pins) | <= 2.0% | 1.67% VDD_AO, 1.95% VDD_SW, 1.86% VSS | sign-off, top |
+| Static IR at 1.25 x peak, VDD_AO, VDD_SW, VSS | <= 3% | 2.41%, 2.75%, 2.66% (both levels' drops added) | `make check-targets` |
+| Idle standard-cell power | <= 15% of full load | 10.54% (10.60 of 100.58 mW, TT) | `make check-idle-power` |
+| Power at peak load (estimate) | (stated) | 62.7 mW a partition (45.2 mW of it register files); 521.2 mW the block | sign-off power |
+| No unknown past the clamps, four-state | none | none, RTL and routed netlists | `make check-isolation` |
 | Mutants, partition | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off mutants |
-| Mutants, top | 26 of 30, 14 of 20 | 25 of 30 (open), 16 of 20 | sign-off mutants (`merge_whole3`) |
-| Coverage, partition and top | 90% lines and branches | pass; top 99.2% lines, 98.3% branches | sign-off coverage |
+| Mutants, top | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | sign-off mutants |
+| Coverage, partition and top | 90% lines and branches | partition 100%, 100%; top 99.2%, 98.3% | sign-off coverage |
+| Hold buffers | (reduced) | 5,502 a partition and 13,974 at the top, 57,990 in all, against 6,030, 15,273 and 63,513 | routed databases |
 
 Sizes: the partition has 35,622 synthesized cells and 12,383 flops at `TRACKER_ENTRIES` = 64 and routes at
-46,532 cells, about 5,800 of them hold buffers. The top has 23,184 synthesized cells of its own and routes
-at 51,554 cells, of which about 12,000 are hold buffers; the whole chip has 423,810 cells without fill. All register-file timing and power
-figures rest on the kit's typical-only fake register-file Liberty and are estimates; the register files
-count their Liberty power plus 2 mW each.
+46,044 cells, 5,502 of them hold buffers. The top has 23,018 synthesized cells of its own and routes at
+50,481 cells, 13,974 of them hold buffers. All register-file timing and power figures rest on the kit's
+typical-only fake register-file Liberty and are estimates; the register files count their Liberty power plus
+2 mW each.
 
 ## Building and testing
 
@@ -93,11 +101,18 @@ test-mode and scan shift checks with their bad inputs. Other targets:
 | `make gds-channel`, `make views-channel` | the partition to GDS, and its timing view at each corner |
 | `make gds-merge` | the top to GDS, with the partition's GDS merged in |
 | `make handoff` | hand-off views of both levels into `build/handoff/`, from the final folders without rebuilding them; `make check-scan-shift-top` reads the top's scan chain table from there |
+| `make signoff` | both levels to GDS, both sign-off runs, hand-off views and every own check, with a table of verdicts |
 | `make check-scan-shift-top`, `make check-flat-timing`, `make check-idle-power`, `make check-targets` | own checks of the routed chip |
+| `make report-port-offsets` | arrivals that the routed top gives the partitions' ports, behind the partition's hold budgets |
 | `make check-faults`, `make check-fault-targets` | the own checks' planted faults, each of which must fail |
 
-Sign-off: `signoff run signoff/ecc_channel.toml` first, then `signoff run signoff/ecc_merge.toml`, each after
-`make gds-merge` has built both levels. A whole top run takes about 40 minutes and 25 GB.
+Sign-off: `make signoff` builds both levels to GDS and the partition's views, runs `signoff run` on the
+partition and then the top, builds the hand-off views, runs every own check of the routed chip with its bad
+input (scan shift through all chains, flat timing in the three modes, four-state isolation and reset on the
+routed netlists, test mode, idle power, and IR at 1.25 times peak load, SLVT share, utilization and channel
+widths), and prints one table of verdicts into `build/signoff/verdicts.txt`. It fails if any step fails; only
+SIGNOFF PASS counts for a sign-off step. On this machine it takes about 90 minutes from a clean clone.
+`SIGNOFF_FLAGS=--record` records both levels' figures.
 
 The project needs the installed sign-off command `signoff` (the project's sign-off: only SIGNOFF PASS
 counts), the ASAP7 platform of the installed flow (`$FLOW_HOME/platforms/asap7`), Python 3, and the
