@@ -304,7 +304,7 @@ VDD_AO.
    * - VDD_AO
      - 1.67% (11.7 mV)
      - 0.251% (1.75 mV)
-     - 2.40%
+     - 2.41%
    * - VDD_SW
      - 1.95% (13.6 mV)
      - 0.251% (1.75 mV)
@@ -312,11 +312,11 @@ VDD_AO.
    * - VSS
      - 1.86% (13.0 mV)
      - 0.263% (1.84 mV)
-     - 2.65%
+     - 2.66%
 
 The requirement is at most 3% at 1.25 times peak load, from the bumps down.
-The last column is 1.25 times the sum of the other two, as the target check
-works it out (see Limits of the figures). Any drop in the package and the board
+The last column is 1.25 times the sum of the other two, from the target check
+(``make check-targets``) on the closure run's results. Any drop in the package and the board
 comes on top of these figures.
 
 .. list-table:: Power at TT (estimates, see Limits of the figures)
@@ -823,10 +823,8 @@ no antenna rules, so antenna was not checked.
 
 The closure run stopped after the flat timing check of the mode with channels
 4 to 7 off. The flat check in shift mode, the four-state checks on the routed
-netlists, the idle power and the target check did not run in it. The idle power
-therefore still comes from the layouts of ``merge_route_final``, and the target
-check's figures (the IR drops at 1.25 times peak load and the partition's
-utilization) are worked out by hand from the run's own results.
+netlists, test mode, the idle power and the target check were then run on its
+build with the same make targets, and all passed.
 
 
 Hand-off views
