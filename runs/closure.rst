@@ -35,7 +35,7 @@ with the same cut, so each shape is legal on its own. 3,003 vias were swapped in
      - 0.25% VDD, 0.24% VSS (``try_ir``, after the clock buffer fix below)
    * - Top M4.W.3 markers
      - 4,474 in 337 windows (``merge_whole3``)
-     - 0 in 144 windows of a partial run (``merge_check1``, stopped), see the closure runs
+     - 0 in 144 windows of a partial run (``merge_check1``), and DRC passes in the closure runs of ``221589d``, ``5d543b4`` and ``a9e9e40`` (337 windows each)
 
 Partition IR after the via change
 ---------------------------------
