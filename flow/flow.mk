@@ -245,7 +245,7 @@ floorplan-merge: $(MERGE_FLOORPLAN)/floorplan.odb $(MERGE_FLOORPLAN)/floorplan.p
 define merge_stage
 $(1)/inputs.sha256: FORCE $(2)
 	$$(call input_stamp,$$@,$(2) $$(MERGE_COMMON) $(MERGE_FLOW)/$(3).tcl $(MERGE_FLOW)/report.tcl \
-	  $(CHANNEL_FLOW)/report.tcl $(MERGE_FLOW)/balance.tcl $(CHANNEL_FLOW)/scan.tcl $(MERGE_FLOW)/scan.tcl,$$(LAYOUT_VERSION) $$(TREE_OPTIONS))
+	  $(CHANNEL_FLOW)/report.tcl $(MERGE_FLOW)/balance.tcl $(MERGE_FLOW)/across.tcl $(CHANNEL_FLOW)/scan.tcl $(MERGE_FLOW)/scan.tcl,$$(LAYOUT_VERSION) $$(TREE_OPTIONS))
 
 $(1)/$(4): $(1)/inputs.sha256 | $$$$(LAYOUT_LIBS)
 	$$(call run_layout,$(MERGE_FLOW)/$(3).tcl,$$(@D)/$(3).log,$$(merge_env) TREE_OPTIONS="$$(TREE_OPTIONS)" \

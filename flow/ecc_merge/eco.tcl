@@ -6,6 +6,7 @@ set ::env(LAYOUT_DB) $::env(ROUTED_DB)
 set ::clock_tree_built 1
 source $flow_dir/setup.tcl
 set result_dir $::env(RESULT_DIR)
+source $flow_dir/across.tcl
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
@@ -62,6 +63,7 @@ while {$violations > 0 && $round < 2} {
   puts "eco: round $round added [expr {[llength [$block getInsts]] - $cells_before}] cells"
   detailed_placement
   global_connect
+  puts "eco: [assign_across_rule] nets across the partitions on wide M7 after repair"
   global_route -end_incremental
   detailed_route -output_drc $result_dir/drc_$round.rpt -bottom_routing_layer $min_routing_layer \
     -top_routing_layer $max_routing_layer -verbose 1

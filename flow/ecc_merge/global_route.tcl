@@ -14,6 +14,10 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 
+# Wide M7 across the partitions
+source $flow_dir/across.tcl
+puts "global route: [assign_across_rule] nets across the partitions on wide M7"
+
 # Global routes
 global_route -congestion_report_file $result_dir/congestion.rpt
 estimate_parasitics -global_routing
@@ -26,10 +30,11 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
 # Setup repair keeps the buffers that hold repair put in before.
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 set cells_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 puts "global route: hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 detailed_placement
 global_connect
+puts "global route: [assign_across_rule] nets across the partitions on wide M7 after repair"
 global_route -end_incremental -congestion_report_file $result_dir/congestion.rpt
 
 # Stage checks

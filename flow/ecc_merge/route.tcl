@@ -6,6 +6,7 @@ set ::env(LAYOUT_DB) $::env(GLOBAL_DB)
 set ::clock_tree_built 1
 source $flow_dir/setup.tcl
 set result_dir $::env(RESULT_DIR)
+source $flow_dir/across.tcl
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
@@ -32,13 +33,14 @@ global_route -start_incremental
 # Setup repair keeps the buffers that hold repair put in before.
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 set cells_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 puts "route: hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 # Setup repair leaves the long wires of the buffers it adds as they come, and two of them broke the slew limit
 # at sign-off.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
 detailed_placement
 global_connect
+puts "route: [assign_across_rule] nets across the partitions on wide M7 after repair"
 global_route -end_incremental
 detailed_route -output_drc $result_dir/drc.rpt -bottom_routing_layer $min_routing_layer \
   -top_routing_layer $max_routing_layer -verbose 1

@@ -39,6 +39,11 @@ set max_routing_layer M7
 set placement_density 0.55
 set target_utilization 0.30
 
+# Strip assignment: nets with more pins than this cast no vote for their cells' strip (the clock, resets, test
+# ports and wide selects), and passes over all cells stop once none moves.
+set across_net_fanout 16
+set strip_passes 10
+
 # Port buffers
 set port_buffer BUFx2_ASAP7_75t_R
 
@@ -73,10 +78,18 @@ set hold_margin 10
 # need (the channel data ports), and the routed top kept 20,651 hold buffers with it against 14,751 without.
 # Global route and detailed route repair hold on their own wires.
 set tree_hold_repair 0
+# Hold repair may add buffers up to this share of the instances in one stage. The default stopped one trial top
+# at 8,900 buffers with 30 ps of hold left on the NoC inputs.
+set hold_buffer_percent 40
 
 # Routing
 set min_clock_routing_layer M4
 set route_adjustment 0.25
+# Nets whose pins lie more than this apart in y cross the partitions, and take M7 0.16 um wide (five tracks'
+# worth of width in the layer's width table) at the spacing of wide M7.
+set across_span 200
+set across_width 0.16
+set across_spacing 0.072
 
 # Fill
 # The strips are mostly empty rows, which the two-site fillers alone filled with 660,000 cells. Decap cells up to
