@@ -199,6 +199,37 @@ The closure runs found four more faults, each in the top's layout flow.
 * The same trial stopped hold repair at its default cap of 8,900 buffers in one stage, with 30 ps of hold left
   on the NoC inputs. The cap is now 40% of the instances.
 
+Top electrical: cells in the strips of their nets
+-------------------------------------------------
+
+Two findings on the layout of the closure run of ``5d543b4`` settled the slew misses.
+
+* Two of the three pins were not on nets that had to cross. ``_23679_`` and ``_24320_`` are inverters
+  between a transport register (``gen_channel[1].u_transport.data[225]``, ``gen_channel[3]...data[232]``) and
+  an AO332 multiplexer, all in the north strip, yet they stood in the south strip, so each path crossed the
+  die twice, 244 um each way. Global placement leaves cells over the blocked band of the partitions (the
+  watched inverters sat at y = 87 to 133 um after the timing-driven placement of a trial), and legalization
+  then puts each in the nearer strip, whatever its nets. The move of the named transport and branch cells
+  did not reach these unnamed gates. After each global placement, every cell now goes to the strip where more
+  of its nets lie wholly (nets of more than 16 pins and nets with pins in both strips cast no vote; a cell
+  over the band with no majority takes the nearer strip). Nets across the partitions after placement: 110 in
+  ``5d543b4``, 70 in the trial ``try_strips``; its placement setup was -520.6 ps against -850.7 ps.
+* The third pin (``rebuffer105/A``, on ``scan_en`` to the south strip) is on a net that must cross. The
+  flow's extraction and sign-off's give the same total for these nets (``net83``: 3,218 and 3,222 ohm,
+  47.2 and 48.3 fF), but sign-off's SPEF writes the straight M7 run as one resistor of 3,037 ohm with its
+  capacitance at its two ends, where the flow's splits it into 65 pieces of 50 ohm or less. With the same
+  database, Liberty and constraints, the timer read 343 ps at ``load_slew12292/A`` from sign-off's SPEF and
+  205 ps from the flow's. So no margin on the flow's reading is safe for such a wire, and nothing can buffer
+  its middle. The nets whose pins lie more than 200 um apart in y take M7 0.16 um wide again, as in
+  ``a9e9e40``, which cuts their resistance fivefold.
+
+On the trial top with both (``try_strips``, the flow of ``17dad2f``, sign-off ``--only timing``), electrical
+passes at every corner and mode, worst slew 261 ps against 320 (``rebuffer13507/A``), slack 63 of 63 items;
+setup +27.3 ps at SS, hold +12.4 ps at FF with the views; flat timing in func reads the same setup, +27.3 ps,
+and +10.0 ps of hold at FF (inside a partition; +12.6 ps on the top's own paths). Hold repair at the top added
+11,258 buffers at global route and 3,564 after the first detailed route, against 6,649 and 5,953 in
+``5d543b4``: with the cells in their strips, more paths are short.
+
 Closure runs
 ------------
 
