@@ -43,6 +43,75 @@ proc electrical_violations {file} {
   return $count
 }
 
+# Port registers clocked early
+# Sign-off holds every register on a port path within 50 ps of the mean arrival at each corner. The tree stage
+# balances them on placement estimates, but the long clock wires across the partitions to the south strip came
+# out faster once routed: in a trial top the isolation flops, held in the south strip beside their clamps, and
+# the sequencer's parked flops stood 52 to 65 ps before the mean at SS on the extracted final route, where the tree
+# stage had put them within 27 ps, and sign-off read iso_en[2] 57 ps early. Each clk register on a port path that
+# the extracted route clocks more than port_register_window early gets delay buffers ahead of its clock pin, one
+# at a time, until the next one would take it further past the mean than it stands before it.
+source $flow_dir/balance.tcl
+proc early_port_registers {limit_ps} {
+  set reference [mean_flop_arrival arrival_max_rise]
+  set clocked {}
+  foreach cell [all_registers -clock clk -edge_triggered] {
+    dict set clocked [get_full_name $cell] 1
+  }
+  set early {}
+  foreach cell [lsort -unique [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
+      [get_fanin -to [all_outputs] -startpoints_only -only_cells]]] {
+    set name [get_full_name $cell]
+    if {![dict exists $clocked $name] || [string match u_channel_* $name]} {
+      continue
+    }
+    set offset [expr {[get_property [get_pins $name/CLK] arrival_max_rise] - $reference}]
+    if {$offset < -$limit_ps} {
+      lappend early [list $name $offset]
+    }
+  }
+  return $early
+}
+set port_delay_count 0
+proc delay_port_register {name offset buffer_master max_buffers} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set clock_pin [$inst findITerm CLK]
+  lassign [$inst getLocation] x y
+  set early [expr {-$offset}]
+  for {set added 0} {$added < $max_buffers} {incr added} {
+    set index $::port_delay_count
+    set net [$clock_pin getNet]
+    set buffer [odb::dbInst_create $block $buffer_master port_delay_$index]
+    set delayed [odb::dbNet_create $block clk_port_delay_$index]
+    $delayed setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    $clock_pin disconnect
+    $clock_pin connect $delayed
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr ::port_delay_count
+    set delay [expr {[get_property [get_pins port_delay_$index/Y] arrival_max_rise] \
+      - [get_property [get_pins port_delay_$index/A] arrival_max_rise]}]
+    set early [expr {$early - $delay}]
+    if {$early < $delay / 2.0} {
+      incr added
+      break
+    }
+  }
+  puts [format "eco: %s %.1f ps early, %d delay buffers of about %.1f ps" $name [expr {-$offset}] $added $delay]
+  return $added
+}
+proc delay_early_port_registers {early} {
+  set added 0
+  foreach register $early {
+    incr added [delay_port_register {*}$register [[ord::get_db] findMaster $::port_delay_buffer] \
+      $::port_delay_max_buffers]
+  }
+  return $added
+}
+
 # Repair on the final route
 # The repair after the first detailed route cannot see what the second route changes, which left three pins over
 # the slew limit at sign-off. Each round repairs on the extracted wires of the last route and routes the
@@ -50,12 +119,20 @@ proc electrical_violations {file} {
 # router's patches.
 read_extracted_wires $result_dir/before.spef
 set before [electrical_violations $result_dir/electrical_before.rpt]
-puts "eco: $before electrical violations at SS after the final route"
+set early [early_port_registers $port_register_window]
+puts "eco: $before electrical violations at SS after the final route, [llength $early] port registers clocked early"
 set violations $before
 set round 0
-while {$violations > 0 && $round < 2} {
+while {($violations > 0 || [llength $early] > 0) && $round < 2} {
   incr round
   global_route -start_incremental
+  # A delayed register's inputs lose hold by as much as its clock gains, so hold is repaired after the delays.
+  if {[llength $early] > 0} {
+    puts "eco: round $round put [delay_early_port_registers $early] delay buffers ahead of port registers"
+    set cells_before [llength [$block getInsts]]
+    repair_timing -hold -hold_margin $hold_margin
+    puts "eco: round $round hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+  }
   unset_case_analysis $test_ports
   set cells_before [llength [$block getInsts]]
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
@@ -72,7 +149,8 @@ while {$violations > 0 && $round < 2} {
   write_def $result_dir/eco.def
   read_extracted_wires $result_dir/eco.spef
   set violations [electrical_violations $result_dir/electrical_$round.rpt]
-  puts "eco: $violations electrical violations at SS after round $round"
+  set early [early_port_registers $port_register_window]
+  puts "eco: $violations electrical violations at SS after round $round, [llength $early] port registers clocked early"
 }
 
 # Results
@@ -83,5 +161,8 @@ if {$round == 0} {
 }
 file copy -force $result_dir/electrical_[expr {$round == 0 ? "before" : $round}].rpt $result_dir/electrical_after.rpt
 puts "eco: $violations electrical violations at SS on the written database, $before before"
+foreach register $early {
+  puts [format "eco: %s still %.1f ps early" {*}$register]
+}
 set wire_parasitics extracted
 source $flow_dir/report.tcl

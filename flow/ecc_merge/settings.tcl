@@ -61,6 +61,10 @@ set partition_delay_buffer BUFx2_ASAP7_75t_L
 # every corner, by leaf nets within 40 um.
 set port_register_window 30
 set port_register_reach 40
+# After the final route, a port register clocked more than the window early gets up to this many delay buffers
+# ahead of its clock pin (about 24 ps each at SS).
+set port_delay_buffer BUFx2_ASAP7_75t_R
+set port_delay_max_buffers 5
 
 # Timing repair
 # Slew and load keep a fifth of their limits in hand: the sign-off extraction and the typical corner, which the
