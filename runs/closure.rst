@@ -230,6 +230,27 @@ and +10.0 ps of hold at FF (inside a partition; +12.6 ps on the top's own paths)
 11,258 buffers at global route and 3,564 after the first detailed route, against 6,649 and 5,953 in
 ``5d543b4``: with the cells in their strips, more paths are short.
 
+Top clocks: port registers clocked early after routing
+------------------------------------------------------
+
+The closure run of ``17dad2f`` passed electrical (worst 261 ps at ``rebuffer13507/A``) and every other check of
+the top but ``clocks``::
+
+    fail port_skew/func/SS/clk: 0.057074 ns (at most 0.05), u_power_sequencer.iso_en[2]$_DFF_PP1_/CLK at 0.4005,
+    mean 0.4576; 2 of 1648 port registers over
+
+The tree stage balances port registers on placement estimates. On the trial top of the same flow, the tree
+stage put the isolation flops 50.5 ps late to 26.5 ps early at SS, but on the extracted final route the same
+flops stood 8.1 ps late to 65.4 ps early: the clock wires across the partitions to the south strip come out
+faster once routed. In ``5d543b4`` the same flop had been 45.0 ps early at sign-off, inside the 50 ps by a
+little. The ECO stage now measures every clk register on a port path on the extracted final route, and each one
+more than 30 ps early gets BUFx2 delay buffers ahead of its clock pin, one at a time until the next would
+overshoot; hold is then repaired behind them and the nets are routed again. On the trial (flow of
+``e081a94``) it found eight: ``iso_en[1..3]`` 53.7 to 65.5 ps early, ``parked[0..3]`` about 52 ps early and
+``gen_channel[6].u_branch.busy_q`` 37.5 ps early; it put 16 buffers of about 24 ps in, hold repair added 259
+cells, and none was early after the round. Flow setup went from +25.9 to +19.8 ps at SS, hold stayed +12.6 ps
+at FF.
+
 Closure runs
 ------------
 
@@ -267,6 +288,11 @@ Every closure run was ``make signoff`` on a fresh clone, with ``--record`` given
      - whole
      - partition SIGNOFF PASS; top FAIL on electrical (2 pins at 358 and 325 ps) and slack (hold -1.5 ps at
        FF on two NoC inputs); flat timing -4.1 ps setup at SS and -0.0 ps hold at FF; 27 checks pass
+   * - ``17dad2f``
+     - own checks, stopped
+     - partition SIGNOFF PASS; top FAIL on clocks alone (``iso_en[2]`` clocked 57.1 ps before the mean at SS,
+       against 50), 28 checks pass, electrical among them (worst 261 ps); flat timing passes in func and
+       func_sw_off; stopped for the fix below
 
 The wide-wire rule cut the slew misses from three pins to two, but the run with it missed hold and flat
 timing where ``5d543b4`` passed both, so its flow was taken back (``da914e4``), and the flow of the current
