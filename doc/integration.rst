@@ -14,11 +14,11 @@ while software has them parked.
 The ports, the registers and every ordering rule are given in the interface
 specification, and the park and wake steps in the specification (section Power
 intent). These notes add what the chip must provide around the block. The
-layout figures come from the closure run of commit 5d543b4, called
-``closure_5d543b4`` below, which built the final layouts of both levels, ran
-sign-off on them and wrote the hand-off views. The partition passes its sign-off, and
-the top fails only its electrical check (see Limits of the figures). Every
-figure names its run. The earlier layout run ``merge_route_final`` (commit
+layout figures come from the release run of commit e081a94, called
+``release_e081a94`` below, which built the final layouts of both levels, ran
+sign-off on them and wrote the hand-off views. Both levels pass sign-off in
+that run, the partition on 28 checks and the top on 29. Every figure names its
+run. The earlier layout run ``merge_route_final`` (commit
 32b7700) and its sign-off run ``merge_whole3`` are named where a result has
 changed since.
 
@@ -26,7 +26,7 @@ changed since.
 Outline
 =======
 
-.. list-table:: Outline (floorplan of ``closure_5d543b4``)
+.. list-table:: Outline (floorplan of ``release_e081a94``)
    :header-rows: 1
 
    * - Item
@@ -49,7 +49,12 @@ Outline
        transport registers, the counters, the sequencer and the register port
 
 The top routes its signals on M2 to M7, and its supply grid uses every layer up
-to M9. No tracks are reserved over the block for the chip's own wires.
+to M9. After each global placement, every top cell is moved into the strip,
+north or south, where more of its nets lie. A net whose pins lie more than
+200 um apart in y must cross over the partitions on M7, and such nets are routed
+0.16 um wide on that layer to lower their resistance (61 nets after repair in
+``release_e081a94``). No tracks are reserved over the block for the chip's own
+wires.
 
 
 Pins
@@ -58,12 +63,12 @@ Pins
 Every signal pin touches the die edge. North and south pins are on M3
 (0.018 x 0.037 um) and M5 (0.024 x 0.084 um), west pins on M4
 (0.084 x 0.024 um) and M6 (0.069 x 0.032 um), and the east edge has none. The
-positions below are those of the routed DEF of ``closure_5d543b4``. Only
+positions below are those of the routed DEF of ``release_e081a94``. Only
 ``clk`` is fixed by the floorplan, and the pin placer may move the others
 along their edges in a later layout, as it did between ``merge_route_final``
 and this run.
 
-.. list-table:: Pins by edge (routed DEF of ``closure_5d543b4``, in um)
+.. list-table:: Pins by edge (routed DEF of ``release_e081a94``, in um)
    :header-rows: 1
    :widths: 10 42 10 38
 
@@ -173,7 +178,7 @@ Supplies and bumps
 
 Both supplies run at the same voltage, 0.70 V nominal. The timing views are
 characterized at SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C (partition
-views read by ``closure_5d543b4``). The block has no switch cell and no level
+views read by ``release_e081a94``). The block has no switch cell and no level
 shifter, so VDD_SW must be at the level of VDD_AO whenever it is on, and it must
 never be on while VDD_AO is off.
 
@@ -182,7 +187,7 @@ at x = 12.064 + 50 i and y = 18.505 + 50 j um. VSS takes every second site, so
 each supply bump has ground bumps on all four sides. The other sites over the
 rectangle of partitions 4 to 7 (x 292.032 to 568.944, y 10.260 to 251.910 um)
 are VDD_SW, and the rest are VDD_AO. That gives 36 VSS, 21 VDD_AO and 15 VDD_SW
-bumps (bump table of ``closure_5d543b4``).
+bumps (bump table of ``release_e081a94``).
 
 .. list-table:: Bump map, north at the top (G = VSS, A = VDD_AO, S = VDD_SW)
    :header-rows: 1
@@ -282,7 +287,7 @@ bumps (bump table of ``closure_5d543b4``).
 A bump's pad is taken as a square of 25 um on the M9 straps under it, and the
 block's supply pins are the parts of those straps inside the square: 63 shapes
 of VDD_AO, 42 of VDD_SW and 108 of VSS on M9 (routed DEF of
-``closure_5d543b4``). Of these 213 shapes, 178 are whole 2.0 x 25.0 um pieces,
+``release_e081a94``). Of these 213 shapes, 178 are whole 2.0 x 25.0 um pieces,
 and the other 35 are cut narrower by the edge of the square or shorter by the
 end of the strap. The grid is fed at the bumps and nowhere else.
 
@@ -298,8 +303,8 @@ VDD_AO.
    :header-rows: 1
 
    * - Net
-     - Top, bumps to partition pins (``closure_5d543b4``)
-     - Inside a partition (``closure_5d543b4``)
+     - Top, bumps to partition pins (``release_e081a94``)
+     - Inside a partition (``release_e081a94``)
      - Both at 1.25 x peak load
    * - VDD_AO
      - 1.67% (11.7 mV)
@@ -316,8 +321,8 @@ VDD_AO.
 
 The requirement is at most 3% at 1.25 times peak load, from the bumps down.
 The last column is 1.25 times the sum of the other two, from the target check
-(``make check-targets``) on the closure run's results. Any drop in the package and the board
-comes on top of these figures.
+(``make check-targets``) of ``release_e081a94``. Any drop in the package and the
+board comes on top of these figures.
 
 .. list-table:: Power at TT (estimates, see Limits of the figures)
    :header-rows: 1
@@ -326,23 +331,23 @@ comes on top of these figures.
      - Power
      - Source
    * - Peak load, whole block
-     - 521.2 mW
-     - ``closure_5d543b4``, workload run of the top bench
+     - 521.4 mW
+     - ``release_e081a94``, workload run of the top bench
    * - One partition at peak load
      - 62.7 mW, of which 45.2 mW in its register files
-     - ``closure_5d543b4``
+     - ``release_e081a94``
    * - VDD_SW at peak load
      - 250.6 mW
-     - four partitions of ``closure_5d543b4``
+     - four partitions of ``release_e081a94``
    * - VDD_AO at peak load
-     - 270.6 mW
-     - ``closure_5d543b4`` less the VDD_SW share
+     - 270.7 mW
+     - ``release_e081a94`` less the VDD_SW share
    * - Idle with both clocks running, standard cells only
-     - 10.60 mW (10.54% of their 100.58 mW at full load)
-     - ``make check-idle-power`` on the layouts of ``closure_5d543b4``
+     - 10.56 mW (10.48% of their 100.75 mW at full load)
+     - ``make check-idle-power`` on the layouts of ``release_e081a94``
 
 The top's sign-off counts each partition with the 62.65 mW of the partition's
-own sign-off, so the whole block is the top's 20.0 mW plus eight times that.
+own sign-off, so the whole block is the top's 20.1 mW plus eight times that.
 Power with channels 4 to 7 parked has not been measured.
 
 
@@ -359,14 +364,25 @@ The insertion delay of each clock is its mean arrival over the top's own
 registers (5,769 of them). The partitions count as macros in that mean. The
 top's tree clocks their ``clk`` pins early, so that the partitions' own trees
 (300.6 ps at SS and 139.2 ps at FF in their views) bring their flops close to
-the top's. At the clock tree stage of ``closure_5d543b4`` the pins led the top's
-mean (531.9 ps at SS and 292.2 ps at FF at that stage) by 254.3 to 271.6 ps at
-SS and by 144.9 to 153.6 ps at FF. The partitions' flops were then 29.0 to
-46.3 ps behind the top's mean at SS and 5.7 to 14.4 ps ahead of it at FF, where
-hold is checked (partition clock report of the clock tree stage). The routed
-layout moves the top's mean, and the figures below are those of sign-off.
+the top's. At the clock tree stage of ``release_e081a94`` the pins led the top's
+mean (496.0 ps at SS and 264.0 ps at FF at that stage) by 253.0 to 283.3 ps at
+SS and by 131.2 to 154.5 ps at FF. The partitions' flops were then 17.2 to
+47.5 ps behind the top's mean at SS. At FF, where hold is checked, they ranged
+from 15.2 ps ahead of it to 8.0 ps behind it (partition clock report of the
+clock tree stage). The routed layout moves the top's mean, and the figures
+below are those of sign-off.
 
-.. list-table:: Clock insertion delay (sign-off ``closure_5d543b4``)
+The tree balances the port registers on placement estimates, and the extracted
+route can clock some of them earlier. The final ECO stage therefore measures
+them again on the extracted route, puts delay buffers ahead of the clock pin of
+every port register clocked more than 30 ps before the mean, and repairs hold
+behind them. In ``release_e081a94`` it found eight registers, 37.5 to 65.5 ps
+early: the isolation flops ``iso_en[1]`` to ``iso_en[3]``, the sequencer's
+``parked[0]`` to ``parked[3]`` and ``gen_channel[6].u_branch.busy_q``. They
+took 16 buffers between them, hold repair added 259 cells, and none was early
+after the round (log of the ECO stage).
+
+.. list-table:: Clock insertion delay (sign-off ``release_e081a94``)
    :header-rows: 1
 
    * - Clock
@@ -377,25 +393,25 @@ layout moves the top's mean, and the figures below are those of sign-off.
      - Port registers' spread from the mean, SS / TT / FF
    * - ``clk``
      - north, x 287.052 um, M5
-     - 489.8 ps
-     - 368.9 ps
-     - 300.9 ps
-     - 45.0 / 27.7 / 22.1 ps over 1,648 registers
+     - 457.6 ps
+     - 342.1 ps
+     - 277.8 ps
+     - 26.8 / 21.7 / 24.0 ps over 1,648 registers
    * - ``reg_clk``
      - west, y 268.236 um, M4
-     - 378.0 ps
-     - 284.3 ps
-     - 231.5 ps
-     - 15.2 / 9.4 / 5.9 ps over 70 registers
+     - 350.2 ps
+     - 263.4 ps
+     - 214.9 ps
+     - 21.6 / 13.9 / 9.5 ps over 70 registers
 
 The SoC must balance each clock at its pin. In the SoC's tree the pin is one
 sink with the insertion delay above, so the edge reaches the block's registers
 at the same time as it reaches the SoC's registers that drive and capture the
 block's ports. For example, at SS the SoC delivers the ``clk`` edge to the pin
-489.8 ps before it reaches those registers. Sign-off allows the port registers
-50 ps from the mean, and the worst clock-pin slew in the top is 28.7 ps at TT
-(``closure_5d543b4``). The port register furthest from the mean at SS is
-``u_power_sequencer.iso_en[2]``, 45.0 ps early.
+457.6 ps before it reaches those registers. Sign-off allows the port registers
+50 ps from the mean, and the worst clock-pin slew in the top is 31.3 ps at TT
+(``release_e081a94``). The port register furthest from the mean at SS is
+``u_error_counters.irq``, 26.8 ps early.
 
 
 Port budgets
@@ -411,21 +427,21 @@ difference between the two arrivals comes out of one side's budget. Sign-off
 times each corner in a session of its own, so each corner picks its own
 reference register, although the same one may win at more than one corner.
 
-.. list-table:: Reference registers and their clock arrival (``closure_5d543b4``)
+.. list-table:: Reference registers and their clock arrival (``release_e081a94``)
    :header-rows: 1
 
    * - Corner
      - ``clk``
      - ``reg_clk``
    * - SS
-     - ``gen_channel[0].u_transport.data[78]``, 489.8 ps
-     - ``u_reg_port.hold_wdata[2]``, 377.4 ps
+     - ``u_error_counters.corr_count[203]``, 457.6 ps
+     - ``u_reg_port.reg_rdata[26]``, 352.0 ps
    * - TT
-     - ``gen_channel[1].u_transport.data[88]``, 368.9 ps
-     - ``u_reg_port.hold_wdata[2]``, 283.8 ps
+     - ``u_error_counters.corr_count[136]``, 342.1 ps
+     - ``u_reg_port.hold_write``, 262.6 ps
    * - FF
-     - ``gen_channel[6].u_transport.data[165]``, 300.9 ps
-     - ``u_reg_port.hold_wdata[2]``, 231.2 ps
+     - ``gen_port[0].u_response.slot_id[120]``, 277.8 ps
+     - ``u_reg_port.reg_rdata[26]``, 215.6 ps
 
 .. list-table:: Port budgets in the functional modes
    :header-rows: 1
@@ -477,12 +493,14 @@ the edge, and the SoC has 500 ps from the pin to its register. Every minimum
 delay is 0 ps, so the SoC must not change an input before the edge reaches the
 reference register, and the block holds every output until 8 ps after it.
 Outputs are characterized with a 10 fF load and inputs with a
-``BUFx4_ASAP7_75t_R`` driver. In ``closure_5d543b4`` the worst output has a
-setup slack of +47.4 ps at SS (``iso_en[0]`` through the clamp to
-``scan_out[263]``) and a hold slack of +70.0 ps at FF. Over the whole top the
-worst setup slack is +34.2 ps at SS (from ``u_channel_0/req_ready``) and the
-worst hold slack +3.3 ps at FF (from ``noc0_data[242]``), both into the NoC
-ingress skid registers.
+``BUFx4_ASAP7_75t_R`` driver. In ``release_e081a94`` the worst output has a
+setup slack of +64.3 ps at SS (``iso_en[1]`` through the clamp to
+``scan_out[275]``) and a hold slack of +63.6 ps at FF (``noc1_rsp_id[4]``).
+Over the whole top the worst setup slack is +24.0 ps at SS, from
+``u_channel_0/req_ready`` into the NoC ingress register
+``gen_port[0].u_ingress.out_data[71]``. The worst hold slack is +12.4 ps at FF,
+on the scan path from ``gen_channel[3].u_transport.data[50]`` to
+``u_distributor.out_data[129]``.
 
 The three asynchronous inputs each feed two-flop synchronizers, and ``rst_n``
 also sets the isolation state. Inside the block each is bounded to 1.0 ns from
@@ -502,10 +520,15 @@ paths from the isolation flops through the clamps failed by up to 32.1 ps at SS
 on 218 endpoints (run record "Own four-state and scan shift checks", section
 Flat timing of the routed top). A flat session must therefore take the
 reference over the top's own registers, or name one of the reference registers
-above. The flat timing check of ``closure_5d543b4`` takes it over the top's
-registers (``gen_channel[3].u_transport.addr[16]``, 0.6 ps from their mean)
-and passes with a setup slack of +19.2 ps at SS and a hold slack of +4.2 ps at
-FF in the functional mode, and +34.2 ps and +4.2 ps with channels 4 to 7 off.
+above. The flat timing check of ``release_e081a94`` takes it over the top's
+registers (``gen_port[0].u_ingress.out_data[166]``, 0.1 ps from their mean)
+and passes with a setup slack of +17.8 ps at SS and a hold slack of +10.0 ps at
+FF in the functional mode, and +24.1 ps and +10.0 ps with channels 4 to 7 off.
+The hold figure is inside a partition, and the top's own paths have +12.6 ps.
+Note that in the functional mode the flat check reads 6.2 ps less setup slack
+than the views (+24.0 ps), on the output path from ``iso_en[1]`` through the
+clamp to ``ch5_wr_data[35]``. With channels 4 to 7 off the two agree within
+0.1 ps.
 
 
 Register port crossing
@@ -517,7 +540,7 @@ through a two-flop synchronizer, the core carries out the access, and its
 acknowledge returns through another synchronizer. Address, write data, read data
 and error are held stable by the handshake and cross as plain registers that are
 loaded on the synchronized level. Each of these paths is bounded to 1.0 ns
-without a hold check, and sign-off lists all 91 crossings (``closure_5d543b4``).
+without a hold check, and sign-off lists all 91 crossings (``release_e081a94``).
 
 A third synchronizer brings the core's reset state into ``reg_clk``. It is fed
 by the raw ``rst_n`` together with the core's synchronized reset, so an access
@@ -707,7 +730,7 @@ test enable is on ``scan_en``. Each chain stays within one partition instance or
 the top, on one supply and one clock, with at most 250 flops. The eight
 isolation flops of the sequencer (``iso_en`` and ``parked``) are not scanned.
 
-.. list-table:: Scan chains (scan chain tables of ``closure_5d543b4``)
+.. list-table:: Scan chains (scan chain tables of ``release_e081a94``)
    :header-rows: 1
 
    * - Scan ports
@@ -753,7 +776,7 @@ from the south, and the chain numbers rise towards the north.
 ``scan_in``, stage k holds the bit applied at ``scan_in`` when k is odd and its
 complement when k is even. A chain of odd length returns its pattern inverted
 at ``scan_out``, and a chain of even length returns it as applied. The scan
-chain tables of ``closure_5d543b4``, traced in its routed databases, give an
+chain tables of ``release_e081a94``, traced in its routed databases, give an
 even number of added inverters ahead of every chain and between every two
 neighbouring stages, so all 104,825 stages follow that rule. Of these stages, 33
 are ``SDFHx2`` or ``SDFHx3`` (four in each partition and one in the top), which
@@ -774,11 +797,11 @@ chain takes 230 shifts. Capture runs with ``scan_en`` low at the same rate and
 is covered by the functional timing. Paths between ``clk`` and ``reg_clk`` have
 no hold check in any mode, so a capture must not depend on them when both clocks
 pulse. Before functional use, lower ``test_mode`` with ``scan_en`` low and apply
-both resets. In ``closure_5d543b4`` the shift mode has +380.5 ps of setup slack
-at SS and +3.3 ps of hold slack at FF.
+both resets. In ``release_e081a94`` the shift mode has +240.1 ps of setup slack
+at SS and +12.4 ps of hold slack at FF.
 
 Shift through all 458 chains was simulated on the routed netlists of
-``closure_5d543b4``, with the chains taken from its hand-off table, and it
+``release_e081a94``, with the chains taken from its hand-off table, and it
 passed (longest chain 230 flops, 96 pattern bits each). The simulator takes the
 LVT and SLVT cells as their RVT models. Capture in test mode was checked on the
 RTL only.
@@ -790,41 +813,32 @@ Limits of the figures
 The register files have a typical Liberty view only. Their timing is taken from
 it with a 10% derate at every corner, and their power is their Liberty power
 plus 2 mW each. Every figure that includes them is therefore an estimate: the
-partition's 62.7 mW (45.2 mW of it in the register files), the block's 521.2 mW
+partition's 62.7 mW (45.2 mW of it in the register files), the block's 521.4 mW
 and its split by supply, the IR drops, which take that power as their load, and
 the timing of every path that starts or ends at a register file. Power comes
 from activity simulated without delays, so glitch power is left out. IR is
 static, with ideal supplies at the bumps.
 
-.. list-table:: Open items of sign-off
-   :header-rows: 1
-   :widths: 22 58 20
+Both levels pass sign-off in ``release_e081a94``, the partition on 28 checks
+and the top on 29, so no item of sign-off is open. The top's electrical check,
+which failed in the closure run of commit 5d543b4 (``closure_5d543b4``) with
+three pins over the slew limit of 320 ps on nets across the partitions, now
+passes at every corner and mode. Its worst slew is 261.4 ps at SS, at
+``rebuffer13507/A``.
 
-   * - Check
-     - State
-     - Run
-   * - Electrical
-     - 3 pins over the slew limit of 320 ps at SS (``load_slew12292/A``
-       342.6 ps, ``_23679_/A`` 341.4 ps and ``rebuffer105/A`` 327.0 ps), on
-       nets that cross the partitions on M7 with no room for a buffer on the
-       way. It stays open: a wide-wire rule for these nets left two pins over
-       and missed hold elsewhere, so it was taken back.
-     - ``closure_5d543b4``
+The open items of ``merge_whole3`` and of the partition's earlier sign-off run
+``ch_record5`` stay closed. The top's DRC passes, the top's mutants pass with 27
+of 30 caught (18 of 20 in the control draw), the flat timing check passes in
+all three modes (see Port budgets), and the partition's layout places at 54.6%
+against its 54% target and routes at 60.2%. DRC ran on 337 of the top's 1,682
+windows and on 36 of the partition's 175, and 365,584 markers in the top and
+17,126 in the partition, in rules that stock blocks of the kit also break, were
+not judged. The kit has no antenna rules, so antenna was not checked.
 
-The other open items of ``merge_whole3`` and of the partition's earlier
-sign-off run ``ch_record5`` are closed in ``closure_5d543b4``. The top's DRC
-passes, the top's mutants pass with 27 of 30 caught (18 of 20 in the control
-draw), the flat timing check passes in both functional modes (see Port
-budgets), and the partition's layout places at 54.6% against its 54% target
-and routes at 60.2%. DRC ran on 337 of the top's 1,682 windows and on 36 of the
-partition's 175, and 359,597 markers in the top and 17,126 in the partition,
-in rules that stock blocks of the kit also break, were not judged. The kit has
-no antenna rules, so antenna was not checked.
-
-The closure run stopped after the flat timing check of the mode with channels
-4 to 7 off. The flat check in shift mode, the four-state checks on the routed
-netlists, test mode, the idle power and the target check were then run on its
-build with the same make targets, and all passed.
+After sign-off and the hand-off views, the release run went on to the top's
+scan shift, the flat timing check in the three modes, the four-state isolation
+and reset checks on the routed netlists, test mode, the idle power and the
+target check, and all passed.
 
 
 Hand-off views
