@@ -525,10 +525,15 @@ registers (``gen_port[0].u_ingress.out_data[166]``, 0.1 ps from their mean)
 and passes with a setup slack of +17.8 ps at SS and a hold slack of +10.0 ps at
 FF in the functional mode, and +24.1 ps and +10.0 ps with channels 4 to 7 off.
 The hold figure is inside a partition, and the top's own paths have +12.6 ps.
-Note that in the functional mode the flat check reads 6.2 ps less setup slack
-than the views (+24.0 ps), on the output path from ``iso_en[1]`` through the
-clamp to ``ch5_wr_data[35]``. With channels 4 to 7 off the two agree within
-0.1 ps.
+The flat check and the views agree once the same paths are compared. On
+register endpoints the flat check reads +24.1 ps and the views +24.0 ps. The
+flat check's worst path in the functional mode is an output, from ``iso_en[1]``
+through the clamp to ``ch5_wr_data[35]``, at +17.8 ps, and a timing session of
+the views with the same constraints and sign-off's extraction reads +18.0 ps on
+it. Sign-off's list of output paths reads +65.2 ps on that port, 47 ps more.
+Both count the output budget from the mean clock arrival, and we have not traced
+where sign-off's reading of the reference differs. The SoC should plan with the
+lower figure.
 
 
 Register port crossing
