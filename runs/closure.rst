@@ -74,6 +74,10 @@ sign-off found over the slew limit. The placement now moves any such cell that l
 strip, after the first and after the timing-driven placement. Only the six ``rd_idle_q`` flops, which take a
 south port, stay where they fall.
 
+In the picture of the release run of ``e081a94`` the band is gone. With every cell in the strip of its nets,
+61 nets cross the partitions after the last repair, on M7 0.16 um wide, and show as thin vertical lines,
+mostly over ``u_channel_4`` to ``u_channel_7``.
+
 Flat timing: one reference and the isolation flops
 --------------------------------------------------
 
@@ -293,10 +297,15 @@ Every closure run was ``make signoff`` on a fresh clone, with ``--record`` given
      - partition SIGNOFF PASS; top FAIL on clocks alone (``iso_en[2]`` clocked 57.1 ps before the mean at SS,
        against 50), 28 checks pass, electrical among them (worst 261 ps); flat timing passes in func and
        func_sw_off; stopped for the fix below
+   * - ``e081a94``
+     - whole
+     - partition SIGNOFF PASS, 28 checks; top SIGNOFF PASS, 29 checks; every own check passes and fails on its
+       bad input; 89 minutes (the release run, recorded in ``runs/release.rst``)
 
-The wide-wire rule cut the slew misses from three pins to two, but the run with it missed hold and flat
-timing where ``5d543b4`` passed both, so its flow was taken back (``da914e4``), and the flow of the current
-commit is that of ``5d543b4``. The figures below and in the README come from the run of ``5d543b4``.
+The wide-wire rule of ``a9e9e40`` cut the slew misses from three pins to two, but that run missed hold and
+flat timing, so its flow was taken back (``da914e4``). The rule came back in ``17dad2f`` together with the
+strip assignment, which removed the two remaining misses, and the run of ``e081a94`` added the ECO stage's
+delay buffers for port registers clocked early. The figures below and in the README come from that run.
 
 Result
 ------
@@ -306,34 +315,40 @@ Result
 
    * - Item
      - Before (``ch_record5``, ``merge_whole3``)
-     - After (closure run of ``5d543b4``)
+     - After (release run of ``e081a94``)
    * - Partition verdict
      - SIGNOFF PASS
      - SIGNOFF PASS, 28 checks
    * - Top verdict
      - FAIL: drc, electrical; mutants open
-     - FAIL: electrical (3 pins); 28 checks pass
+     - SIGNOFF PASS, 29 checks
    * - Top DRC (judged markers)
      - 4,474 M4.W.3
      - 0
    * - Top slew misses
      - 3 pins, up to 346 ps
-     - 3 pins, up to 343 ps
+     - none, worst 261.4 ps
    * - Partition setup, hold (FF)
      - +37.5 ps, +1.7 ps
      - +25.1 ps, +2.0 ps
    * - Top setup, hold (views)
      - +12.0 ps, +12.8 ps
-     - +34.2 ps, +3.3 ps
+     - +24.0 ps, +12.4 ps
    * - Flat timing, func: setup SS, hold FF
      - -32.1 ps, +10.1 ps
-     - +19.2 ps, +4.2 ps
+     - +17.8 ps, +10.0 ps
    * - Partition IR, VDD and VSS
      - 0.394%, 0.354%
      - 0.251%, 0.263%
    * - Top IR, VDD_AO, VDD_SW, VSS
      - 1.68%, 1.95%, 1.87%
      - 1.67%, 1.95%, 1.86%
+   * - Top IR at 1.25 times peak, VDD_AO, VDD_SW, VSS
+     - 2.59%, 2.93%, 2.78%
+     - 2.41%, 2.75%, 2.66%
+   * - Top port registers, furthest from the mean at SS
+     - 45.0 ps (``closure_5d543b4``)
+     - 26.8 ps
    * - Top mutants
      - 25 of 30
      - 27 of 30
@@ -342,8 +357,22 @@ Result
      - 54.6%, 60.2% (placed figure judged: pass)
    * - Hold buffers, partition, top, chip
      - 6,030, 15,273, 63,513
-     - 5,502, 13,974, 57,990
+     - 5,502, 15,209, 59,225
 
-Flat timing and sign-off with the views agree on hold (+4.2 and +3.3 ps) and in func_sw_off on setup
-(+34.2 ps both), but in func the flat check reads +19.2 ps where the views read +34.2 ps. That difference of
-15 ps on a top path has not been traced yet.
+Flat timing and the views agree on the same paths. On register endpoints in func the flat check reads
++24.1 ps and the views +24.0 ps, and with channels 4 to 7 off +24.1 and +24.0 ps. The flat check's worst
+path in func is an output, from ``iso_en[1]`` through the clamp to ``ch5_wr_data[35]``, at +17.8 ps; a
+timing session of the views with the same constraints and sign-off's extraction reads +18.0 ps on it.
+Sign-off's own list of output paths reads +65.2 ps on that port, which we have not traced. The 15 ps
+difference of ``5d543b4`` (+19.2 flat, +34.2 views) was of the same kind: sign-off's setup figure counts
+register endpoints, and the flat check's worst path was an output. Hold agrees within 0.2 ps on the top's
+own paths (+12.6 flat, +12.4 views at FF); the flat hold figure of +10.0 ps is inside a partition.
+
+Two weaknesses remain. The clock balance of the tree stage no longer holds every partition in its window of
+5 to 15 ps ahead of the top's flops at FF. In the release run the partitions' flops stood from 15.2 ps ahead
+(``u_channel_2``) to 8.1 ps behind (``u_channel_0``); partitions 0, 1, 4, 6 and 7 are outside the window, and
+no move or delay buffer was made, because none of the nets within reach was early enough. The partition's
+minimum input delays (Hold budgets of the partition, in the specification) rest on that window, so the
+flat hold check stands as their proof here: at FF it passes with +30.3 ps on paths through the partitions'
+pins and +30.7 ps on register paths from the top into the partitions. The hold buffers of the top rose from 13,974 to 15,209 with
+the cells in their strips.

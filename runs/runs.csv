@@ -51,3 +51,4 @@ closure_5d543b4,2026-12-20,5d543b4,both,make signoff,34.2,0.0,3.3,0,0,,,"partiti
 closure_a9e9e40,2026-12-20,a9e9e40,both,make signoff,,,-1.5,0,0,55267,6463.6,"wide M7 on 88 nets across the partitions: partition SIGNOFF PASS; top FAIL on electrical (2 pins at 358 and 325 ps) and slack (hold -1.5 ps at FF on 2 NoC inputs); flat setup -4.1 ps; flow taken back to 5d543b4"
 try_strips,2026-12-20,17dad2f,ecc_merge,sign-off (timing),27.3,0.0,12.4,,,51703,6242.1,"cells in the strips of their nets and wide M7 across the partitions: electrical passes (worst 261 ps), slack 63 of 63; flat func +27.3 ps setup, +10.0 ps hold; nets across after placement 70 (110 in 5d543b4)"
 closure_17dad2f,2026-12-20,17dad2f,both,make signoff,27.3,0.0,12.4,0,0,51703,,"partition SIGNOFF PASS; top FAIL on clocks alone (iso_en[2] 57.1 ps before the mean at SS, against 50); 28 checks pass, electrical among them (worst 261 ps); flat func and func_sw_off pass; stopped for the ECO fix"
+release_e081a94,2026-12-21,e081a94,both,make signoff,24.0,0.0,12.4,0,0,51979,6263.3,"partition SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks); every own check passes and fails on its bad input; flat func +17.8 ps setup, +10.0 ps hold; worst slew 261.4 ps; port registers within 26.8 ps of the mean; 89 min on a fresh clone"
