@@ -1,0 +1,146 @@
+Release run of e081a94
+======================
+
+Release 1.0 is built from commit ``e081a94``. We cloned it afresh into an empty folder, linked ``build/`` to
+an empty cache folder, and ran ``make signoff SIGNOFF_FLAGS=--record`` (started 2026-12-20 23:58 UTC,
+finished 2026-12-21 01:27 UTC, 89 minutes). In the same clone we then gave each level
+``signoff run --release``, the partition first. The run is called ``release_e081a94`` in the other records
+and in the integration notes.
+
+Verdicts of make signoff
+------------------------
+
+The verdict table (``build/signoff/verdicts.txt``)::
+
+    partition_layout         PASS    174 s
+    top_layout               PASS    249 s
+    signoff_ecc_channel      PASS   1094 s  SIGNOFF PASS ecc_channel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, fau...
+    signoff_ecc_merge        PASS   2100 s  SIGNOFF PASS ecc_merge: 29 passed; not applicable: frozen, antenna, rebuilt, faults, recor...
+    handoff                  PASS     56 s  handoff: failed as expected: handoff: FAIL ecc_merge/ecc_merge_TT.lib is empty
+    scan_shift_top           PASS     30 s  scan_trace_top: failed as expected: scan_chains: FAIL chain 323 is broken after 115 flops
+    flat_timing_func         PASS     49 s  flat: no negative slack at SS or FF
+    flat_timing_func_sw_off  PASS     37 s  flat: no negative slack at SS or FF
+    flat_timing_shift        PASS     41 s  flat: no negative slack at SS or FF
+    flat_timing_fault        PASS     48 s
+    isolation                PASS     27 s
+    reset                    PASS     34 s
+    test_mode                PASS      3 s
+    idle_power               PASS   1416 s  idle_power: failed as expected: idle_power: FAIL: idle standard-cell power is 100.35% of f...
+    targets                  PASS      4 s
+    make signoff: PASS
+
+Each own check's step also runs its planted bad input, which must fail (the "failed as expected" lines).
+
+Sign-off of the top, by check (``ecc_merge``)::
+
+    PASS  placement    4 of 4 items passed        PASS  macros       7 of 7 items passed
+    PASS  size         2 of 2 items passed        PASS  coverage     3 of 3 items passed
+    PASS  structure    7 of 7 items passed        PASS  gatesim      12 of 12 items passed
+    PASS  design       14 of 14 items passed      PASS  routing      6 of 6 items passed
+    PASS  crossings    9 of 9 items passed        PASS  lvs          7 of 7 items passed
+    PASS  grid         9 of 9 items passed        PASS  power        4 of 4 items passed
+    PASS  rtl          6 of 6 items passed        PASS  ir           3 of 3 items passed
+    PASS  equiv        6 of 6 items passed        PASS  mutants      2 of 2 items passed
+    PASS  parasitics   3 of 3 items passed        PASS  exceptions   3 of 3 items passed
+    PASS  electrical   19 of 19 items passed      PASS  clocks       24 of 24 items passed
+    PASS  corners      14 of 14 items passed      PASS  constrained  26 of 26 items passed
+    PASS  slack        63 of 63 items passed      PASS  sdc          33 of 33 items passed
+    PASS  bench        10 of 10 items passed      PASS  drc          3 of 3 items passed
+    PASS  lock, levels, goals
+    N/A   frozen, antenna (the kit has no antenna rules), rebuilt, faults, record
+
+Report lines behind the items that failed in earlier runs::
+
+    electrical  slew/func/SS: 0 pins over; worst rebuffer13507/A 0.2614 ns (at most 0.32)
+    clocks      port_skew/func/SS/clk 0.026772 ns (at most 0.05), u_error_counters.irq$_SDFF_PP0_/CLK at 0.4308,
+                mean 0.4576; 0 of 1648 port registers over
+    ir          drop/VDD_AO 1.6736 %, drop/VDD_SW 1.9473 %, drop/VSS 1.8627 % (at most 2)
+    drc         deck ran 258 rules on 337 of 1682 windows; 365584 markers in 17 rules that stock blocks
+                break too, not judged; 0 others
+
+Own checks::
+
+    scan_chains: 458 chains, 104825 flops, lengths 79 to 230
+    flat: ss setup 17.8 ps (func), 24.1 ps (func_sw_off), 266.4 ps (shift, 10 ns); ff hold 10.0 ps in every mode
+    idle_power: idle/full load 10.48% (limit 15%)
+    pass  static_ir_1p25/VDD_AO: 2.405% at 1.25x load (1.674% top + 0.251% partition, at most 3.0%)
+    pass  static_ir_1p25/VDD_SW: 2.748% at 1.25x load (1.947% top + 0.251% partition, at most 3.0%)
+    pass  static_ir_1p25/VSS: 2.657% at 1.25x load (1.863% top + 0.263% partition, at most 3.0%)
+    pass  slvt_share: 6.8% of 420331 cells (top 6.1%, partition 6.9%; at most 32.0%)
+    pass  channel_width: 9.936 to 9.936 um between partitions (at most 12.0 um)
+    pass  partition_utilization: 54.6% placed (target 54 +- 1%), 60.2% routed
+
+The partition's layout is the same as in the closure run of ``5d543b4`` (its routed DEF is identical), and
+its figures are unchanged: setup +25.1 ps, hold +2.0 ps at FF, IR 0.251% VDD and 0.263% VSS, 62.7 mW.
+
+Release bars
+------------
+
+After the recorded run, ``signoff run signoff/LEVEL.toml --release --out build/release/LEVEL`` in the same
+clone applied the release bars, under which an open item fails, and compared each figure with the record::
+
+    ecc_channel (01:32 to 01:50 UTC)
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS ecc_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    ecc_merge (01:50 to 02:25 UTC)
+    PASS  record       23 of 23 items passed
+    SIGNOFF PASS ecc_merge: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both reports carry ``"release": true`` and the same setup and hold figures as the recorded run (+25.1 and
++2.0 ps for the partition, +24.0 and +12.4 ps for the top).
+
+Hand-off views
+--------------
+
+``make handoff`` wrote 32 views into ``build/handoff/``, each listed in its manifest with size and checksum:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``ecc_channel``
+     - ``ecc_merge``
+   * - GDS (the top with the partition merged in)
+     - 71.7 MB
+     - 154.3 MB
+   * - LEF abstract
+     - 0.17 MB
+     - 1.07 MB
+   * - Liberty SS, TT, FF
+     - 2.95, 2.97, 2.99 MB
+     - 16.81, 16.92, 16.76 MB
+   * - Netlist, without and with supply pins
+     - 12.6, 18.2 MB
+     - 9.5, 13.8 MB
+   * - SPEF SS, TT, FF (one extraction)
+     - 66.7 MB each
+     - 104.5 MB each
+   * - SDC by mode
+     - func 0.47 MB, shift 0.47 MB
+     - func, func_sw_off, shift 3.05 MB each
+   * - Database and DEF
+     - 128.2, 65.2 MB
+     - 152.6, 77.6 MB
+   * - Scan chain table
+     - 0.85 MB
+     - 8.41 MB
+   * - UPF
+     -
+     - 1.5 kB
+
+The manifest gives the commit as ``e081a94-dirty``: the recorded sign-off of the partition had already written
+its figures into ``runs/signoff.csv`` of the clone when the views were made, and no other file differed.
+
+What was not checked
+--------------------
+
+* Antenna: the kit has no antenna rules.
+* DRC ran on 337 of the top's 1,682 windows and 36 of the partition's 175. 365,584 markers in the top and
+  17,126 in the partition, in rules that the kit's own blocks also break, were not judged.
+* The register files have typical timing views only, and their power is the Liberty's plus 2 mW each, so
+  every figure through them is an estimate.
+* The three SPEF files of each level are one extraction, since the kit's rules hold one corner.
+* The clock balance of the tree stage left partitions 0, 1, 4, 6 and 7 outside their window of 5 to 15 ps
+  ahead of the top's flops at FF (from 1.0 ps ahead to 8.1 ps behind); the flat hold check passes at FF
+  with +30.3 ps through the partitions' pins (closure record, Result).

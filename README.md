@@ -12,55 +12,51 @@ The block is built in ASAP7 at 1.0 GHz. The specification is [doc/plan.rst](doc/
 registers are in [doc/interface.rst](doc/interface.rst), and [doc/integration.rst](doc/integration.rst) has the
 notes for chip integration.
 
-![ecc_merge](doc/images/ecc_merge.png)
+<img src="doc/images/ecc_merge.png" width="600" alt="Layout of ecc_merge: eight ecc_channel partitions in a row, VDD_SW over channels 4 to 7">
 
-![ecc_channel](doc/images/ecc_channel.png)
+## Release 1.0
 
-## Status
-
-Third milestone: closure of both levels. `make signoff` on a fresh clone of commit `5d543b4` (the closure run
-of `5d543b4`, recorded in `runs/signoff.csv`, with the runs that led to it in
-[runs/closure.rst](runs/closure.rst)) gives the verdicts below. The flow and constraints of the current commit
-are those of `5d543b4`: the commits after it hold the records and a wide-wire trial that was taken back. The
-run was stopped after its flat timing steps to free the machine, and its remaining own checks were then run
-on its build with the same make targets.
+This is release 1.0, commit `e081a94`. `make signoff SIGNOFF_FLAGS=--record` on a fresh clone of that commit
+(the release run, `release_e081a94`, recorded in [runs/release.rst](runs/release.rst) and `runs/signoff.csv`)
+took 89 minutes and gave:
 
 - **Partition `ecc_channel`: SIGNOFF PASS**, 28 checks: timing in both modes at SS, TT and FF, clocks,
   electrical, power, IR, DRC, LVS, gate-level simulation, equivalence of the routed netlist, crossings,
   mutants and coverage.
-- **Top `ecc_merge`: SIGNOFF FAIL** on one check, `electrical`: three pins at 327 to 343 ps against the 320 ps slew limit, on
-  nets that cross the partitions between the strips with no room for a buffer on the way. The other 28 checks
-  pass: timing in all three modes at SS, TT and FF, clocks, IR on VDD_AO, VDD_SW and VSS, power, DRC, LVS,
-  routing, gate-level simulation, equivalence, rtl, crossings, mutants, coverage, sdc and levels.
-- Own checks of the routed chip: every one passes, and each fails as it must on its bad input: scan shift through all 458
-  chains, flat timing in func, func_sw_off and shift, four-state isolation and reset on the routed netlists,
-  test mode, idle power (10.54% of full load), IR at 1.25 times peak load, SLVT share, placed utilization and
-  channel widths. Flat timing and the views agree on hold and in func_sw_off on setup, but in func the flat
-  check reads setup 15 ps below the views' (+19.2 against +34.2 ps), a difference not yet traced.
-- Open items are listed in [signoff/pending](signoff/pending). Release 1.0, with its release run and
-  release note, has not been made yet.
+- **Top `ecc_merge`: SIGNOFF PASS**, 29 checks: timing in all three modes at SS, TT and FF, clocks,
+  electrical, IR on VDD_AO, VDD_SW and VSS, power, DRC, LVS, routing, gate-level simulation, equivalence,
+  rtl, crossings, mutants, coverage, sdc and levels.
+- **Release bars**: `signoff run --release` in the same clone then gave SIGNOFF PASS at both levels (29 and
+  30 checks, with every recorded figure compared).
+- **Own checks** of the routed chip: every one passes, and each fails as it must on its bad input: scan
+  shift through all 458 chains, flat timing in func, func_sw_off and shift, four-state isolation and reset on
+  the routed netlists, test mode, idle power, IR at 1.25 times peak load, SLVT share, placed utilization and
+  channel widths.
+- **Open**: nothing in [signoff/pending](signoff/pending). The release note
+  [doc/release.rst](doc/release.rst) lists what 1.0 contains and its known limitations (the register files'
+  typical-only views and estimated power, one extraction for all corners, DRC on sampled windows, no antenna
+  rules in the kit, a clock window that five partitions miss at the tree stage, with flat hold as the proof).
 
-**RTL freeze.** The RTL is frozen at commit `bbf75c9` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)) and has
-not changed since. The partition die is 61.776 x 241.650 um (14,928 um2 against the outline goal of 15,000)
-and the top die 574.128 x 287.010 um (164,780 um2 against 166,000), with eight partitions in a row and
-9.936 um channels.
+The commits after `e081a94` hold records and documents only; the flow, constraints and RTL are those of
+`e081a94`.
 
 ## Targets and results
 
-Every figure comes from the closure run of `5d543b4` unless its row names another run.
+Every figure comes from the release run of `e081a94` unless its row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | Setup, partition, SS, 5% OCV, 30 ps | >= 0 | +25.1 ps, TNS 0 | sign-off, partition |
 | Hold, partition, SS and FF, 8 ps | >= 0 | +2.0 ps at FF, +13.6 ps at SS | sign-off, partition |
-| Setup and hold, top (partitions by their views), three modes | >= 0 | +34.2 ps, +3.3 ps | sign-off, top |
-| Flat timing, top with routed partitions | >= 0 | func +19.2 ps setup, +4.2 ps hold; func_sw_off +34.2 ps, +4.2 ps; shift +24.8 ps hold at SS, +4.2 ps at FF, setup with 10 ns | `make check-flat-timing` |
-| Slew, top | <= 320 ps | 3 pins at 327 to 343 ps (open) | sign-off, top |
-| DRC, both levels | none judged | 0 (top: 337 of 1,682 windows; the M4.W.3 markers of `merge_whole3` are gone) | sign-off |
+| Setup and hold, top (partitions by their views), three modes | >= 0 | +24.0 ps, +12.4 ps | sign-off, top |
+| Flat timing, top with routed partitions | >= 0 | func +17.8 ps setup, +10.0 ps hold; func_sw_off +24.1 ps, +10.0 ps; shift +33.6 ps hold at SS, +10.0 ps at FF, setup with 10 ns | `make check-flat-timing` |
+| Slew, top | <= 320 ps | 261.4 ps worst | sign-off, top |
+| Port registers from the mean clock arrival, top | <= 50 ps | 26.8 ps at SS | sign-off clocks, top |
+| DRC, both levels | none judged | 0 (top: 337 of 1,682 windows) | sign-off |
 | Partial-write throughput, 64 entries, 100-cycle round trip | >= 0.64 | 0.640 partition, 0.640 top (0.627 and 0.626 at 95 cycles) | benches in sign-off |
 | Full-granule write latency | <= 11 cycles | 8 cycles | `merge_tb +test=latency` |
 | Scattered-address and full-stream rates (stated) | 0.16, 0.89 | 0.1395, 0.8883 | `channel_tb +test=scatter` |
-| SLVT share | <= 32% | 6.8% of 418,833 cells | `make check-targets` |
+| SLVT share | <= 32% | 6.8% of 420,331 cells | `make check-targets` |
 | Utilization, partition (placed, before the tree and hold repair) | 54 +- 1% | 54.6% placed, 60.2% routed | `make check-targets` |
 | Outline goals | <= 15,000 um2, <= 166,000 um2 | 14,928 um2, 164,780 um2 | sign-off goals |
 | Channels between partitions | <= 12 um | 9.936 um | `make check-targets` |
@@ -68,19 +64,26 @@ Every figure comes from the closure run of `5d543b4` unless its row names anothe
 | Static IR at peak load, partition | <= 0.4% | 0.251% VDD, 0.263% VSS | sign-off, partition |
 | Static IR at peak load, top (bumps to partition pins) | <= 2.0% | 1.67% VDD_AO, 1.95% VDD_SW, 1.86% VSS | sign-off, top |
 | Static IR at 1.25 x peak, VDD_AO, VDD_SW, VSS | <= 3% | 2.41%, 2.75%, 2.66% (both levels' drops added) | `make check-targets` |
-| Idle standard-cell power | <= 15% of full load | 10.54% (10.60 of 100.58 mW, TT) | `make check-idle-power` |
-| Power at peak load (estimate) | (stated) | 62.7 mW a partition (45.2 mW of it register files); 521.2 mW the block | sign-off power |
+| Idle standard-cell power | <= 15% of full load | 10.48% (10.56 of 100.75 mW, TT) | `make check-idle-power` |
+| Power at peak load (estimate) | (stated) | 62.7 mW a partition (45.2 mW of it register files); 521.4 mW the block | sign-off power |
 | No unknown past the clamps, four-state | none | none, RTL and routed netlists | `make check-isolation` |
 | Mutants, partition | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off mutants |
 | Mutants, top | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | sign-off mutants |
 | Coverage, partition and top | 90% lines and branches | partition 100%, 100%; top 99.2%, 98.3% | sign-off coverage |
-| Hold buffers | (reduced) | 5,502 a partition and 13,974 at the top, 57,990 in all, against 6,030, 15,273 and 63,513 | routed databases |
+| Hold buffers | (reduced) | 5,502 a partition and 15,209 at the top, 59,225 in all, against 6,030, 15,273 and 63,513 before the closure | routed databases |
+
+**RTL freeze.** The RTL is frozen at commit `bbf75c9` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)) and has
+not changed since. The partition die is 61.776 x 241.650 um (14,928 um2 against the outline goal of 15,000)
+and the top die 574.128 x 287.010 um (164,780 um2 against 166,000), with eight partitions in a row and
+9.936 um channels.
 
 Sizes: the partition has 35,622 synthesized cells and 12,383 flops at `TRACKER_ENTRIES` = 64 and routes at
 46,044 cells, 5,502 of them hold buffers. The top has 23,018 synthesized cells of its own and routes at
-50,481 cells, 13,974 of them hold buffers. All register-file timing and power figures rest on the kit's
+51,979 cells, 15,209 of them hold buffers. All register-file timing and power figures rest on the kit's
 typical-only fake register-file Liberty and are estimates; the register files count their Liberty power plus
-2 mW each.
+2 mW each. The closure that led to this release is recorded in [runs/closure.rst](runs/closure.rst).
+
+<img src="doc/images/ecc_channel.png" width="120" alt="Layout of the ecc_channel partition">
 
 ## Building and testing
 
@@ -112,7 +115,8 @@ input (scan shift through all chains, flat timing in the three modes, four-state
 routed netlists, test mode, idle power, and IR at 1.25 times peak load, SLVT share, utilization and channel
 widths), and prints one table of verdicts into `build/signoff/verdicts.txt`. It fails if any step fails; only
 SIGNOFF PASS counts for a sign-off step. On this machine it takes about 90 minutes from a clean clone.
-`SIGNOFF_FLAGS=--record` records both levels' figures.
+`SIGNOFF_FLAGS=--record` records both levels' figures. A release then gives each level
+`signoff run signoff/LEVEL.toml --release` in the same clone, which compares the figures with that record.
 
 The project needs the installed sign-off command `signoff` (the project's sign-off: only SIGNOFF PASS
 counts), the ASAP7 platform of the installed flow (`$FLOW_HOME/platforms/asap7`), Python 3, and the
