@@ -127,7 +127,7 @@ puts "tree: $macro_index register-file clock buffers beside [llength $leaf_buffe
 
 # Port budgets after the tree
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency > $result_dir/tree.rpt
@@ -141,7 +141,7 @@ puts "tree: setup WNS [format %.1f $before_setup] ps at SS, hold WNS [format %.1
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 set hold_cells_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin -hold_missed_only
 puts "tree: hold repair added [expr {[llength [$block getInsts]] - $hold_cells_before}] cells"
 detailed_placement
 global_connect

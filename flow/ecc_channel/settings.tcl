@@ -45,10 +45,14 @@ set regfile_clock_buffer BUFx6f_ASAP7_75t_L
 set regfile_buffer_offset 3
 
 # Timing repair
-# Hold is repaired to 10 ps beyond the 8 ps uncertainty, for the few ps that extracted wires and the top's
-# flat timing take from paths inside the partition.
+# Hold is repaired to 7 ps beyond the 8 ps uncertainty, because sign-off's extraction read the routed partition
+# of release 1.0 up to 6.6 ps worse than the flow's (the plan, Hold margins). Repair pads only the ends that miss
+# it, since the router's own padding of narrow ends for coupling and variation would pay that twice.
 set setup_margin 10
-set hold_margin 10
+set hold_margin 7
+# The kit's delay cells pad hold, and no other repair may take them. The stock don't-use list bars them with
+# every xp cell, though HB4xp67 gives about 2.6 times the delay of a BUFx2 for 1.4 times its area.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Routing
 # Clock trunks stay on M4 and above, and every layer keeps a quarter of its global-routing capacity in hand for
