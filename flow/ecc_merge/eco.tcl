@@ -126,18 +126,19 @@ set round 0
 while {($violations > 0 || [llength $early] > 0) && $round < 2} {
   incr round
   global_route -start_incremental
-  # A delayed register's inputs lose hold by as much as its clock gains, so hold is repaired after the delays.
   if {[llength $early] > 0} {
     puts "eco: round $round put [delay_early_port_registers $early] delay buffers ahead of port registers"
-    set cells_before [llength [$block getInsts]]
-    repair_timing -hold -hold_margin $hold_margin
-    puts "eco: round $round hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
   }
   unset_case_analysis $test_ports
   set cells_before [llength [$block getInsts]]
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
   set_case_analysis 0 $test_ports
   puts "eco: round $round added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+  # A delayed register's inputs lose hold by as much as its clock gains, and the electrical repair sizes up
+  # delay cells that drive long wires, so hold is repaired after both.
+  set cells_before [llength [$block getInsts]]
+  repair_hold -hold_margin $hold_margin -hold_missed_only
+  puts "eco: round $round hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
   detailed_placement
   global_connect
   puts "eco: [assign_across_rule] nets across the partitions on wide M7 after repair"

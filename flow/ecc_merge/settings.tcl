@@ -73,11 +73,14 @@ set slew_margin 20
 # The kit's default slew limit, as the final repair counts it
 set max_slew_ps 320
 set cap_margin 10
-# Hold is padded 10 ps beyond the uncertainty, as in the partition. With 4 ps, flat timing of the routed chip
-# read -1.7 ps at FF on paths between partition and top registers, which the partition views, whose insertion
-# delay takes no early derate, read about 10 ps better.
+# Hold is padded 9 ps beyond the uncertainty, because sign-off's extraction read the routed top of release 1.0
+# up to 8.5 ps worse than the flow's (the plan, Hold margins). Repair pads only the ends that miss it. Flat
+# timing of the routed chip proves the paths through the partition views, whose insertion delay takes no early
+# derate (with 4 ps and the router's own padding it read -1.7 ps at FF there).
 set setup_margin 10
-set hold_margin 10
+set hold_margin 9
+# The kit's delay cells pad hold, and no other repair may take them.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 # No hold repair after the tree. On placement wires it padded paths that routed 70 ps and more over their hold
 # need (the channel data ports), and the routed top kept 20,651 hold buffers with it against 14,751 without.
 # Global route and detailed route repair hold on their own wires.

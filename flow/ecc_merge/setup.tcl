@@ -58,6 +58,13 @@ source $platform_dir/setRC.tcl
 # Cells kept out of repair
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 
+# Hold repair with the delay cells
+proc repair_hold {args} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold {*}$args
+  set_dont_use $::hold_cells
+}
+
 # Untimed endpoints
 # Input ports that drive nothing (the register port's unused write-data bits) are listed too, and pass.
 proc check_constrained {report_file} {
