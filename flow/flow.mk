@@ -62,7 +62,7 @@ place-channel: $(CHANNEL_PLACE)/placed.odb $(CHANNEL_PLACE)/placed.png
 # The constraints source the clock-arrival helper, whose port budgets follow the tree from here on.
 CHANNEL_CTS := build/ecc_channel/cts
 CHANNEL_CTS_INPUTS = $(CHANNEL_PLACE)/placed.odb $(CHANNEL_SDC) /opt/signoff/sdc.tcl \
-  $(addprefix $(CHANNEL_FLOW)/,settings.tcl setup.tcl cts.tcl report.tcl)
+  $(addprefix $(CHANNEL_FLOW)/,settings.tcl setup.tcl scan.tcl scan_order.tcl cts.tcl report.tcl)
 
 $(CHANNEL_CTS)/inputs.sha256: FORCE $(CHANNEL_PLACE)/placed.odb
 	$(call input_stamp,$@,$(CHANNEL_CTS_INPUTS),$(LAYOUT_VERSION) $(TREE_OPTIONS))
@@ -70,7 +70,7 @@ $(CHANNEL_CTS)/inputs.sha256: FORCE $(CHANNEL_PLACE)/placed.odb
 $(CHANNEL_CTS)/cts.odb: $(CHANNEL_CTS)/inputs.sha256 | $$(LAYOUT_LIBS)
 	$(call run_layout,$(CHANNEL_FLOW)/cts.tcl,$(@D)/cts.log,$(layout_env) TREE_OPTIONS="$(TREE_OPTIONS)" \
 	  PLACED_DB=$(CHANNEL_PLACE)/placed.odb SDC=$(CHANNEL_SDC) RESULT_DIR=$(@D))
-	@grep -h "^tree:\|^setup WNS\|utilization" $(@D)/cts.log
+	@grep -h "^tree:\|^scan:\|^setup WNS\|utilization" $(@D)/cts.log
 
 .PHONY: cts-channel
 cts-channel: $(CHANNEL_CTS)/cts.odb

@@ -4,6 +4,8 @@ set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
 set ::env(LAYOUT_DB) $::env(PLACED_DB)
 source $flow_dir/setup.tcl
+source $flow_dir/scan.tcl
+source $flow_dir/scan_order.tcl
 set result_dir $::env(RESULT_DIR)
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -130,6 +132,17 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Scan chains by clock leaf
+# Placement stitched the chains by location, so most hops joined flops under different leaf buffers, and hold
+# repair padded them for the skew. They are ordered down the tree here, ahead of any repair.
+set scan_hops_before [count_scan_hold_hops $hold_margin]
+reorder_scan_chains 0 $scan_max_chain_length $result_dir/scan_chains.txt
+detailed_placement
+estimate_parasitics -placement
+puts "scan: [count_scan_hold_hops $hold_margin] hops under the hold margin at FF after the reorder,\
+  $scan_hops_before before"
+
 report_clock_latency > $result_dir/tree.rpt
 report_clock_skew >> $result_dir/tree.rpt
 report_clock_skew -hold >> $result_dir/tree.rpt
