@@ -9,7 +9,8 @@ ECC_PKG := rtl/ecc_pkg.sv
 # a second time, so the order of the includes does not matter.
 .SECONDEXPANSION:
 LAYOUT_LIBS = $(SLOW_CELL_LIBS) $(FAST_CELL_LIBS) $(MACRO_LIBS)
-layout_env = PLATFORM_DIR=$(KIT_PLATFORM) KIT_DIR=$(KIT_BUILD) LAYOUT_THREADS=$(LAYOUT_THREADS)
+layout_env = PLATFORM_DIR=$(KIT_PLATFORM) KIT_DIR=$(KIT_BUILD) LAYOUT_THREADS=$(LAYOUT_THREADS) \
+  HOLD_OPTIONS="$(HOLD_OPTIONS)"
 picture_env = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(KIT_PLATFORM) IMAGE_WIDTH=$(PICTURE_WIDTH)
 
 # $(1) script, $(2) log, $(3) environment words
@@ -65,7 +66,7 @@ CHANNEL_CTS_INPUTS = $(CHANNEL_PLACE)/placed.odb $(CHANNEL_SDC) /opt/signoff/sdc
   $(addprefix $(CHANNEL_FLOW)/,settings.tcl setup.tcl scan.tcl scan_order.tcl cts.tcl report.tcl)
 
 $(CHANNEL_CTS)/inputs.sha256: FORCE $(CHANNEL_PLACE)/placed.odb
-	$(call input_stamp,$@,$(CHANNEL_CTS_INPUTS),$(LAYOUT_VERSION) $(TREE_OPTIONS))
+	$(call input_stamp,$@,$(CHANNEL_CTS_INPUTS),$(LAYOUT_VERSION) $(TREE_OPTIONS) $(HOLD_OPTIONS))
 
 $(CHANNEL_CTS)/cts.odb: $(CHANNEL_CTS)/inputs.sha256 | $$(LAYOUT_LIBS)
 	$(call run_layout,$(CHANNEL_FLOW)/cts.tcl,$(@D)/cts.log,$(layout_env) TREE_OPTIONS="$(TREE_OPTIONS)" \
@@ -81,7 +82,7 @@ CHANNEL_GLOBAL_INPUTS = $(CHANNEL_CTS)/cts.odb $(CHANNEL_SDC) /opt/signoff/sdc.t
   $(addprefix $(CHANNEL_FLOW)/,settings.tcl setup.tcl global_route.tcl report.tcl)
 
 $(CHANNEL_GLOBAL)/inputs.sha256: FORCE $(CHANNEL_CTS)/cts.odb
-	$(call input_stamp,$@,$(CHANNEL_GLOBAL_INPUTS),$(LAYOUT_VERSION))
+	$(call input_stamp,$@,$(CHANNEL_GLOBAL_INPUTS),$(LAYOUT_VERSION) $(HOLD_OPTIONS))
 
 $(CHANNEL_GLOBAL)/global.odb: $(CHANNEL_GLOBAL)/inputs.sha256 | $$(LAYOUT_LIBS)
 	$(call run_layout,$(CHANNEL_FLOW)/global_route.tcl,$(@D)/global_route.log,$(layout_env) \
@@ -97,7 +98,7 @@ CHANNEL_ROUTE_INPUTS = $(CHANNEL_GLOBAL)/global.odb $(CHANNEL_SDC) /opt/signoff/
   $(addprefix $(CHANNEL_FLOW)/,settings.tcl setup.tcl route.tcl report.tcl)
 
 $(CHANNEL_ROUTE)/inputs.sha256: FORCE $(CHANNEL_GLOBAL)/global.odb
-	$(call input_stamp,$@,$(CHANNEL_ROUTE_INPUTS),$(LAYOUT_VERSION))
+	$(call input_stamp,$@,$(CHANNEL_ROUTE_INPUTS),$(LAYOUT_VERSION) $(HOLD_OPTIONS))
 
 $(CHANNEL_ROUTE)/routed.odb: $(CHANNEL_ROUTE)/inputs.sha256 | $$(LAYOUT_LIBS)
 	$(call run_layout,$(CHANNEL_FLOW)/route.tcl,$(@D)/route.log,$(layout_env) \
@@ -245,7 +246,7 @@ floorplan-merge: $(MERGE_FLOORPLAN)/floorplan.odb $(MERGE_FLOORPLAN)/floorplan.p
 define merge_stage
 $(1)/inputs.sha256: FORCE $(2)
 	$$(call input_stamp,$$@,$(2) $$(MERGE_COMMON) $(MERGE_FLOW)/$(3).tcl $(MERGE_FLOW)/report.tcl \
-	  $(CHANNEL_FLOW)/report.tcl $(MERGE_FLOW)/balance.tcl $(MERGE_FLOW)/across.tcl $(CHANNEL_FLOW)/scan.tcl $(MERGE_FLOW)/scan.tcl,$$(LAYOUT_VERSION) $$(TREE_OPTIONS))
+	  $(CHANNEL_FLOW)/report.tcl $(MERGE_FLOW)/balance.tcl $(MERGE_FLOW)/across.tcl $(CHANNEL_FLOW)/scan.tcl $(MERGE_FLOW)/scan.tcl,$$(LAYOUT_VERSION) $$(TREE_OPTIONS) $$(HOLD_OPTIONS))
 
 $(1)/$(4): $(1)/inputs.sha256 | $$$$(LAYOUT_LIBS)
 	$$(call run_layout,$(MERGE_FLOW)/$(3).tcl,$$(@D)/$(3).log,$$(merge_env) TREE_OPTIONS="$$(TREE_OPTIONS)" \

@@ -154,7 +154,7 @@ puts "tree: setup WNS [format %.1f $before_setup] ps at SS, hold WNS [format %.1
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 set hold_cells_before [llength [$block getInsts]]
-repair_hold -hold_margin $hold_margin -hold_missed_only
+repair_hold -hold_margin $hold_margin
 puts "tree: hold repair added [expr {[llength [$block getInsts]] - $hold_cells_before}] cells"
 detailed_placement
 global_connect

@@ -25,7 +25,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 set cells_before [llength [$block getInsts]]
-repair_hold -hold_margin $hold_margin -hold_missed_only
+repair_hold -hold_margin $hold_margin
 puts "global route: hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 detailed_placement
 global_connect

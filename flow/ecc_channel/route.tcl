@@ -31,7 +31,7 @@ puts "route: setup WNS [format %.1f [worst_slack -max -corner ss]] ps at SS, hol
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 set cells_before [llength [$block getInsts]]
-repair_hold -hold_margin $hold_margin -hold_missed_only
+repair_hold -hold_margin $hold_margin
 puts "route: hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 detailed_placement
 global_connect

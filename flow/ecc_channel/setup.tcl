@@ -99,8 +99,9 @@ source $platform_dir/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 
 # Hold repair with the delay cells
+set hold_options [expr {[info exists ::env(HOLD_OPTIONS)] ? $::env(HOLD_OPTIONS) : ""}]
 proc repair_hold {args} {
   unset_dont_use $::hold_cells
-  repair_timing -hold {*}$args
+  repair_timing -hold {*}$args {*}$::hold_options
   set_dont_use $::hold_cells
 }

@@ -45,7 +45,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
 repair_timing -setup -setup_margin $setup_margin
 if {$tree_hold_repair} {
   set hold_cells_before [llength [$block getInsts]]
-  repair_hold -hold_margin $hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_percent
+  repair_hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
   puts "tree: hold repair added [expr {[llength [$block getInsts]] - $hold_cells_before}] cells"
 }
 detailed_placement

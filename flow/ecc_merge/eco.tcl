@@ -137,7 +137,7 @@ while {($violations > 0 || [llength $early] > 0) && $round < 2} {
   # A delayed register's inputs lose hold by as much as its clock gains, and the electrical repair sizes up
   # delay cells that drive long wires, so hold is repaired after both.
   set cells_before [llength [$block getInsts]]
-  repair_hold -hold_margin $hold_margin -hold_missed_only
+  repair_hold -hold_margin $hold_margin
   puts "eco: round $round hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
   detailed_placement
   global_connect

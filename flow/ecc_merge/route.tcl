@@ -33,7 +33,7 @@ global_route -start_incremental
 # Setup repair keeps the buffers that hold repair put in before.
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 set cells_before [llength [$block getInsts]]
-repair_hold -hold_margin $hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_percent
+repair_hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 puts "route: hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 # Setup repair leaves the long wires of the buffers it adds as they come, and two of them broke the slew limit
 # at sign-off.
