@@ -56,7 +56,7 @@ proc path_kind {inst} {
     return "scan hop"
   }
   if {"macro" in $ends} {
-    return "register file input"
+    return "macro or partition input"
   }
   if {"port" in $ends} {
     return "output port"
