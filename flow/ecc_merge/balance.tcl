@@ -68,6 +68,174 @@ proc partition_offset {index insertion} {
     - [mean_flop_arrival arrival_min_rise]}
 }
 
+# Partition clock branch
+# The tree builder places the branch gates of the partitions like any other sink, so their flops came out 23 ps
+# apart on the 1.0 placement, and the window above is reached by moving them one at a time. Here the eight
+# gates instead hang on a branch of their own: an H-tree of buffers from the clock port, each buffer at the
+# middle of the gates it serves, so that every gate sees the same stages and wires. Delay buffers at the head
+# then set the branch's arrival, which moves all eight together.
+proc branch_buffer {name master x y input output} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Buffers left driving nothing once the gates have moved off the tree go, and so do their own drivers.
+proc remove_idle_clock_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+        continue
+      }
+      if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+        set found 1
+      }
+    }
+  }
+  return $removed
+}
+
+# gates: {x y clock_pin} sorted by x. Each node is a buffer at the middle of its gates, fed from input, and
+# the last ones drive up to leaf_gates gates each.
+proc branch_node {gates master input leaf_gates} {
+  set block [ord::get_db_block]
+  set name "partition_branch_$::branch_count"
+  incr ::branch_count
+  set output [odb::dbNet_create $block "clk_$name"]
+  $output setSigType CLOCK
+  set x 0.0
+  set y 0.0
+  foreach gate $gates {
+    set x [expr {$x + [lindex $gate 0] / double([llength $gates])}]
+    set y [expr {$y + [lindex $gate 1] / double([llength $gates])}]
+  }
+  branch_buffer $name $master $x $y $input $output
+  if {[llength $gates] <= $leaf_gates} {
+    foreach gate $gates {
+      set clock_pin [lindex $gate 2]
+      $clock_pin disconnect
+      $clock_pin connect $output
+    }
+    return
+  }
+  set half [expr {[llength $gates] / 2}]
+  branch_node [lrange $gates 0 [expr {$half - 1}]] $master $output $leaf_gates
+  branch_node [lrange $gates $half end] $master $output $leaf_gates
+}
+
+proc partition_offsets {insertion} {
+  set offsets {}
+  for {set index 0} {$index < 8} {incr index} {
+    lappend offsets [partition_offset $index $insertion]
+  }
+  return $offsets
+}
+
+proc build_partition_branch {clock_port buffer_name leaf_gates delay_name low high max_delays} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set master [$db findMaster $buffer_name]
+  set delay_master [$db findMaster $delay_name]
+  set insertion [view_min_insertion_ps ff]
+  # Each branch gate goes right above its partition's clock pin. The partitions
+  # stand at an even pitch, so the branch comes out as an H-tree with equal wires to every gate.
+  set gates {}
+  for {set index 0} {$index < 8} {incr index} {
+    set gate [partition_clock_gate $index]
+    set pin [[[$block findInst u_channel_$index] findITerm clk] getBBox]
+    set x [expr {[$pin xCenter] - [[$gate getMaster] getWidth] / 2}]
+    set y [$pin yMax]
+    $gate setLocation $x $y
+    # Beside its pin the gate drives the partition itself, and the buffer that the tree put behind it goes.
+    set partition_pin [[$block findInst u_channel_$index] findITerm clk]
+    set gate_output [[$gate findITerm GCLK] getNet]
+    set partition_net [$partition_pin getNet]
+    if {$partition_net ne $gate_output} {
+      set gate_buffer [[$partition_net getFirstOutput] getInst]
+      $partition_pin disconnect
+      $partition_pin connect $gate_output
+      odb::dbInst_destroy $gate_buffer
+      odb::dbNet_destroy $partition_net
+    }
+    lappend gates [list [$pin xCenter] $y [$gate findITerm CLK]]
+  }
+  # Each half has a head of its own beside the root buffer, on the clock port's net. One buffer driving both
+  # long wires to the middles of the halves left 100 ps edges there, and the wires themselves on the port's net
+  # made the root buffer, and so every top flop, 30 ps late.
+  set ::branch_count 0
+  set feed [[$block findBTerm $clock_port] getNet]
+  foreach load [$feed getITerms] {
+    if {[string match BUF* [[[$load getInst] getMaster] getName]]} {
+      lassign [[$load getInst] getLocation] root_x root_y
+    }
+  }
+  set sorted [lsort -real -index 0 $gates]
+  set heads {}
+  foreach half [list [lrange $sorted 0 3] [lrange $sorted 4 7]] {
+    set name partition_branch_head_[llength $heads]
+    set output [odb::dbNet_create $block clk_$name]
+    $output setSigType CLOCK
+    lappend heads [branch_buffer $name $master $root_x $root_y $feed $output]
+    branch_node $half $master $output $leaf_gates
+  }
+  set idle [remove_idle_clock_buffers]
+  estimate_parasitics -placement
+
+  # Delay buffers ahead of both halves while the mean offset lies further ahead than the window's middle
+  set x $root_x
+  set y $root_y
+  set aim [expr {($low + $high) / 2.0}]
+  set added 0
+  while {$added < $max_delays} {
+    set offsets [partition_offsets $insertion]
+    set mean [expr {[tcl::mathop::+ {*}$offsets] / 8.0}]
+    if {$mean >= $aim} {
+      break
+    }
+    set delayed [odb::dbNet_create $block "clk_partition_branch_delay_$added"]
+    $delayed setSigType CLOCK
+    set delay_buffer [branch_buffer "partition_branch_delay_$added" $delay_master $x $y $feed $delayed]
+    foreach head $heads {
+      [$head findITerm A] disconnect
+      [$head findITerm A] connect $delayed
+    }
+    estimate_parasitics -placement
+    set later [partition_offsets $insertion]
+    set later_mean [expr {[tcl::mathop::+ {*}$later] / 8.0}]
+    # A buffer that overshoots the middle by more than the mean fell short of it is taken back.
+    if {$later_mean - $aim > $aim - $mean} {
+      foreach head $heads {
+        [$head findITerm A] disconnect
+        [$head findITerm A] connect $feed
+      }
+      odb::dbInst_destroy $delay_buffer
+      odb::dbNet_destroy $delayed
+      estimate_parasitics -placement
+      break
+    }
+    set feed $delayed
+    incr added
+  }
+  set offsets [partition_offsets $insertion]
+  puts [format "tree: partition branch of %d buffers and %d delay buffers, %d idle tree buffers removed, partitions %+.1f to %+.1f ps from the top's flops at FF" \
+    [expr {$::branch_count + 2}] $added $idle [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
+
 # Partition clocks in a window ahead of the top's flops
 # At the fast corner each partition's flops (its clk pin plus the fast view's shortest insertion) should lead the
 # mean arrival at the top's flops by an amount inside the window. Leading by less, the top pads the partition's

@@ -28,6 +28,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source $flow_dir/balance.tcl
 report_partition_clocks $result_dir/partition_clocks_before.rpt
+if {$partition_clock_branch} {
+  build_partition_branch clk $partition_branch_buffer $partition_branch_leaf_gates $partition_delay_buffer \
+    {*}$partition_clock_window $partition_branch_delays
+}
 balance_partition_clocks {*}$partition_clock_window $partition_clock_reach $partition_delay_buffer 4
 balance_port_registers $port_register_window $port_register_reach
 detailed_placement

@@ -55,6 +55,13 @@ set clock_cluster_size 24
 # The partitions' flops lead the top's by 5 to 15 ps at the fast corner, by moving their clock gates to root-tree
 # nets driven within 60 um or by delay buffers ahead of them.
 set partition_clock_window {-15 -5}
+# With partition_clock_branch set, the eight clock gates first move onto an H-tree of their own from the clock
+# port. On the 1.0 placement it held all eight within 2 ps of each other, but 26 to 28 ps behind the top's flops
+# at FF, where the window wants them 5 to 15 ps ahead, so it stays off until the branch is about 35 ps faster.
+set partition_clock_branch 0
+set partition_branch_buffer BUFx16f_ASAP7_75t_L
+set partition_branch_leaf_gates 2
+set partition_branch_delays 8
 set partition_clock_reach 60
 set partition_delay_buffer BUFx2_ASAP7_75t_L
 # Registers on port paths are kept within 30 ps of the mean arrival at SS, for the 50 ps that sign-off allows at
