@@ -161,16 +161,14 @@ proc build_partition_branch {clock_port buffer_name leaf_gates delay_name low hi
     set x [expr {[$pin xCenter] - [[$gate getMaster] getWidth] / 2}]
     set y [$pin yMax]
     $gate setLocation $x $y
-    # Beside its pin the gate drives the partition itself, and the buffer that the tree put behind it goes.
+    # The buffer that the tree put behind the gate goes beside the pin with it. The gate alone left 120 ps edges
+    # on the partition's clock pin at SS, which the view's clock-to-output arcs turn into 130 ps more delay.
     set partition_pin [[$block findInst u_channel_$index] findITerm clk]
     set gate_output [[$gate findITerm GCLK] getNet]
     set partition_net [$partition_pin getNet]
     if {$partition_net ne $gate_output} {
       set gate_buffer [[$partition_net getFirstOutput] getInst]
-      $partition_pin disconnect
-      $partition_pin connect $gate_output
-      odb::dbInst_destroy $gate_buffer
-      odb::dbNet_destroy $partition_net
+      $gate_buffer setLocation [expr {[$pin xCenter] - [[$gate_buffer getMaster] getWidth] / 2}] $y
     }
     lappend gates [list [$pin xCenter] $y [$gate findITerm CLK]]
   }
@@ -181,7 +179,8 @@ proc build_partition_branch {clock_port buffer_name leaf_gates delay_name low hi
   set feed [[$block findBTerm $clock_port] getNet]
   foreach load [$feed getITerms] {
     if {[string match BUF* [[[$load getInst] getMaster] getName]]} {
-      lassign [[$load getInst] getLocation] root_x root_y
+      set root_buffer [$load getInst]
+      lassign [$root_buffer getLocation] root_x root_y
     }
   }
   set sorted [lsort -real -index 0 $gates]
@@ -231,9 +230,43 @@ proc build_partition_branch {clock_port buffer_name leaf_gates delay_name low hi
     set feed $delayed
     incr added
   }
+
+  # Delay buffers ahead of the top's root buffer while the partitions lie behind the window's middle
+  # The branch reaches the partitions' pins in four stages, fewer than the top's tree has to its flops, but its
+  # long wires still leave it behind them. The top's own tree then starts later, which moves every top flop
+  # together and leaves the spread of the branch as it is.
+  set root_input [$root_buffer findITerm A]
+  set top_delays 0
+  while {$top_delays < $max_delays} {
+    set offsets [partition_offsets $insertion]
+    set mean [expr {[tcl::mathop::+ {*}$offsets] / 8.0}]
+    if {$mean <= $aim} {
+      break
+    }
+    set source [$root_input getNet]
+    set delayed [odb::dbNet_create $block "clk_top_tree_delay_$top_delays"]
+    $delayed setSigType CLOCK
+    set delay_buffer [branch_buffer "top_tree_delay_$top_delays" $delay_master $root_x $root_y $source $delayed]
+    $root_input disconnect
+    $root_input connect $delayed
+    estimate_parasitics -placement
+    set earlier [partition_offsets $insertion]
+    set earlier_mean [expr {[tcl::mathop::+ {*}$earlier] / 8.0}]
+    if {$aim - $earlier_mean > $mean - $aim} {
+      $root_input disconnect
+      $root_input connect $source
+      odb::dbInst_destroy $delay_buffer
+      odb::dbNet_destroy $delayed
+      estimate_parasitics -placement
+      break
+    }
+    incr top_delays
+  }
   set offsets [partition_offsets $insertion]
-  puts [format "tree: partition branch of %d buffers and %d delay buffers, %d idle tree buffers removed, partitions %+.1f to %+.1f ps from the top's flops at FF" \
-    [expr {$::branch_count + 2}] $added $idle [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+  puts [format "tree: partition branch of %d buffers and %d delay buffers, %d delay buffers ahead of the top's tree,\
+    %d idle tree buffers removed, partitions %+.1f to %+.1f ps from the top's flops at FF" \
+    [expr {$::branch_count + 2}] $added $top_delays $idle [tcl::mathfunc::min {*}$offsets] \
+    [tcl::mathfunc::max {*}$offsets]]
 }
 
 # Partition clocks in a window ahead of the top's flops

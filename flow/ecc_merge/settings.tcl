@@ -55,10 +55,10 @@ set clock_cluster_size 24
 # The partitions' flops lead the top's by 5 to 15 ps at the fast corner, by moving their clock gates to root-tree
 # nets driven within 60 um or by delay buffers ahead of them.
 set partition_clock_window {-15 -5}
-# With partition_clock_branch set, the eight clock gates first move onto an H-tree of their own from the clock
-# port. On the 1.0 placement it held all eight within 2 ps of each other, but 26 to 28 ps behind the top's flops
-# at FF, where the window wants them 5 to 15 ps ahead, so it stays off until the branch is about 35 ps faster.
-set partition_clock_branch 0
+# The eight clock gates hang on an H-tree of their own from the clock port, each above its partition's clock pin,
+# and delay buffers ahead of the top's own tree then set the window's middle. The tree builder alone had left the
+# partitions 23 ps apart, from 15.2 ps ahead to 8.1 ps behind, on the placement of release 1.0.
+set partition_clock_branch 1
 set partition_branch_buffer BUFx16f_ASAP7_75t_L
 set partition_branch_leaf_gates 2
 set partition_branch_delays 8
