@@ -767,7 +767,9 @@ clock, and holds at most 250 flops. A chain that crossed into VDD_SW would break
 while it is off, and field-return diagnosis reads results per instance. The
 partition's chain count is its flop count divided by 230, rounded up, which
 leaves room for flops added in layout. The count is fixed after trial synthesis
-(``CHANNEL_SCAN_CHAINS``, 54 for 12,383 flops). The top's own chains are counted the
+(``CHANNEL_SCAN_CHAINS``, 54 for 12,383 flops). The partition's chains are stitched by
+location after the first placement and ordered down the clock tree once it
+stands (Hold repair, Scan chain order). The top's own chains are counted the
 same way per clock (``TOP_SCAN_CHAINS``, 26 for about 5,800 flops). The isolation flops
 are not scanned.
 
@@ -988,12 +990,9 @@ the limits allow no more. The partition's minimum input delays are derived
 from what drives them at the top, at FF with the early derate, because that
 is where hold binds:
 
-* After the tree, the top moves each partition's clock so that its flops (the
-  clock pin's arrival plus the fast view's shortest insertion) lead the mean
-  arrival at the top's flops by 5 to 15 ps at FF. A partition that leads by
-  more gets delay buffers ahead of its clock gate, and one that leads by less
-  has its clock gate moved to an earlier net of the tree whose buffer stands
-  within 60 um, where there is one, and delay buffers after that if needed.
+* The top's clock structure puts each partition's flops (the clock pin's
+  arrival plus the fast view's shortest insertion) 5 to 15 ps ahead of the
+  mean arrival at the top's flops at FF (Hold repair, Partition clock window).
 * The top's own flops spread from 11.1 ps before that mean to 34.6 ps after it
   (routed top of ``merge_whole3``).
 * The fastest flop of the kit at FF (``DFFHQNx1`` in SLVT) has a clock-to-output
@@ -1014,11 +1013,162 @@ pads those hold paths itself, where each instance's own offset is known,
 rather than inside the partition, where they would be padded eight times for
 the worst instance.
 
-Where the tree offers no earlier net, a partition stays later than the window
-and the top's hold repair pads its inputs against the view. Either way the
-flat hold check of the routed chip at FF and SS proves the budgets
+The flat hold check of the routed chip at FF and SS proves the budgets
 (Verification, Flat timing), and ``make report-port-offsets`` measures the
 arrivals that the top gives.
+
+
+Hold repair
+===========
+
+Hold is repaired in the layout flow at both levels: after the clock tree (the
+partition only), on the global routes, on the extracted wires of the first
+detailed route, and at the top once more in the ECO stage. Each repair pads
+only the ends that miss the hold margin below. Ends that already meet it are
+left alone, because the margin is set to cover the difference to sign-off's
+extraction in full, and a second allowance for coupling and variation would
+pay for it twice.
+
+Hold cells
+----------
+
+Only the kit's delay cells ``HB1xp67`` to ``HB4xp67`` in RVT may pad hold.
+They give the most delay per area of any buffer in the kit, and RVT leaks
+least and keeps its delay at the fast corner, where hold binds. The figures
+below are from the kit's RVT Liberty at FF, at the smallest slew and load
+(rising output).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Area (um2)
+     - Delay (ps)
+   * - ``BUFx2_ASAP7_75t_R``
+     - 0.073
+     - 12.8
+   * - ``BUFx4_ASAP7_75t_R``
+     - 0.102
+     - 17.9
+   * - ``HB1xp67_ASAP7_75t_R``
+     - 0.058
+     - 11.6
+   * - ``HB2xp67_ASAP7_75t_R``
+     - 0.073
+     - 18.2
+   * - ``HB3xp67_ASAP7_75t_R``
+     - 0.087
+     - 25.6
+   * - ``HB4xp67_ASAP7_75t_R``
+     - 0.102
+     - 33.8
+
+The delay cells stay on the don't-use list for every other repair, so setup
+and electrical repair never choose them, and they are taken off it only for
+the length of a hold repair. Their outputs are weak, and where an electrical
+repair sizes one up on a long wire (the top's NoC inputs did so in a trial),
+hold is repaired again after it. Release 1.0 took the kit flow's stock
+don't-use list, whose ``*xp*`` pattern also bars the delay cells, so its hold
+repair padded with ``BUFx2`` and ``BUFx4``.
+
+A trial of the partition with the delay cells and the former 10 ps margin
+(run ``hold_cells_trial``) routed with no DRC violation and no pin-access
+error in the router's reports, before any full run used them.
+
+Hold margins
+------------
+
+The margin is the hold slack, beyond the 8 ps uncertainty, that repair aims
+for. It covers the difference between the flow's extraction and sign-off's.
+We measured that difference on the routed databases of release 1.0
+(``release_e081a94``). Each level was timed twice with sign-off's own
+constraints and libraries, once on sign-off's SPEF and once on the flow's,
+and the slack of every hold endpoint under 60 ps was compared
+(``scripts/hold_extraction_gap.tcl``). The session on sign-off's SPEF gave
+sign-off's worst hold slack to within 0.01 ps at every level, mode and corner.
+
+Sign-off's extraction gives about 8% less capacitance than the flow's (62.6
+against 68.1 pF on the partition), while the via resistance agrees within a
+few ohms a net. Lower capacitance speeds up data and clock wires alike, so the
+difference is a spread around a small offset with both signs. Negative means
+sign-off reads the hold slack lower:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, corner
+     - Endpoints
+     - Mean (ps)
+     - 1st percentile (ps)
+     - Worst (ps)
+   * - Partition, FF
+     - 20,273
+     - -0.7
+     - -3.0
+     - -5.8
+   * - Partition, SS
+     - 4,092
+     - -1.0
+     - -3.2
+     - -6.6
+   * - Top, FF
+     - 11,943
+     - -0.5
+     - -3.8
+     - -8.5
+
+A margin must cover the worst difference on the kinds of endpoint that repair
+leaves at the margin, rounded up to 0.5 ps. That gives 7 ps at the partition
+(an input port at SS) and 9 ps at the top (a ``reg_clk`` register at FF).
+Release 1.0 used 10 ps at both levels. At the top, one scan input path reads
+13.9 ps worse at SS, but it keeps 28.7 ps of slack in sign-off, so repair never
+comes near it.
+
+The same measurement showed a second difference at the partition's inputs,
+about 7 ps at FF on ``rsp_data`` and ``rsp_tag``. The port budgets count from
+the register nearest the mean clock arrival. Sign-off times each corner in a
+session of its own and picks that register for the corner alone, while the
+flow's sessions hold SS and FF and picked the register nearest the mean at
+both. After the tree, the partition's flow now counts the budgets from the
+register nearest the mean at FF, among those that are no later than the mean
+at SS, so that neither corner's hold reads better than in sign-off.
+
+Partition clock window
+----------------------
+
+The partition's input hold budgets assume that its flops lead the top's mean
+arrival by 5 to 15 ps at FF (Port budgets, Hold budgets of the partition). In
+release 1.0 the tree builder placed the partitions' clock gates like any other
+sink and left them 23 ps apart, from 15.2 ps ahead to 8.1 ps behind, and no
+net within reach could move five of them into the window.
+
+The top now builds the partitions a clock branch of their own. Each
+partition's clock gate, with the tree buffer behind it, stands above the
+partition's clock pin, and the eight gates hang on an H-tree of
+``BUFx16f_ASAP7_75t_L`` from the clock port, with a head beside the root
+buffer for each half of the die. The partitions stand at an even pitch, so
+every gate sees the same four stages and the same wires. The branch comes out
+behind the top's flops, so delay buffers go ahead of the top's own root buffer
+until the mean offset is as close as it gets to the window's middle (10 ps
+ahead). In a trial on the new partition the eight came out 9.6 to 10.9 ps ahead
+at the tree stage (run ``branch_c2``). This is the construction that the
+budgets rest on, and the flat hold check of the routed chip still proves them.
+
+Scan chain order
+----------------
+
+Placement stitches the chains along a serpentine over bands of rows, before
+the clock tree exists, so most scan hops joined flops under different leaf
+buffers and were padded for the skew between them. Once the partition's tree
+stands, its chains are pooled by clock and supply and walked down the tree, so
+that flops under one leaf net follow each other and the walk moves to a nearby
+branch next. The walk is cut again into 54 chains of 229 or 230 flops on the
+same scan ports, and only the scan inputs and the ``scan_out`` buffers' inputs
+are rewired. On the partition this cut the hops between different leaf nets
+from 7,605 to 860, and the hops under the hold margin before repair from 1,039
+to 1 (run ``int2``). The top keeps its placement order. A trial of the same
+reorder at the top moved its padding onto the channel data outputs and lost
+47.7 ps of setup, and it was not taken.
 
 
 Targets
