@@ -52,3 +52,12 @@ closure_a9e9e40,2026-12-20,a9e9e40,both,make signoff,,,-1.5,0,0,55267,6463.6,"wi
 try_strips,2026-12-20,17dad2f,ecc_merge,sign-off (timing),27.3,0.0,12.4,,,51703,6242.1,"cells in the strips of their nets and wide M7 across the partitions: electrical passes (worst 261 ps), slack 63 of 63; flat func +27.3 ps setup, +10.0 ps hold; nets across after placement 70 (110 in 5d543b4)"
 closure_17dad2f,2026-12-20,17dad2f,both,make signoff,27.3,0.0,12.4,0,0,51703,,"partition SIGNOFF PASS; top FAIL on clocks alone (iso_en[2] 57.1 ps before the mean at SS, against 50); 28 checks pass, electrical among them (worst 261 ps); flat func and func_sw_off pass; stopped for the ECO fix"
 release_e081a94,2026-12-21,e081a94,both,make signoff,24.0,0.0,12.4,0,0,51979,6263.3,"partition SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks); every own check passes and fails on its bad input; flat func +17.8 ps setup, +10.0 ps hold; worst slew 261.4 ps; port registers within 26.8 ps of the mean; 89 min on a fresh clone"
+hold_cells_trial,2026-12-21,uncommitted,ecc_channel,final (flow),33.3,0.0,10.4,,0,46061,7872.1,"HB1-HB4xp67 RVT for hold only, margin 10 ps, on the placement of release 1.0; hold cells 3094 + 1323 + 1047 (tree, global route, route) against 3777 + 907 + 825; router DRC 0, no pin-access error"
+hold_margin_trials,2026-12-21,uncommitted,ecc_channel,final (flow),,,,,0,,,"eight trials from the placement of release 1.0, 3 threads: margin 3 ps with the router's narrow-end padding 5181 hold cells (5584 aiming 5 ps past, 3711 with no tree repair); margin 3 ps padding only missed ends 2067 (1924 with no tree repair, 2882 with BUFx2/BUFx4 instead of delay cells); margin 10 ps padding only missed ends 3663 (3467 with no tree repair)"
+hold_m3,2026-12-21,uncommitted,ecc_channel,sign-off (slack),31.8,0.0,-7.1,,0,42238,7653.1,"delay cells, margin 3 ps, missed ends only: 1699 hold cells; sign-off slack FAIL on inputs: hold -7.1 ps FF (rsp_data[172]), -5.4 TT and -4.8 SS (req_strb[15])"
+hold_m7,2026-12-21,8aed585,ecc_channel,sign-off (slack),31.8,0.0,5.6,,0,43047,7720.2,"margin 7 ps and budgets from the FF register: 2471 hold cells (178.4 um2); slack 36 of 36 and electrical pass; hold +5.6 FF, +14.6 TT, +18.0 SS"
+top_hold_t1,2026-12-21,uncommitted,ecc_merge,eco (flow),12.5,0.0,-12.7,,,39875,5214.5,"delay cells, margin 10 ps, missed ends only, partition views of release 1.0: hold cells 1804 + 1303 at global route and route against 11258 + 3564; the ECO's electrical repair sized delay cells on NoC inputs back to BUFx2_L and left hold -12.7 ps FF; with hold repaired after it +10.1 ps FF, 39876 cells, 3236 hold cells"
+int1,2026-12-21,8307cd3,both,final (flow),11.0,0.0,9.3,,,39389,5215.6,new partition without the chain reorder (2471 hold cells) and top margin 9 ps: top 4370 hold cells
+int2,2026-12-21,cc3a63b,both,sign-off (partition),45.9,0.0,7.2,,0,41769,7647.6,"partition with chains ordered down the tree: 1229 hold cells (99.8 um2), scan hops under the margin before repair 1039 -> 1; partition slack 36/36, electrical and clocks pass; top without the partition branch: setup +11.8 ps and hold +9.2 ps FF in the flow, 39313 cells, 2019 hold cells"
+branch_c1,2026-12-21,uncommitted,ecc_merge,tree,-372.8,-4540.7,-29.3,,,36258,4928.1,"partition clock branch with the gate alone driving each partition: partitions 8.6 to 9.9 ps ahead at FF with two delay buffers ahead of the top's tree, but 120 ps edges on the partition clock pins gave u_channel_6/flush_done 593 ps and setup -372.8 ps after the tree's repair"
+branch_c2,2026-12-21,0741488,ecc_merge,sign-off (slack),,0.0,7.9,,0,39128,5188.0,"branch with the tree buffer beside each gate: partitions 9.6 to 10.9 ps ahead at FF at the tree stage; setup +30.9 ps in the flow; 2601 hold cells; sign-off slack 63/63 and electrical pass, hold +7.9 ps FF; flat func passes (+32.6 setup SS, +7.5 hold FF)"

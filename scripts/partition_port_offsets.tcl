@@ -85,6 +85,11 @@ foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -fi
 }
 puts [format "offsets: top flops at FF from %.1f to %.1f ps, %d flops" [tcl::mathfunc::min {*}$arrivals] \
   [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
+set top_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+for {set index 0} {$index < 8} {incr index} {
+  set flops [expr {[get_property [get_pins u_channel_$index/clk] arrival_min_rise] + $insertion}]
+  puts [format "offsets: u_channel_%d flops %+.1f ps from the top flops' mean at FF" $index [expr {$flops - $top_mean}]]
+}
 set launch {}
 for {set index 0} {$index < 8} {incr index} {
   set reference [expr {[get_property [get_pins u_channel_$index/clk] arrival_min_rise] + $insertion}]
