@@ -114,7 +114,7 @@ CHANNEL_ECO_INPUTS = $(CHANNEL_ROUTE)/routed.odb $(CHANNEL_SDC) /opt/signoff/sdc
   $(addprefix $(CHANNEL_FLOW)/,settings.tcl setup.tcl eco.tcl report.tcl)
 
 $(CHANNEL_ECO)/inputs.sha256: FORCE $(CHANNEL_ROUTE)/routed.odb
-	$(call input_stamp,$@,$(CHANNEL_ECO_INPUTS),$(LAYOUT_VERSION))
+	$(call input_stamp,$@,$(CHANNEL_ECO_INPUTS),$(LAYOUT_VERSION) $(HOLD_OPTIONS))
 
 $(CHANNEL_ECO)/eco.odb: $(CHANNEL_ECO)/inputs.sha256 | $$(LAYOUT_LIBS)
 	$(call run_layout,$(CHANNEL_FLOW)/eco.tcl,$(@D)/eco.log,$(layout_env) \

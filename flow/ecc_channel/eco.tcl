@@ -20,6 +20,15 @@ proc read_extracted_wires {spef_file} {
 read_extracted_wires $result_dir/before.spef
 global_route -start_incremental
 
+# Power recovery
+# The chains' new scan-out wires and the smaller hold margin left the tree stage's setup repair with more SLVT
+# cells than release 1.0 had (4,116 against 3,189). The setup slack that the routed partition keeps beyond its
+# margin goes back to leakage and area here, and hold is repaired behind it.
+repair_timing -recover_power 100 -setup_margin $setup_margin
+set cells_before [llength [$block getInsts]]
+repair_hold -hold_margin $hold_margin
+puts "eco: hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells after power recovery"
+
 # Scan enable tree
 # Scan enable is held constant in both modes, so the repairs never see the slews on its tree, and setup repair
 # can leave weak drivers in it. The constant is lifted for one electrical repair and then set again.
