@@ -27,7 +27,8 @@ CHANNEL_PLACE := build/ecc_channel/place
 CHANNEL_CHECK := build/ecc_channel/check
 channel_outline = $(if $(CORE_SITES),CORE_SITES=$(CORE_SITES) CORE_ROWS=$(CORE_ROWS))
 CHANNEL_FLOORPLAN_INPUTS = $(addprefix $(CHANNEL_FLOW)/,settings.tcl setup.tcl floorplan.tcl pdn.tcl scan.tcl) \
-  $(CHANNEL_NETLIST) $(CHANNEL_SDC)
+  $(CHANNEL_NETLIST) $(CHANNEL_SDC) \
+  flow/common/reference.tcl
 
 $(CHANNEL_FLOORPLAN)/inputs.sha256: FORCE $$(CHANNEL_NETLIST)
 	$(call input_stamp,$@,$(CHANNEL_FLOORPLAN_INPUTS),$(LAYOUT_VERSION) $(channel_outline))
@@ -42,7 +43,8 @@ floorplan-channel: $(CHANNEL_FLOORPLAN)/floorplan.odb
 
 # Partition placement
 CHANNEL_PLACE_INPUTS = $(CHANNEL_FLOORPLAN)/floorplan.odb $(CHANNEL_SDC) $(ECC_PKG) \
-  $(addprefix $(CHANNEL_FLOW)/,settings.tcl setup.tcl scan.tcl place.tcl report.tcl)
+  $(addprefix $(CHANNEL_FLOW)/,settings.tcl setup.tcl scan.tcl place.tcl report.tcl) \
+  flow/common/reference.tcl
 
 $(CHANNEL_PLACE)/inputs.sha256: FORCE $(CHANNEL_FLOORPLAN)/floorplan.odb
 	$(call input_stamp,$@,$(CHANNEL_PLACE_INPUTS),$(LAYOUT_VERSION))
@@ -63,7 +65,8 @@ place-channel: $(CHANNEL_PLACE)/placed.odb $(CHANNEL_PLACE)/placed.png
 # The constraints source the clock-arrival helper, whose port budgets follow the tree from here on.
 CHANNEL_CTS := build/ecc_channel/cts
 CHANNEL_CTS_INPUTS = $(CHANNEL_PLACE)/placed.odb $(CHANNEL_SDC) /opt/signoff/sdc.tcl \
-  $(addprefix $(CHANNEL_FLOW)/,settings.tcl setup.tcl scan.tcl scan_order.tcl cts.tcl report.tcl)
+  $(addprefix $(CHANNEL_FLOW)/,settings.tcl setup.tcl scan.tcl scan_order.tcl cts.tcl report.tcl) \
+  flow/common/reference.tcl
 
 $(CHANNEL_CTS)/inputs.sha256: FORCE $(CHANNEL_PLACE)/placed.odb
 	$(call input_stamp,$@,$(CHANNEL_CTS_INPUTS),$(LAYOUT_VERSION) $(TREE_OPTIONS) $(HOLD_OPTIONS))
@@ -79,7 +82,8 @@ cts-channel: $(CHANNEL_CTS)/cts.odb
 # Partition global routing
 CHANNEL_GLOBAL := build/ecc_channel/global_route
 CHANNEL_GLOBAL_INPUTS = $(CHANNEL_CTS)/cts.odb $(CHANNEL_SDC) /opt/signoff/sdc.tcl \
-  $(addprefix $(CHANNEL_FLOW)/,settings.tcl setup.tcl global_route.tcl report.tcl)
+  $(addprefix $(CHANNEL_FLOW)/,settings.tcl setup.tcl global_route.tcl report.tcl) \
+  flow/common/reference.tcl
 
 $(CHANNEL_GLOBAL)/inputs.sha256: FORCE $(CHANNEL_CTS)/cts.odb
 	$(call input_stamp,$@,$(CHANNEL_GLOBAL_INPUTS),$(LAYOUT_VERSION) $(HOLD_OPTIONS))
@@ -95,7 +99,8 @@ global-route-channel: $(CHANNEL_GLOBAL)/global.odb
 # Partition detailed routing
 CHANNEL_ROUTE := build/ecc_channel/route
 CHANNEL_ROUTE_INPUTS = $(CHANNEL_GLOBAL)/global.odb $(CHANNEL_SDC) /opt/signoff/sdc.tcl \
-  $(addprefix $(CHANNEL_FLOW)/,settings.tcl setup.tcl route.tcl report.tcl)
+  $(addprefix $(CHANNEL_FLOW)/,settings.tcl setup.tcl route.tcl report.tcl) \
+  flow/common/reference.tcl
 
 $(CHANNEL_ROUTE)/inputs.sha256: FORCE $(CHANNEL_GLOBAL)/global.odb
 	$(call input_stamp,$@,$(CHANNEL_ROUTE_INPUTS),$(LAYOUT_VERSION) $(HOLD_OPTIONS))
@@ -111,7 +116,8 @@ route-channel: $(CHANNEL_ROUTE)/routed.odb
 # Partition sign-off repairs on the routed database
 CHANNEL_ECO := build/ecc_channel/eco
 CHANNEL_ECO_INPUTS = $(CHANNEL_ROUTE)/routed.odb $(CHANNEL_SDC) /opt/signoff/sdc.tcl \
-  $(addprefix $(CHANNEL_FLOW)/,settings.tcl setup.tcl eco.tcl report.tcl)
+  $(addprefix $(CHANNEL_FLOW)/,settings.tcl setup.tcl eco.tcl report.tcl) \
+  flow/common/reference.tcl
 
 $(CHANNEL_ECO)/inputs.sha256: FORCE $(CHANNEL_ROUTE)/routed.odb
 	$(call input_stamp,$@,$(CHANNEL_ECO_INPUTS),$(LAYOUT_VERSION) $(HOLD_OPTIONS))
@@ -127,7 +133,8 @@ eco-channel: $(CHANNEL_ECO)/eco.odb
 # Partition fill and final views
 CHANNEL_FINAL := build/ecc_channel/final
 CHANNEL_FINAL_INPUTS = $(CHANNEL_ECO)/eco.odb $(CHANNEL_SDC) /opt/signoff/sdc.tcl \
-  $(addprefix $(CHANNEL_FLOW)/,settings.tcl setup.tcl finish.tcl report.tcl)
+  $(addprefix $(CHANNEL_FLOW)/,settings.tcl setup.tcl finish.tcl report.tcl) \
+  flow/common/reference.tcl
 
 $(CHANNEL_FINAL)/inputs.sha256: FORCE $(CHANNEL_ECO)/eco.odb
 	$(call input_stamp,$@,$(CHANNEL_FINAL_INPUTS),$(LAYOUT_VERSION))
@@ -218,7 +225,7 @@ MERGE_NETLIST ?= $(MERGE_SYNTH)/synth.v
 MERGE_LAYOUT_SDC := constraints/ecc_merge.func.sdc
 CHANNEL_LEF := $(CHANNEL_FINAL)/ecc_channel.lef
 CHANNEL_VIEW_FILES = $(foreach corner,SS FF,$(CHANNEL_VIEWS)/ecc_channel_$(corner).lib)
-MERGE_COMMON = $(addprefix $(MERGE_FLOW)/,settings.tcl setup.tcl) $(MERGE_LAYOUT_SDC) /opt/signoff/sdc.tcl \
+MERGE_COMMON = $(addprefix $(MERGE_FLOW)/,settings.tcl setup.tcl) flow/common/reference.tcl $(MERGE_LAYOUT_SDC) /opt/signoff/sdc.tcl \
   $(CHANNEL_VIEW_FILES) $(CHANNEL_LEF) $(ECC_PKG)
 merge_env = $(layout_env) CHANNEL_VIEWS=$(CHANNEL_VIEWS) CHANNEL_LEF=$(CHANNEL_LEF) SDC=$(MERGE_LAYOUT_SDC) \
   ECC_PKG=$(ECC_PKG)

@@ -23,7 +23,7 @@ global_connect
 
 # Port budgets after the tree
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source $flow_dir/balance.tcl

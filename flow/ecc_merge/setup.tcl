@@ -31,6 +31,8 @@ if {[info exists ::env(LAYOUT_DB)]} {
   link_design ecc_merge
 }
 
+source [file join [file dirname [info script]] .. common reference.tcl]
+
 # Constraints
 # Every query in the constraints must find something, so that a constraint naming a missing object stops the run.
 if {[info exists ::env(SDC)]} {
@@ -45,7 +47,7 @@ if {[info exists ::env(SDC)]} {
       return $found
     }]
   }
-  read_sdc $::env(SDC)
+  read_constraints $::env(SDC)
   foreach query $sdc_queries {
     rename ::$query {}
     rename ::sdc_$query ::$query
