@@ -95,7 +95,7 @@ proc delay_port_register {name offset buffer_master max_buffers} {
     set delay [expr {[get_property [get_pins port_delay_$index/Y] arrival_max_rise] \
       - [get_property [get_pins port_delay_$index/A] arrival_max_rise]}]
     set early [expr {$early - $delay}]
-    if {$early < $delay / 2.0} {
+    if {$early <= $::port_register_window} {
       incr added
       break
     }

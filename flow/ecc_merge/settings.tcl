@@ -69,7 +69,10 @@ set partition_delay_buffer BUFx2_ASAP7_75t_L
 set port_register_window 30
 set port_register_reach 40
 # After the final route, a port register clocked more than the window early gets up to this many delay buffers
-# ahead of its clock pin (about 24 ps each at SS).
+# ahead of its clock pin (about 24 ps each at SS), until it is inside the window. Each buffer costs the
+# register's output paths as much setup as it takes from the skew, and the isolation flops reach the channel
+# pins through the clamps on long wires, where flat timing with the flow's extraction read -6.6 ps at SS once
+# iso_en[1] had been delayed to the mean (run int4).
 set port_delay_buffer BUFx2_ASAP7_75t_R
 set port_delay_max_buffers 5
 
@@ -80,12 +83,13 @@ set slew_margin 20
 # The kit's default slew limit, as the final repair counts it
 set max_slew_ps 320
 set cap_margin 10
-# Hold is padded 9 ps beyond the uncertainty, because sign-off's extraction read the routed top of release 1.0
-# up to 8.5 ps worse than the flow's (the plan, Hold margins). Repair pads only the ends that miss it. Flat
-# timing of the routed chip proves the paths through the partition views, whose insertion delay takes no early
-# derate (with 4 ps and the router's own padding it read -1.7 ps at FF there).
+# Hold is padded 11 ps beyond the uncertainty. Sign-off's extraction read the routed top of release 1.0 up to
+# 8.5 ps worse than the flow's (the plan, Hold margins), the layouts of 1.1 read the NoC inputs 9.1 ps worse
+# (run int4), and the ECO's last route takes about 1 ps from them after its repair (run int7). Repair pads only
+# the ends that miss it. Flat timing of the routed chip proves the paths through the partition views, whose
+# insertion delay takes no early derate.
 set setup_margin 10
-set hold_margin 9
+set hold_margin 11
 # The kit's delay cells pad hold, and no other repair may take them.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 # No hold repair after the tree. On placement wires it padded paths that routed 70 ps and more over their hold

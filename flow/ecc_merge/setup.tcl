@@ -61,11 +61,51 @@ source $platform_dir/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 
 # Hold repair with the delay cells
+# The wires from the clamps to the pins stay untouched while hold is repaired. The isolation flops reach the
+# channel and scan pins through them on long wires, so a delay cell there costs those paths its delay in setup,
+# and flat timing read -5.6 ps at SS on ch7_wr_data[65] behind one (run int5). The partitions' data is padded
+# ahead of the clamps instead.
 set hold_options [expr {[info exists ::env(HOLD_OPTIONS)] ? $::env(HOLD_OPTIONS) : ""}]
+proc clamp_output_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match u_clamp_* [$inst getName]] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      # On through the port buffer to the pin
+      set net [$iterm getNet]
+      while {$net ne "NULL" && $net ni $nets} {
+        lappend nets $net
+        set next "NULL"
+        set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+        if {[llength $loads] == 1 && [llength [$net getBTerms]] == 0} {
+          set load_inst [[lindex $loads 0] getInst]
+          if {[string match BUF* [[$load_inst getMaster] getName]]} {
+            set next [[$load_inst findITerm Y] getNet]
+          }
+        }
+        set net $next
+      }
+    }
+  }
+  return $nets
+}
+
 proc repair_hold {args} {
+  set clamp_nets [clamp_output_nets]
+  foreach net $clamp_nets {
+    $net setDoNotTouch 1
+  }
   unset_dont_use $::hold_cells
   repair_timing -hold {*}$args {*}$::hold_options
   set_dont_use $::hold_cells
+  foreach net $clamp_nets {
+    $net setDoNotTouch 0
+  }
 }
 
 # Untimed endpoints
