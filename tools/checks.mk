@@ -261,15 +261,20 @@ flat_env = KIT_DIR=$(KIT_BUILD) CHECK_THREADS=$(CHECK_THREADS) MERGE_NETLIST=$(M
   CHANNEL_SPEF=$(CHANNEL_FINAL)/final.spef CHANNEL_VIEWS=$(FLAT_CHANNEL_VIEWS)
 
 # $(1) constraints, $(2) result folder. A run passes only on the script's closing line.
+# One session a corner, as sign-off times them, each with the reference register of its own corner
 define flat_timing
 	@mkdir -p $(2)
 	@sha256sum $(FLAT_INPUTS) > $(2)/inputs.sha256
-	@$(flat_env) SDC=$(1) RESULT_DIR=$(2) $(LAYPNR) -no_splash -exit scripts/flat_timing.tcl > $(2)/flat_timing.log 2>&1; \
-	  status=$$?; \
-	  grep -h '^flat:\|^views:\|^Error' $(2)/flat_timing.log; \
+	@status=0; \
+	  for corner in ss ff; do \
+	    mkdir -p $(2)/$$corner; \
+	    $(flat_env) SDC=$(1) FLAT_CORNER=$$corner RESULT_DIR=$(2)/$$corner $(LAYPNR) -no_splash -exit \
+	      scripts/flat_timing.tcl > $(2)/$$corner/flat_timing.log 2>&1 || status=1; \
+	    grep -h '^flat:\|^views:\|^Error' $(2)/$$corner/flat_timing.log; \
+	    grep -q '^[a-z]*: no negative slack' $(2)/$$corner/flat_timing.log || status=1; \
+	  done; \
 	  sha256sum --quiet -c $(2)/inputs.sha256 || { echo "$(2): inputs changed during the run, run it again"; exit 1; }; \
-	  grep -q '^[a-z]*: no negative slack' $(2)/flat_timing.log || status=1; \
-	  [ $$status = 0 ] || echo "flat timing: FAIL, see $(2)/flat_timing.log"; \
+	  [ $$status = 0 ] || echo "flat timing: FAIL, see $(2)/ss/flat_timing.log and $(2)/ff/flat_timing.log"; \
 	  exit $$status
 endef
 
