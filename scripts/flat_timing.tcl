@@ -2,7 +2,9 @@
 
 set kit_dir $::env(KIT_DIR)
 set result_dir $::env(RESULT_DIR)
-set corners {ss ff}
+# Sign-off times each corner in a session of its own, and the port budgets count from the register nearest
+# the mean arrival at that corner. FLAT_CORNER gives the corner, so that a session does the same.
+set corners [expr {[info exists ::env(FLAT_CORNER)] ? [list $::env(FLAT_CORNER)] : {ss ff}}]
 set label flat
 set_thread_count $::env(CHECK_THREADS)
 file mkdir $result_dir
