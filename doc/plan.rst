@@ -843,9 +843,11 @@ Die
      - 574.13 x 287.01 um, 2.00:1
      - 8 x 61.776 + 7 x 9.936 + 2 x 5.184, and the strips
 
-Hold repair after the clock tree added about 6,300 buffers to the partition,
-mostly on port inputs, so the routed partition stands at 61% (run record
-"Clock tree and routing of ecc_channel"). The top's own logic also came out
+Hold repair after the clock tree added about 6,300 buffers to the partition in
+the first routed layouts, mostly on port inputs and scan hops, and the routed
+partition stood at 61% (run record "Clock tree and routing of ecc_channel").
+With the hold repair of release 1.1 (Hold repair) it adds about 1,200 and the
+partition routes at about 58%. The top's own logic also came out
 larger than planned (about 24,800 cells before port buffers), so the strips are
 sized again when the top is placed.
 
@@ -1067,9 +1069,16 @@ The delay cells stay on the don't-use list for every other repair, so setup
 and electrical repair never choose them, and they are taken off it only for
 the length of a hold repair. Their outputs are weak, and where an electrical
 repair sizes one up on a long wire (the top's NoC inputs did so in a trial),
-hold is repaired again after it. Release 1.0 took the kit flow's stock
-don't-use list, whose ``*xp*`` pattern also bars the delay cells, so its hold
-repair padded with ``BUFx2`` and ``BUFx4``.
+hold is repaired again after it.
+
+At the top, hold repair leaves the wires from the isolation clamps to the
+channel and scan pins alone. The isolation flops reach those pins through the
+clamps on long wires, so a delay cell there would cost their setup its delay,
+and the partitions' data is padded ahead of the clamps instead.
+
+Release 1.0 took the kit flow's stock don't-use list, whose ``*xp*`` pattern
+also bars the delay cells, so its hold repair padded with ``BUFx2`` and
+``BUFx4``.
 
 A trial of the partition with the delay cells and the former 10 ps margin
 (run ``hold_cells_trial``) routed with no DRC violation and no pin-access
@@ -1124,6 +1133,12 @@ Release 1.0 used 10 ps at both levels. At the top, one scan input path reads
 13.9 ps worse at SS, but it keeps 28.7 ps of slack in sign-off, so repair never
 comes near it.
 
+The top's layouts of release 1.1 then read the NoC inputs 9.1 ps worse in
+sign-off than in the flow (run ``int4``), and the ECO stage's last route takes
+about 1 ps from them after its hold repair, so that sign-off failed by 0.02 ps
+with 9 ps (run ``int7``). The top therefore keeps 11 ps. The partition keeps
+7 ps, which left it 7.1 ps in sign-off at FF.
+
 The same measurement showed a second difference at the partition's inputs,
 about 7 ps at FF on ``rsp_data`` and ``rsp_tag``. The port budgets count from
 the register nearest the mean clock arrival. Sign-off times each corner in a
@@ -1150,9 +1165,15 @@ buffer for each half of the die. The partitions stand at an even pitch, so
 every gate sees the same four stages and the same wires. The branch comes out
 behind the top's flops, so delay buffers go ahead of the top's own root buffer
 until the mean offset is as close as it gets to the window's middle (10 ps
-ahead). In a trial on the new partition the eight came out 9.6 to 10.9 ps ahead
-at the tree stage (run ``branch_c2``). This is the construction that the
-budgets rest on, and the flat hold check of the routed chip still proves them.
+ahead), and a partition still outside the window then has its gate moved to
+an earlier net within 60 um. In a trial on the partition before its power
+recovery the eight came out 9.6 to 10.9 ps ahead at the tree stage (run
+``branch_c2``). With the final partition the branch alone put them 4.2 to 9.0 ps
+ahead, one delay buffer would have overshot the window, and after two gates
+had moved the tree stage's partition clock report gave 7.2 to 15.9 ps ahead,
+seven inside the window and ``u_channel_2`` 0.9 ps beyond its far side
+(release run of 1.1). This is the construction that the budgets rest on, and the
+flat hold check of the routed chip still proves them.
 
 Scan chain order
 ----------------
