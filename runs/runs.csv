@@ -61,3 +61,9 @@ int1,2026-12-21,8307cd3,both,final (flow),11.0,0.0,9.3,,,39389,5215.6,new partit
 int2,2026-12-21,cc3a63b,both,sign-off (partition),45.9,0.0,7.2,,0,41769,7647.6,"partition with chains ordered down the tree: 1229 hold cells (99.8 um2), scan hops under the margin before repair 1039 -> 1; partition slack 36/36, electrical and clocks pass; top without the partition branch: setup +11.8 ps and hold +9.2 ps FF in the flow, 39313 cells, 2019 hold cells"
 branch_c1,2026-12-21,uncommitted,ecc_merge,tree,-372.8,-4540.7,-29.3,,,36258,4928.1,"partition clock branch with the gate alone driving each partition: partitions 8.6 to 9.9 ps ahead at FF with two delay buffers ahead of the top's tree, but 120 ps edges on the partition clock pins gave u_channel_6/flush_done 593 ps and setup -372.8 ps after the tree's repair"
 branch_c2,2026-12-21,0741488,ecc_merge,sign-off (slack),,0.0,7.9,,0,39128,5188.0,"branch with the tree buffer beside each gate: partitions 9.6 to 10.9 ps ahead at FF at the tree stage; setup +30.9 ps in the flow; 2601 hold cells; sign-off slack 63/63 and electrical pass, hold +7.9 ps FF; flat func passes (+32.6 setup SS, +7.5 hold FF)"
+int3,2026-12-21,76775cf,both,sign-off (slack),13.6,0.0,0.1,,0,,,"partition power recovery in its ECO (SLVT 4116 -> 1932, leakage 0.810 mW in a trial); the top resynthesized against the new view; branch put the partitions 4.2 to 14.7 ps ahead at FF at the tree stage; top sign-off slack passes with hold +0.1 ps FF on noc1_id[5] (flow +9.2)"
+int4,2026-12-21,b429698,both,flat timing,13.6,0.0,0.1,,0,38901,5177.7,"top budgets from the FF register as well: sign-off hold unchanged at +0.1 ps FF; flat func FAIL -6.6 ps at SS (24 ends) on iso_en[1] through the clamps, the ECO having delayed iso_en[1] to the mean; this layout started the release run of b429698, which was stopped"
+int5,2026-12-21,uncommitted,ecc_merge,flat timing,,,,,,,,"ECO delays port registers only into the 30 ps window: flat func still -5.6 ps at SS, iso_en[3] through an HB3 hold cell on the clamp wire to ch7_wr_data[65]"
+int6,2026-12-21,uncommitted,ecc_merge,flat timing,,,,,,,,"clamp output nets untouched by hold repair: the repair padded after the port buffer instead, flat func -4.4 ps at SS on scan_out[415]"
+int7,2026-12-21,uncommitted,ecc_merge,sign-off (slack),11.7,0.0,-0.02,,,,,"clamp wires untouched through the port buffers to the pins: flat passes in all modes (+7.1 ps setup SS, +5.2 ps hold FF); sign-off hold FAIL by 0.02 ps on noc1_id[4] into slot_id[52] (flow +8.1 ps after the ECO's last route)"
+int8,2026-12-21,d1bb329,both,sign-off (slack),8.9,0.0,2.9,,0,,,"top hold margin 11 ps: sign-off slack 63/63 and electrical pass (setup +8.9 ps SS, hold +2.9 ps FF); flat passes in all modes (+6.6 ps setup SS, +7.4 ps hold FF); partition 1229 and top 3263 hold cells; layouts identical to the release run of d1bb329"

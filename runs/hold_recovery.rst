@@ -1,0 +1,428 @@
+Hold recovery for release 1.1
+=============================
+
+Release 1.0 (``release_e081a94``) held 59,225 hold buffers in the chip: 5,502 in each of the eight partitions
+and 15,209 in the top, against 420,331 routed cells. This record gives each cause with the lines that showed it,
+the trials that decided the fixes, and the hold buffers by class before and after. The trials ran from the
+placements of release 1.0 in folders of their own beside the main build, and ``int1`` and ``int2`` ran the
+whole flow of main. The release run of 1.1 is given at the end.
+
+Hold cells are counted in the final DEF by ``scripts/hold_cells.tcl``, which takes every cell that hold repair
+named ``hold*`` and classes it by the first pin past it. Port buffers that hold repair sized into delay cells
+keep their names and are not counted.
+
+The router padded ends that met the margin
+------------------------------------------
+
+The partition's repairs after the tree added 907 cells on the global routes and 825 on the first detailed route
+in release 1.0, though only 288 and 64 ends missed the margin there. The router pads ends that already meet the
+margin as well, out of their setup slack::
+
+    [INFO RSZ-9495] 2485 endpoints meet hold too narrowly for coupling and variation. They are padded for up
+    to 0.6 % of the area (3 % under skew on purpose); ...
+
+The margin was set to cover sign-off's extraction in full, so this padding paid for the same thing twice. At the
+top it put about 35 ps on every channel data output at global route (FF hold slack before repair worst 2.9 ps,
+median 36 ps; after, worst 34 ps, median 70 ps). That took the setup slack of these ports, setup repair after
+the first route sped 986 of the pads up to ``BUFx3_ASAP7_75t_SL`` and 43 to ``BUFx2_ASAP7_75t_L``, and hold
+repair then added 3,564 new ones. That is the cause of the top's SLVT hold buffers. The don't-use list bars no
+threshold voltage, and the cells were RVT when hold repair put them in. Both levels now have hold repair pad only
+the ends that miss the margin, with the router's option in ``tools/layout.mk``.
+
+Hold cells
+----------
+
+The stock don't-use list of the kit flow bars every ``*xp*`` cell, and with them the kit's delay cells
+``HB1xp67`` to ``HB4xp67``. Hold repair padded with ``BUFx2`` (12.8 ps at FF for 0.073 um2) where ``HB4xp67``
+gives 33.8 ps for 0.102 um2. The delay cells in RVT are now taken off the list for the length of each hold
+repair and barred from every other repair. The first trial (``hold_cells_trial``) kept the 10 ps margin and the
+router's own padding, on the placement of release 1.0. It routed with no DRC violation in the router's reports
+(``drc_first.rpt``, ``drc.rpt`` of the route and ECO stages all empty) and no pin-access error, and it left the
+count where it was, because every end still took at least one cell:
+
+.. list-table:: Partition trials from the placement of release 1.0 (hold cells added at tree, global route, route)
+   :header-rows: 1
+
+   * - Run
+     - Cells
+     - Margin
+     - Ends padded
+     - Hold cells
+   * - ``release_e081a94``
+     - BUFx2, BUFx4
+     - 10 ps
+     - all near the margin
+     - 3,777 + 907 + 825
+   * - ``hold_cells_trial``
+     - HB1 to HB4
+     - 10 ps
+     - all near the margin
+     - 3,094 + 1,323 + 1,047
+   * - ``hold_margin_trials`` (T2)
+     - HB1 to HB4
+     - 3 ps
+     - all near the margin
+     - 3,265 + 955 + 961
+   * - ``hold_margin_trials`` (T7)
+     - BUFx2, BUFx4
+     - 3 ps
+     - missed only
+     - 2,813 + 63 + 6
+   * - ``hold_margin_trials`` (T5)
+     - HB1 to HB4
+     - 3 ps
+     - missed only
+     - 1,998 + 59 + 10
+   * - ``hold_margin_trials`` (T8)
+     - HB1 to HB4
+     - 10 ps
+     - missed only
+     - 3,460 + 161 + 42
+
+So the router's own padding was the largest share, the delay cells took about 800 more, and each ps of margin
+was worth about 230 cells. Without hold repair at the tree stage the count fell by another 7% (T6 and T9), but
+the tree's repair was kept, so that setup repair on the global routes sees the padding.
+
+At the top, the ECO stage's electrical repair sized delay cells that drove long NoC input wires back to
+``BUFx2_ASAP7_75t_L`` and left hold at -12.7 ps at FF on ``noc0_data[61]`` (``top_hold_t1``). The ECO now
+repairs hold after its electrical repair.
+
+Hold margins
+------------
+
+The hold margin was 10 ps beyond the 8 ps uncertainty at both levels. We timed both routed levels of release
+1.0 twice with sign-off's constraints and libraries, on sign-off's SPEF and on the flow's, and compared every
+hold endpoint under 60 ps (``scripts/hold_extraction_gap.tcl`` and ``scripts/hold_gap_summary.py``). The
+session on sign-off's SPEF gave sign-off's worst hold slack to within 0.01 ps at every level, mode and corner
+(partition 2.01 ps at FF and 13.56 ps at SS, top 12.39 and 28.67 ps).
+
+.. list-table:: Sign-off slack less the flow's, ps (negative: sign-off reads less)
+   :header-rows: 1
+
+   * - Level, corner, class
+     - Endpoints
+     - Mean
+     - 1st percentile
+     - Worst
+   * - Partition FF, register to register
+     - 5,970
+     - -0.9
+     - -3.3
+     - -4.7
+   * - Partition FF, scan hop
+     - 12,345
+     - -0.5
+     - -2.0
+     - -5.3
+   * - Partition FF, input port
+     - 1,361
+     - -0.9
+     - -2.4
+     - -5.8
+   * - Partition FF, register file pins
+     - 543
+     - -2.1
+     - -4.0
+     - -4.5
+   * - Partition SS, input port
+     - 1,126
+     - -1.2
+     - -3.2
+     - -6.6
+   * - Top FF, ``reg_clk`` registers
+     - 86
+     - -1.0
+     - -8.5
+     - -8.5
+   * - Top FF, scan hop
+     - 5,569
+     - -1.1
+     - -4.0
+     - -7.5
+   * - Top FF, into the partitions
+     - 3,029
+     - +1.0
+     - -2.1
+     - -6.9
+
+The cause is capacitance. Sign-off's extraction gives 62.6 pF on the partition against the flow's 68.1 pF, and is
+lower on 8,015 of the 8,078 nets above 2 fF. Its via resistance is within 6 ohm a net of the flow's. The margins
+are now the worst figure, rounded up to 0.5 ps: 7 ps at the partition and 9 ps at the top.
+
+The same sessions showed the partition's ``rsp_data`` and ``rsp_tag`` inputs about 7 ps worse in sign-off than
+in the flow's own report, from the constraints rather than the wires. The flow picked the budgets' reference
+register nearest the mean at SS and FF together, sign-off at each corner alone. With a 3 ps margin
+(``hold_m3``) sign-off failed on exactly these ports::
+
+    fail hold/func/FF: -0.007128 ns (at least 0), rsp_data[172] to u_egress.response_data[172]$_DFF_P_/D;
+      106 of 25889 endpoints miss
+    fail hold/func/SS: -0.004781 ns (at least 0), req_strb[15] to u_ingress.g_skid[1].strb[15]$_DFF_P_/D
+
+The partition's flow now counts the budgets from the register nearest the FF mean among those no later than the
+SS mean. With that and the 7 ps margin (``hold_m7``) sign-off's slack passed at every corner, with hold at
++5.6 ps FF, +14.6 ps TT and +18.0 ps SS.
+
+Scan chain order
+----------------
+
+The chains were stitched along a serpentine before the tree existed, and 7,605 of the partition's 12,329 scan
+hops joined flops under different leaf clock nets. The partition's tree stage now walks the chains down the tree
+and cuts them again, on the same ports and at 229 or 230 flops a chain::
+
+    scan: chains reordered over 864 clock leaves, 7605 hops between leaves before and 860 after, 194 cells
+      left without load removed
+    scan: 1 hops under the hold margin at FF after the reorder, 1039 before
+
+Hold cells on scan hops fell from 3,476 to 13 in the routed partition (``int2``). The scan wiring grew from about
+21.3 to 28.2 mm, and the partition's SLVT share from 6.9% to 8.2% in a trial with the old hold settings. The
+shift check of the top, with the chain tables traced in the routed layouts, passed on all 458 chains. The same
+walk at the top (a trial on release 1.0's partition views) moved the top's padding onto the channel data outputs
+(20,995 hold cells, setup -47.7 ps) and was not taken.
+
+Partition clock window
+----------------------
+
+The tree builder left the partitions' flops between 15.2 ps ahead of the top's mean and 8.1 ps behind it at FF
+(partition clock report of ``release_e081a94``), and a latency target on the partition pins moved the mean but
+left them 13 to 30 ps apart. The partitions now hang on an H-tree branch of their own, each clock gate with its
+tree buffer above the partition's clock pin, and delay buffers ahead of the top's own root buffer set the
+window's middle. The first version let the gate drive the partition alone (``branch_c1``), which left 120 ps
+edges on the clock pins at SS and 593 ps on ``u_channel_6/flush_done`` through the view, and setup at -372.8 ps
+after the tree's repair. With the tree's buffer kept beside each gate (``branch_c2``)::
+
+    tree: partition branch of 8 buffers and 0 delay buffers, 2 delay buffers ahead of the top's tree,
+      1 idle tree buffers removed, partitions -10.9 to -9.6 ps from the top's flops at FF
+
+On the routed top of ``branch_c2`` the eight led the top's flops by 5.7 to 10.9 ps at FF (``make
+report-port-offsets``). Setup after global route came out at +24.5 ps against -3.4 ps without the branch
+(``int2``).
+
+The partition's power recovery changed its views, and the top, synthesized again against them, came out with
+the branch alone putting the partitions 4.2 to 9.0 ps ahead. One delay buffer ahead of the top's tree would have
+moved them about 18 ps, past the window, so none went in, and the balance step then moved the gates of
+``u_channel_1`` and ``u_channel_2`` to earlier nets::
+
+    tree: partition branch of 8 buffers and 0 delay buffers, 0 delay buffers ahead of the top's tree,
+      4 idle tree buffers removed, partitions -9.0 to -4.2 ps from the top's flops at FF
+    tree: u_channel_0 flops -4.2 ps from the top's flops at FF, -4.2 ps before
+    tree: u_channel_1 flops -14.1 ps from the top's flops at FF, -4.4 ps before
+    tree: u_channel_2 flops -14.7 ps from the top's flops at FF, -4.7 ps before
+
+After detailed placement the tree stage's partition clock report (``partition_clocks.rpt``) gives the eight
+7.2 to 15.9 ps ahead of the top's flops at FF: seven inside the window and ``u_channel_2`` 0.9 ps beyond its far
+side, against three inside in release 1.0. On the routed top the eight lead by 14.7 to 20.7 ps, because the top
+flops' mean moves later on the extracted wires. That is on the safe side for the partitions' input budgets: the
+earliest data reaches the channel inputs 29.6 ps after the partitions' flops (budget 5 ps) and the request and
+control inputs 57.3 ps after (budget 10 ps). The window's far side, 15 ps, is passed by up to 5.7 ps, which the
+top's hold repair pays on the partitions' outputs.
+
+Channel data outputs
+--------------------
+
+At global route of release 1.0, before hold repair, the channel data outputs' hold need at FF split as follows
+(means per channel): the launching partition flops led the top's reference by 12 to 64 ps, OCV on the clock
+paths took 15 to 22 ps and the data path's early derate about 13 ps, against the partition's clock-to-output
+arc of about 89 ps and 27 ps (channels 0 to 3) or 35 to 41 ps (channels 4 to 7) of port buffer, clamp and
+wires. Only 105 ports, all of channel 2, were under the margin. The layout causes were the window and the
+router's padding of ends that met the margin. The top flops' mean arrival also moves with the wire estimate
+(264 ps on placement wires, 316 ps on global routes, 254 ps on the extracted route at FF) while the partition
+pins move far less, so the repair at global route sees the partitions further ahead than the routed chip has
+them. The port path itself showed no fault.
+
+One fault came up on the way. The channel and scan outputs of channels 4 to 7 leave the isolation clamps on
+long wires, which both the partitions' data and the isolation flops' paths use. Hold repair padded the
+partitions' data on those shared wires, and flat timing then failed setup at SS on the isolation paths::
+
+    int4  flat: ss setup -6.6 (24 ends)  iso_en[1] (two ECO delay buffers) -> u_clamp_5 -> scan_out[279]
+    int5  flat: ss setup -5.6 (23 ends)  iso_en[3] -> u_clamp_7 -> hold14937 (HB3xp67, 78.6 ps) -> ch7_wr_data[65]
+    int6  flat: ss setup -4.4 (4 ends)   iso_en[3] -> u_clamp_7 -> port buffer -> hold15108 -> scan_out[415]
+
+The ECO now delays a port register only until it is inside the 30 ps window instead of to the mean, and hold
+repair leaves the wires from each clamp through its port buffer to the pin alone, so the data is padded ahead of
+the clamps. Flat timing passes in every mode after that (``int7``, ``int8``).
+
+Margin at the top, second look
+------------------------------
+
+With 9 ps at the top, sign-off read the NoC inputs 9.1 ps worse than the flow (``int4``: +0.1 ps in sign-off on
+``noc1_id[5]`` into ``gen_port[1].u_response.slot_id[45]``, +9.2 ps in the flow), which is beyond the 8.5 ps
+measured on release 1.0. Counting the budgets from the FF register did not change it. The ECO's last route took
+about 1 ps more after its repair, and sign-off failed by 0.02 ps (``int7``)::
+
+    fail hold/func/FF: -2e-05 ns (at least 0), noc1_id[4] to gen_port[1].u_response.slot_id[52]$_DFFE_PP_/D
+
+The top's margin is now 11 ps, and ``int8`` passed with +2.9 ps at FF.
+
+Power recovery in the partition
+-------------------------------
+
+The chains' new scan-out wires made the tree stage's setup much worse before repair (-454.5 ps against
+-100.9 ps), and the partition ended with 4,116 SLVT cells against 3,189 in release 1.0. Its sign-off leakage
+rose from 0.822 to 0.838 mW (``int2``, recorded run of ``a33106e``, which was stopped for the reasons above). The
+partition's ECO stage now gives the setup slack beyond the 10 ps margin back to leakage and area on the
+extracted route, and repairs hold behind it (none was needed)::
+
+    [INFO RSZ-0051] Resized 4212 instances: 281 up, 0 up match, 1170 down, 2761 VT
+
+That left 1,932 SLVT cells and 0.810 mW in a trial, with setup +13.9 ps at SS in sign-off.
+
+Hold buffers by class
+---------------------
+
+Hold cells of the routed layouts by the kind of path they pad (``scripts/hold_cells.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Partition, 1.0
+     - Partition, 1.1
+     - Top, 1.0
+     - Top, 1.1
+   * - Scan hops
+     - 3,476
+     - 13
+     - 780
+     - 233
+   * - Input ports
+     - 1,060
+     - 642
+     - 2,342
+     - 426
+   * - Output ports
+     - 0
+     - 0
+     - 3,966
+     - 1,043
+   * - Register file or partition inputs
+     - 54
+     - 30
+     - 6,138
+     - 0
+   * - Other register paths
+     - 912
+     - 544
+     - 1,983
+     - 1,561
+   * - All
+     - 5,502 (434.4 um2)
+     - 1,229 (99.8 um2)
+     - 15,209 (1,268.5 um2)
+     - 3,263 (257.1 um2)
+
+In 1.0 the partition padded with 4,357 ``BUFx2`` and 1,142 ``BUFx4`` (RVT), and the top with 9,187 ``BUFx2``,
+4,985 ``BUFx4``, 986 ``BUFx3_SL`` and 51 ``BUFx2_L``. In 1.1 the partition's hold cells are 1,203 delay cells
+and 26 buffers. The top's are 2,042 delay cells, 250 RVT buffers, 6 ``BUFx3_SL`` and 965 ``BUFx2_L``: setup
+repair after the first detailed route sped up that many of the cells that the global route had put in, most of
+them on the channel outputs. The top pads no path into the partitions in 1.1: with the partitions' flops ahead of
+the top's, those paths meet hold without padding (flat timing reads +37.8 ps at FF on them).
+
+Release run of d1bb329
+----------------------
+
+The release was built with ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of ``d1bb329`` (run
+``release_d1bb329``, runs/release.rst). Both levels pass sign-off, and the layouts are identical to those of
+``int8`` (the same final DEFs). Before and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Level
+     - Release 1.0
+     - Release 1.1
+   * - Hold buffers
+     - partition
+     - 5,502 (434.4 um2)
+     - 1,229 (99.8 um2)
+   * -
+     - top
+     - 15,209 (1,268.5 um2)
+     - 3,263 (257.1 um2)
+   * -
+     - chip
+     - 59,225 (4,743.7 um2)
+     - 13,095 (1,055.5 um2)
+   * - Routed cells
+     - partition
+     - 46,044
+     - 41,769
+   * -
+     - top
+     - 51,979
+     - 39,361
+   * -
+     - chip
+     - 420,331
+     - 373,513
+   * - Standard-cell area
+     - partition
+     - 7,959.4 um2
+     - 7,618.0 um2
+   * -
+     - top
+     - 6,263.3 um2
+     - 5,213.1 um2
+   * -
+     - chip
+     - 69,938.8 um2
+     - 66,156.8 um2
+   * - Partition utilization, routed (placed)
+     - partition
+     - 60.2% (54.6%)
+     - 57.7% (54.6%)
+   * - Leakage at TT
+     - partition
+     - 0.822 mW
+     - 0.810 mW
+   * -
+     - top's own cells
+     - 0.0616 mW
+     - 0.0632 mW, worse
+   * -
+     - chip
+     - 6.638 mW
+     - 6.539 mW
+   * - Idle over full-load standard-cell power
+     - chip
+     - 10.48%
+     - 10.75%, worse
+   * - Power at peak load (estimate)
+     - partition
+     - 62.65 mW
+     - 62.14 mW
+   * -
+     - block
+     - 521.35 mW
+     - 515.55 mW
+   * - Setup, hold (sign-off)
+     - partition
+     - +25.1 ps SS, +2.0 ps FF
+     - +13.9 ps SS, +7.1 ps FF
+   * -
+     - top
+     - +24.0 ps SS, +12.4 ps FF
+     - +8.9 ps SS, +2.9 ps FF
+   * - SLVT share
+     - chip
+     - 6.8%
+     - 4.9% of 373,513 cells
+   * - Static IR at 1.25 x peak
+     - chip
+     - 2.41%, 2.75%, 2.66%
+     - 2.47%, 2.81%, 2.68%
+
+Missed: the top's own leakage is 2.6% above 1.0's. Its LVT cells rose from 4,964 to about 8,200, among them the
+965 hold cells that setup repair sped up, while its SLVT cells fell from 3,177 to 3,025. The partition's power
+recovery, which took the partition's leakage below 1.0's, was not tried at the top: it came late in the session,
+and each change to the top needs a new release run. This is one attempt, not three, and the figure is listed as a
+miss in the README rather than in sign-off's open items, since it is a figure of the project's own. The chip's
+leakage is lower than in 1.0.
+
+Missed as well: the idle share of standard-cell power, 10.75% against 10.48% (limit 15%). Idle power fell from
+10.56 to 10.50 mW, and full-load power from 100.75 to 97.63 mW, so the share rose. No attempt was made on it.
+
+Not checked: the TT corner is not timed in the layout flow, only in sign-off. The partition's own scan shift check
+(``make check-scan-shift``) reads the placed database and the placement's chain table, not the reordered routed
+chains; the top's scan shift check, which traces the routed layouts, covers the reordered chains. The DRC deck ran
+on sampled windows (337 of the top's 1,682, 36 of the partition's 175), and the kit has no antenna rules.
