@@ -14,19 +14,18 @@ while software has them parked.
 The ports, the registers and every ordering rule are given in the interface
 specification, and the park and wake steps in the specification (section Power
 intent). These notes add what the chip must provide around the block. The
-layout figures come from the release run of commit e081a94, called
-``release_e081a94`` below, which built the final layouts of both levels, ran
-sign-off on them and wrote the hand-off views. Both levels pass sign-off in
+layout figures come from the release run of commit d1bb329 (release 1.1),
+called ``release_d1bb329`` below, which built the final layouts of both levels,
+ran sign-off on them and wrote the hand-off views. Both levels pass sign-off in
 that run, the partition on 28 checks and the top on 29. Every figure names its
-run. The earlier layout run ``merge_route_final`` (commit
-32b7700) and its sign-off run ``merge_whole3`` are named where a result has
-changed since.
+run. The release run of release 1.0, ``release_e081a94``, is named where a
+result has changed since.
 
 
 Outline
 =======
 
-.. list-table:: Outline (floorplan of ``release_e081a94``)
+.. list-table:: Outline (floorplan of ``release_d1bb329``)
    :header-rows: 1
 
    * - Item
@@ -52,8 +51,8 @@ The top routes its signals on M2 to M7, and its supply grid uses every layer up
 to M9. After each global placement, every top cell is moved into the strip,
 north or south, where more of its nets lie. A net whose pins lie more than
 200 um apart in y must cross over the partitions on M7, and such nets are routed
-0.16 um wide on that layer to lower their resistance (61 nets after repair in
-``release_e081a94``). No tracks are reserved over the block for the chip's own
+0.16 um wide on that layer to lower their resistance (41 nets after repair in
+``release_d1bb329``). No tracks are reserved over the block for the chip's own
 wires.
 
 
@@ -63,12 +62,12 @@ Pins
 Every signal pin touches the die edge. North and south pins are on M3
 (0.018 x 0.037 um) and M5 (0.024 x 0.084 um), west pins on M4
 (0.084 x 0.024 um) and M6 (0.069 x 0.032 um), and the east edge has none. The
-positions below are those of the routed DEF of ``release_e081a94``. Only
+positions below are those of the routed DEF of ``release_d1bb329``. Only
 ``clk`` is fixed by the floorplan, and the pin placer may move the others
-along their edges in a later layout, as it did between ``merge_route_final``
+along their edges in a later layout, as it did between ``release_e081a94``
 and this run.
 
-.. list-table:: Pins by edge (routed DEF of ``release_e081a94``, in um)
+.. list-table:: Pins by edge (routed DEF of ``release_d1bb329``, in um)
    :header-rows: 1
    :widths: 10 42 10 38
 
@@ -79,7 +78,7 @@ and this run.
    * - North
      - ``noc0_*`` and ``noc1_*``, interleaved
      - 676
-     - x 223.308 to 332.556
+     - x 220.524 to 332.460
    * - North
      - ``clk``
      - 1
@@ -87,7 +86,7 @@ and this run.
    * - North
      - ``scan_en``, ``test_mode``
      - 2
-     - x 295.020 and 345.249
+     - x 291.897 and 351.564
    * - North
      - ``scan_in`` and ``scan_out`` [54 N to 54 N + 53] of partition N
      - 108 each
@@ -103,7 +102,7 @@ and this run.
    * - North
      - ``scan_out[432]`` to ``scan_out[457]``
      - 26
-     - x 249.996 to 254.604
+     - x 258.345 to 261.225
    * - South
      - ``ch0_*``
      - 617
@@ -123,27 +122,27 @@ and this run.
    * - South
      - ``ch4_*``
      - 617
-     - x 295.065 to 350.988
+     - x 294.828 to 351.084
    * - South
      - ``ch5_*``
      - 617
-     - x 366.633 to 422.937
+     - x 366.348 to 422.937
    * - South
      - ``ch6_*``
      - 617
-     - x 438.156 to 494.700
+     - x 438.345 to 494.577
    * - South
      - ``ch7_*``
      - 617
-     - x 507.177 to 566.433
+     - x 507.177 to 566.361
    * - West
      - ``pwr_sw_idle``, ``pwr_sw_good``, ``rst_n``, ``irq``
      - 4
-     - y 263.436, 262.956, 263.184 and 267.280
+     - y 261.900, 262.380, 263.052 and 268.236
    * - West
      - ``reg_clk``, ``reg_rst_n``
      - 2
-     - y 268.236 and 267.660
+     - y 268.332 and 267.852
    * - West
      - ``reg_req``, ``reg_ack``, ``reg_write``, ``reg_addr``,
        ``reg_wdata``, ``reg_rdata``, ``reg_error``
@@ -178,7 +177,7 @@ Supplies and bumps
 
 Both supplies run at the same voltage, 0.70 V nominal. The timing views are
 characterized at SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C (partition
-views read by ``release_e081a94``). The block has no switch cell and no level
+views read by ``release_d1bb329``). The block has no switch cell and no level
 shifter, so VDD_SW must be at the level of VDD_AO whenever it is on, and it must
 never be on while VDD_AO is off.
 
@@ -187,7 +186,7 @@ at x = 12.064 + 50 i and y = 18.505 + 50 j um. VSS takes every second site, so
 each supply bump has ground bumps on all four sides. The other sites over the
 rectangle of partitions 4 to 7 (x 292.032 to 568.944, y 10.260 to 251.910 um)
 are VDD_SW, and the rest are VDD_AO. That gives 36 VSS, 21 VDD_AO and 15 VDD_SW
-bumps (bump table of ``release_e081a94``).
+bumps (bump table of ``release_d1bb329``).
 
 .. list-table:: Bump map, north at the top (G = VSS, A = VDD_AO, S = VDD_SW)
    :header-rows: 1
@@ -287,7 +286,7 @@ bumps (bump table of ``release_e081a94``).
 A bump's pad is taken as a square of 25 um on the M9 straps under it, and the
 block's supply pins are the parts of those straps inside the square: 63 shapes
 of VDD_AO, 42 of VDD_SW and 108 of VSS on M9 (routed DEF of
-``release_e081a94``). Of these 213 shapes, 178 are whole 2.0 x 25.0 um pieces,
+``release_d1bb329``). Of these 213 shapes, 178 are whole 2.0 x 25.0 um pieces,
 and the other 35 are cut narrower by the edge of the square or shorter by the
 end of the strap. The grid is fed at the bumps and nowhere else.
 
@@ -303,25 +302,25 @@ VDD_AO.
    :header-rows: 1
 
    * - Net
-     - Top, bumps to partition pins (``release_e081a94``)
-     - Inside a partition (``release_e081a94``)
+     - Top, bumps to partition pins (``release_d1bb329``)
+     - Inside a partition (``release_d1bb329``)
      - Both at 1.25 x peak load
    * - VDD_AO
-     - 1.67% (11.7 mV)
-     - 0.251% (1.75 mV)
-     - 2.41%
+     - 1.66% (11.6 mV)
+     - 0.317% (2.22 mV)
+     - 2.47%
    * - VDD_SW
-     - 1.95% (13.6 mV)
-     - 0.251% (1.75 mV)
-     - 2.75%
+     - 1.93% (13.5 mV)
+     - 0.317% (2.22 mV)
+     - 2.81%
    * - VSS
-     - 1.86% (13.0 mV)
-     - 0.263% (1.84 mV)
-     - 2.66%
+     - 1.85% (12.9 mV)
+     - 0.296% (2.07 mV)
+     - 2.68%
 
 The requirement is at most 3% at 1.25 times peak load, from the bumps down.
 The last column is 1.25 times the sum of the other two, from the target check
-(``make check-targets``) of ``release_e081a94``. Any drop in the package and the
+(``make check-targets``) of ``release_d1bb329``. Any drop in the package and the
 board comes on top of these figures.
 
 .. list-table:: Power at TT (estimates, see Limits of the figures)
@@ -331,23 +330,23 @@ board comes on top of these figures.
      - Power
      - Source
    * - Peak load, whole block
-     - 521.4 mW
-     - ``release_e081a94``, workload run of the top bench
+     - 515.6 mW
+     - ``release_d1bb329``, workload run of the top bench
    * - One partition at peak load
-     - 62.7 mW, of which 45.2 mW in its register files
-     - ``release_e081a94``
+     - 62.1 mW, of which 45.2 mW in its register files
+     - ``release_d1bb329``
    * - VDD_SW at peak load
-     - 250.6 mW
-     - four partitions of ``release_e081a94``
+     - 248.5 mW
+     - four partitions of ``release_d1bb329``
    * - VDD_AO at peak load
-     - 270.7 mW
-     - ``release_e081a94`` less the VDD_SW share
+     - 267.0 mW
+     - ``release_d1bb329`` less the VDD_SW share
    * - Idle with both clocks running, standard cells only
-     - 10.56 mW (10.48% of their 100.75 mW at full load)
-     - ``make check-idle-power`` on the layouts of ``release_e081a94``
+     - 10.50 mW (10.75% of their 97.63 mW at full load)
+     - ``make check-idle-power`` on the layouts of ``release_d1bb329``
 
-The top's sign-off counts each partition with the 62.65 mW of the partition's
-own sign-off, so the whole block is the top's 20.1 mW plus eight times that.
+The top's sign-off counts each partition with the 62.14 mW of the partition's
+own sign-off, so the whole block is the top's 18.5 mW plus eight times that.
 Power with channels 4 to 7 parked has not been measured.
 
 
@@ -362,27 +361,30 @@ has no required relation to ``clk``. Both are characterized as driven by
 
 The insertion delay of each clock is its mean arrival over the top's own
 registers (5,769 of them). The partitions count as macros in that mean. The
-top's tree clocks their ``clk`` pins early, so that the partitions' own trees
-(300.6 ps at SS and 139.2 ps at FF in their views) bring their flops close to
-the top's. At the clock tree stage of ``release_e081a94`` the pins led the top's
-mean (496.0 ps at SS and 264.0 ps at FF at that stage) by 253.0 to 283.3 ps at
-SS and by 131.2 to 154.5 ps at FF. The partitions' flops were then 17.2 to
-47.5 ps behind the top's mean at SS. At FF, where hold is checked, they ranged
-from 15.2 ps ahead of it to 8.0 ps behind it (partition clock report of the
-clock tree stage). The routed layout moves the top's mean, and the figures
-below are those of sign-off.
+partitions' ``clk`` pins hang on a branch of their own, an H-tree of
+``BUFx16f_ASAP7_75t_L`` from the clock port with each partition's branch clock
+gate above its pin, so that the partitions' own trees (298.3 ps at SS and
+138.0 ps at FF in their views) bring their flops just ahead of the top's. At
+the clock tree stage of ``release_d1bb329`` the pins arrived at 242.4 to
+249.9 ps at SS and 131.0 to 139.7 ps at FF, against the top's mean of 533.3 ps
+and 284.9 ps at that stage. The partitions' flops were then 7.5 to 14.9 ps
+behind the top's mean at SS and 7.2 to 15.9 ps ahead of it at FF, where hold is
+checked (partition clock report of the clock tree stage). On the extracted
+route they lead by 14.7 to 20.7 ps at FF (``make report-port-offsets``). The
+routed layout moves the top's mean, and the figures below are those of
+sign-off.
 
 The tree balances the port registers on placement estimates, and the extracted
 route can clock some of them earlier. The final ECO stage therefore measures
 them again on the extracted route, puts delay buffers ahead of the clock pin of
-every port register clocked more than 30 ps before the mean, and repairs hold
-behind them. In ``release_e081a94`` it found eight registers, 37.5 to 65.5 ps
-early: the isolation flops ``iso_en[1]`` to ``iso_en[3]``, the sequencer's
-``parked[0]`` to ``parked[3]`` and ``gen_channel[6].u_branch.busy_q``. They
-took 16 buffers between them, hold repair added 259 cells, and none was early
-after the round (log of the ECO stage).
+every port register clocked more than 30 ps before the mean until it is inside
+that window, and repairs hold behind them. In ``release_d1bb329`` it found nine
+registers, 35.0 to 51.4 ps early: the isolation flop ``iso_en[1]`` and the NoC
+response registers ``gen_port[1].u_response.slot_id[44]`` to ``[47]`` and
+``[52]`` to ``[55]``. They took one buffer each, and none was early after the
+round (log of the ECO stage).
 
-.. list-table:: Clock insertion delay (sign-off ``release_e081a94``)
+.. list-table:: Clock insertion delay (sign-off ``release_d1bb329``)
    :header-rows: 1
 
    * - Clock
@@ -393,25 +395,25 @@ after the round (log of the ECO stage).
      - Port registers' spread from the mean, SS / TT / FF
    * - ``clk``
      - north, x 287.052 um, M5
-     - 457.6 ps
-     - 342.1 ps
-     - 277.8 ps
-     - 26.8 / 21.7 / 24.0 ps over 1,648 registers
+     - 490.2 ps
+     - 366.0 ps
+     - 296.4 ps
+     - 27.3 / 27.3 / 30.8 ps over 1,642 registers
    * - ``reg_clk``
-     - west, y 268.236 um, M4
-     - 350.2 ps
-     - 263.4 ps
-     - 214.9 ps
-     - 21.6 / 13.9 / 9.5 ps over 70 registers
+     - west, y 268.332 um, M4
+     - 377.8 ps
+     - 284.7 ps
+     - 232.0 ps
+     - 16.7 / 11.1 / 7.8 ps over 70 registers
 
 The SoC must balance each clock at its pin. In the SoC's tree the pin is one
 sink with the insertion delay above, so the edge reaches the block's registers
 at the same time as it reaches the SoC's registers that drive and capture the
 block's ports. For example, at SS the SoC delivers the ``clk`` edge to the pin
-457.6 ps before it reaches those registers. Sign-off allows the port registers
-50 ps from the mean, and the worst clock-pin slew in the top is 31.3 ps at TT
-(``release_e081a94``). The port register furthest from the mean at SS is
-``u_error_counters.irq``, 26.8 ps early.
+490.2 ps before it reaches those registers. Sign-off allows the port registers
+50 ps from the mean, and the worst clock-pin slew in the top is 29.2 ps at TT
+(``release_d1bb329``). The port register furthest from the mean at SS is
+``gen_port[1].u_response.slot_id[37]``, 27.3 ps late.
 
 
 Port budgets
@@ -427,21 +429,21 @@ difference between the two arrivals comes out of one side's budget. Sign-off
 times each corner in a session of its own, so each corner picks its own
 reference register, although the same one may win at more than one corner.
 
-.. list-table:: Reference registers and their clock arrival (``release_e081a94``)
+.. list-table:: Reference registers and their clock arrival (``release_d1bb329``)
    :header-rows: 1
 
    * - Corner
      - ``clk``
      - ``reg_clk``
    * - SS
-     - ``u_error_counters.corr_count[203]``, 457.6 ps
-     - ``u_reg_port.reg_rdata[26]``, 352.0 ps
+     - ``gen_port[1].u_ingress.skid_data[49]``, 490.2 ps
+     - ``u_reg_port.reg_rdata[3]``, 378.5 ps
    * - TT
-     - ``u_error_counters.corr_count[136]``, 342.1 ps
-     - ``u_reg_port.hold_write``, 262.6 ps
+     - ``gen_channel[4].u_transport.addr[10]``, 366.0 ps
+     - ``u_reg_port.reg_rdata[5]``, 284.6 ps
    * - FF
-     - ``gen_port[0].u_response.slot_id[120]``, 277.8 ps
-     - ``u_reg_port.reg_rdata[26]``, 215.6 ps
+     - ``gen_channel[7].u_transport.strb[7]``, 296.4 ps
+     - ``u_reg_port.reg_rdata[9]``, 232.0 ps
 
 .. list-table:: Port budgets in the functional modes
    :header-rows: 1
@@ -493,14 +495,13 @@ the edge, and the SoC has 500 ps from the pin to its register. Every minimum
 delay is 0 ps, so the SoC must not change an input before the edge reaches the
 reference register, and the block holds every output until 8 ps after it.
 Outputs are characterized with a 10 fF load and inputs with a
-``BUFx4_ASAP7_75t_R`` driver. In ``release_e081a94`` the worst output has a
-setup slack of +64.3 ps at SS (``iso_en[1]`` through the clamp to
-``scan_out[275]``) and a hold slack of +63.6 ps at FF (``noc1_rsp_id[4]``).
-Over the whole top the worst setup slack is +24.0 ps at SS, from
+``BUFx4_ASAP7_75t_R`` driver. In ``release_d1bb329`` the worst output has a
+setup slack of +53.4 ps at SS (``u_power_sequencer.idle_request`` to
+``pwr_sw_idle``) and a hold slack of +62.0 ps at FF (``noc0_rsp_id[5]``).
+Over the whole top the worst setup slack is +8.9 ps at SS, from
 ``u_channel_0/req_ready`` into the NoC ingress register
-``gen_port[0].u_ingress.out_data[71]``. The worst hold slack is +12.4 ps at FF,
-on the scan path from ``gen_channel[3].u_transport.data[50]`` to
-``u_distributor.out_data[129]``.
+``gen_port[0].u_ingress.skid_data[161]``. The worst hold slack is +2.9 ps at FF,
+from ``noc1_id[4]`` into ``gen_port[1].u_response.slot_id[52]``.
 
 The three asynchronous inputs each feed two-flop synchronizers, and ``rst_n``
 also sets the isolation state. Inside the block each is bounded to 1.0 ns from
@@ -520,20 +521,18 @@ paths from the isolation flops through the clamps failed by up to 32.1 ps at SS
 on 218 endpoints (run record "Own four-state and scan shift checks", section
 Flat timing of the routed top). A flat session must therefore take the
 reference over the top's own registers, or name one of the reference registers
-above. The flat timing check of ``release_e081a94`` takes it over the top's
-registers (``gen_port[0].u_ingress.out_data[166]``, 0.1 ps from their mean)
-and passes with a setup slack of +17.8 ps at SS and a hold slack of +10.0 ps at
-FF in the functional mode, and +24.1 ps and +10.0 ps with channels 4 to 7 off.
-The hold figure is inside a partition, and the top's own paths have +12.6 ps.
-The flat check and the views agree once the same paths are compared. On
-register endpoints the flat check reads +24.1 ps and the views +24.0 ps. The
-flat check's worst path in the functional mode is an output, from ``iso_en[1]``
-through the clamp to ``ch5_wr_data[35]``, at +17.8 ps, and a timing session of
-the views with the same constraints and sign-off's extraction reads +18.0 ps on
-it. Sign-off's list of output paths reads +65.2 ps on that port, 47 ps more.
-Both count the output budget from the mean clock arrival, and we have not traced
-where sign-off's reading of the reference differs. The SoC should plan with the
-lower figure.
+above. The flat timing check of ``release_d1bb329`` takes it over the top's
+registers in one session a corner, as sign-off does, and passes with a setup
+slack of +6.6 ps at SS and a hold slack of +7.4 ps at FF in the functional mode
+and with channels 4 to 7 off. At FF the top's own paths have +7.4 ps, the paths
+inside the partitions +8.3 ps and those through the partitions' pins +9.7 ps.
+The flat check's worst setup path is an output, from the sequencer's
+``idle_request`` to ``pwr_sw_idle``, at +6.6 ps, where sign-off's list of
+output paths reads +53.4 ps. The flat check times the top on the flow's own
+extraction, which gave about 8% more wire capacitance than sign-off's on
+release 1.0 (run record "Hold recovery for release 1.1"), and that explains
+part of the difference. The rest is not traced, as in release 1.0, and the SoC
+should plan with the lower figure.
 
 
 Register port crossing
@@ -545,7 +544,7 @@ through a two-flop synchronizer, the core carries out the access, and its
 acknowledge returns through another synchronizer. Address, write data, read data
 and error are held stable by the handshake and cross as plain registers that are
 loaded on the synchronized level. Each of these paths is bounded to 1.0 ns
-without a hold check, and sign-off lists all 91 crossings (``release_e081a94``).
+without a hold check, and sign-off lists all 91 crossings (``release_d1bb329``).
 
 A third synchronizer brings the core's reset state into ``reg_clk``. It is fed
 by the raw ``rst_n`` together with the core's synchronized reset, so an access
@@ -735,7 +734,7 @@ test enable is on ``scan_en``. Each chain stays within one partition instance or
 the top, on one supply and one clock, with at most 250 flops. The eight
 isolation flops of the sequencer (``iso_en`` and ``parked``) are not scanned.
 
-.. list-table:: Scan chains (scan chain tables of ``release_e081a94``)
+.. list-table:: Scan chains (scan chain tables of ``release_d1bb329``)
    :header-rows: 1
 
    * - Scan ports
@@ -773,19 +772,21 @@ That makes 458 chains (``SCAN_CHAINS_TOTAL``), 457 of them on ``clk`` and one on
 ``reg_clk``, with 104,825 flops. A partition holds 12,383 flops on its 54 chains
 (``CHANNEL_SCAN_CHAINS``), 37 chains of 229 and 17 of 230, and the top holds
 5,761 on its 26 (``TOP_SCAN_CHAINS``). Chain i of partition N is on
-``scan_in[54 N + i]`` and ``scan_out[54 N + i]``. Within a partition, and within
-the top's chains on ``clk``, the flops follow a serpentine over bands of rows
-from the south, and the chain numbers rise towards the north.
+``scan_in[54 N + i]`` and ``scan_out[54 N + i]``. Within a partition the
+flops follow the clock tree, so that flops under one leaf buffer are
+neighbours, and the chains are cut from that walk in order of their numbers.
+Within the top's chains on ``clk`` the flops follow a serpentine over bands of
+rows from the south, and the chain numbers rise towards the north.
 
 ``SDFHx1`` has only a QN output, so every stage inverts. Counting from
 ``scan_in``, stage k holds the bit applied at ``scan_in`` when k is odd and its
 complement when k is even. A chain of odd length returns its pattern inverted
 at ``scan_out``, and a chain of even length returns it as applied. The scan
-chain tables of ``release_e081a94``, traced in its routed databases, give an
+chain tables of ``release_d1bb329``, traced in its routed databases, give an
 even number of added inverters ahead of every chain and between every two
 neighbouring stages, so all 104,825 stages follow that rule. Of these stages, 33
-are ``SDFHx2`` or ``SDFHx3`` (four in each partition and one in the top), which
-also have only QN.
+are ``SDFHx2`` (four in each partition and one in the top), which also has only
+QN.
 
 The hand-off views carry a scan chain table for each level. Each chain
 gives its scan port, instance, supply and clock, followed by its flops in shift
@@ -802,11 +803,11 @@ chain takes 230 shifts. Capture runs with ``scan_en`` low at the same rate and
 is covered by the functional timing. Paths between ``clk`` and ``reg_clk`` have
 no hold check in any mode, so a capture must not depend on them when both clocks
 pulse. Before functional use, lower ``test_mode`` with ``scan_en`` low and apply
-both resets. In ``release_e081a94`` the shift mode has +240.1 ps of setup slack
-at SS and +12.4 ps of hold slack at FF.
+both resets. In ``release_d1bb329`` the shift mode has +407.4 ps of setup slack
+at SS and +2.9 ps of hold slack at FF.
 
 Shift through all 458 chains was simulated on the routed netlists of
-``release_e081a94``, with the chains taken from its hand-off table, and it
+``release_d1bb329``, with the chains taken from its hand-off table, and it
 passed (longest chain 230 flops, 96 pattern bits each). The simulator takes the
 LVT and SLVT cells as their RVT models. Capture in test mode was checked on the
 RTL only.
@@ -818,27 +819,25 @@ Limits of the figures
 The register files have a typical Liberty view only. Their timing is taken from
 it with a 10% derate at every corner, and their power is their Liberty power
 plus 2 mW each. Every figure that includes them is therefore an estimate: the
-partition's 62.7 mW (45.2 mW of it in the register files), the block's 521.4 mW
+partition's 62.1 mW (45.2 mW of it in the register files), the block's 515.6 mW
 and its split by supply, the IR drops, which take that power as their load, and
 the timing of every path that starts or ends at a register file. Power comes
 from activity simulated without delays, so glitch power is left out. IR is
 static, with ideal supplies at the bumps.
 
-Both levels pass sign-off in ``release_e081a94``, the partition on 28 checks
-and the top on 29, so no item of sign-off is open. The top's electrical check,
-which failed in the closure run of commit 5d543b4 (``closure_5d543b4``) with
-three pins over the slew limit of 320 ps on nets across the partitions, now
-passes at every corner and mode. Its worst slew is 261.4 ps at SS, at
-``rebuffer13507/A``.
+Both levels pass sign-off in ``release_d1bb329``, the partition on 28 checks
+and the top on 29, so no item of sign-off is open. The top's worst slew is
+202.2 ps at SS, at ``rebuffer806/A``, against the limit of 320 ps. The top's
+hold slack is +2.9 ps at FF, on the NoC inputs, which sign-off reads about
+9 ps worse than the layout flow does.
 
-The open items of ``merge_whole3`` and of the partition's earlier sign-off run
-``ch_record5`` stay closed. The top's DRC passes, the top's mutants pass with 27
-of 30 caught (18 of 20 in the control draw), the flat timing check passes in
-all three modes (see Port budgets), and the partition's layout places at 54.6%
-against its 54% target and routes at 60.2%. DRC ran on 337 of the top's 1,682
-windows and on 36 of the partition's 175, and 365,584 markers in the top and
-17,126 in the partition, in rules that stock blocks of the kit also break, were
-not judged. The kit has no antenna rules, so antenna was not checked.
+The top's mutants pass with 27 of 30 caught (18 of 20 in the control draw),
+the flat timing check passes in all three modes (see Port budgets), and the
+partition's layout places at 54.6% against its 54% target and routes at 57.7%.
+DRC ran on 337 of the top's 1,682 windows and on 36 of the partition's 175, and
+359,279 markers in the top and 16,504 in the partition, in rules that stock
+blocks of the kit also break, were not judged. The kit has no antenna rules, so
+antenna was not checked.
 
 After sign-off and the hand-off views, the release run went on to the top's
 scan shift, the flat timing check in the three modes, the four-state isolation
