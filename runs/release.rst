@@ -1,3 +1,113 @@
+Release run of d1bb329
+======================
+
+Release 1.1 is built from commit ``d1bb329``. We cloned it afresh into an empty folder, linked ``build/`` to an
+empty cache folder, and ran ``make signoff SIGNOFF_FLAGS=--record`` with an empty environment apart from
+``HOME`` and ``PATH`` (started 2026-12-21 08:37 UTC, finished 10:01 UTC, 84 minutes). In the same clone we then
+gave each level ``signoff run --release``, the partition first. The run is called ``release_d1bb329`` in the
+other records and in the integration notes. The hold recovery that led to it is recorded in "Hold recovery for
+release 1.1".
+
+Verdicts of make signoff
+------------------------
+
+The verdict table (``build/signoff/verdicts.txt``)::
+
+    partition_layout         PASS    186 s
+    top_layout               PASS    183 s
+    signoff_ecc_channel      PASS    958 s  SIGNOFF PASS ecc_channel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, fau...
+    signoff_ecc_merge        PASS   2004 s  SIGNOFF PASS ecc_merge: 29 passed; not applicable: frozen, antenna, rebuilt, faults, recor...
+    handoff                  PASS     43 s  handoff: failed as expected: handoff: FAIL ecc_merge/ecc_merge_TT.lib is empty
+    scan_shift_top           PASS     27 s  scan_trace_top: failed as expected: scan_chains: FAIL chain 323 is broken after 115 flops
+    flat_timing_func         PASS     50 s  flat: no negative slack at SS
+    flat_timing_func_sw_off  PASS     48 s  flat: no negative slack at SS
+    flat_timing_shift        PASS     51 s  flat: no negative slack at SS
+    flat_timing_fault        PASS     59 s
+    isolation                PASS     17 s
+    reset                    PASS     25 s
+    test_mode                PASS      1 s
+    idle_power               PASS   1433 s  idle_power: failed as expected: idle_power: FAIL: idle standard-cell power is 100.35% of f...
+    targets                  PASS      4 s
+    make signoff: PASS
+
+The flat timing steps now run one session at SS and one at FF, and each must end without negative slack; the
+table shows the first line of each step.
+
+Sign-off of the top, by check (``ecc_merge``)::
+
+    PASS  lock, placement, size, structure, design, equiv, crossings, grid, parasitics, electrical (19 of 19),
+          slack (63 of 63), corners, macros, rtl, bench, gatesim, coverage, power, routing, lvs, ir, mutants,
+          clocks (24 of 24), exceptions, constrained, sdc, drc, levels, goals
+    N/A   frozen, antenna (the kit has no antenna rules), rebuilt, faults, record
+
+Report lines::
+
+    slack       worst setup +8.9 ps at SS (u_channel_0/req_ready to gen_port[0].u_ingress.skid_data[161]),
+                worst hold +2.9 ps at FF (noc1_id[4] to gen_port[1].u_response.slot_id[52])
+    electrical  slew/func/SS: 0 pins over; worst rebuffer806/A 0.2022 ns (at most 0.32)
+    clocks      port_skew/func/SS/clk 0.02732 ns (at most 0.05), gen_port[1].u_response.slot_id[37]$_DFFE_PP_/CLK
+                at 0.5175, mean 0.4902; 0 of 1642 port registers over
+    ir          drop/VDD_AO 1.6593 %, drop/VDD_SW 1.9311 %, drop/VSS 1.8469 % (at most 2)
+    drc         deck ran 258 rules on 337 of 1682 windows; 359279 markers in 16 rules that stock blocks
+                break too, not judged; 0 others
+
+Sign-off of the partition (``ecc_channel``): 28 checks pass, with setup +13.9 ps at SS, hold +7.1 ps at FF
+(+13.8 ps at TT, +20.4 ps at SS), IR 0.317% VDD and 0.296% VSS, 62.14 mW, worst slew 267.9 ps, and port
+registers within 28.7 ps of the mean.
+
+Own checks::
+
+    scan_chains: 458 chains, 104825 flops, lengths 79 to 230
+    flat: ss setup 6.6 ps (func), 6.6 ps (func_sw_off), 414.1 ps (shift, 10 ns); ff hold 7.4 ps in every mode
+    idle_power: idle/full load 10.75% (limit 15%)
+    pass  static_ir_1p25/VDD_AO: 2.471% at 1.25x load (1.659% top + 0.317% partition, at most 3.0%)
+    pass  static_ir_1p25/VDD_SW: 2.810% at 1.25x load (1.931% top + 0.317% partition, at most 3.0%)
+    pass  static_ir_1p25/VSS: 2.678% at 1.25x load (1.847% top + 0.296% partition, at most 3.0%)
+    pass  slvt_share: 4.9% of 373513 cells (top 7.7%, partition 4.6%; at most 32.0%)
+    pass  channel_width: 9.936 to 9.936 um between partitions (at most 12.0 um)
+    pass  partition_utilization: 54.6% placed (target 54 +- 1%), 57.7% routed
+
+The layouts are the same as those of the trial run ``int8`` in the main build (identical final DEFs at both
+levels).
+
+Release bars
+------------
+
+After the recorded run, ``signoff run signoff/LEVEL.toml --release --out build/release/LEVEL`` in the same
+clone applied the release bars, under which an open item fails, and compared each figure with the record::
+
+    ecc_channel (10:04 to 10:23 UTC)
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS ecc_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    ecc_merge (10:23 to 10:56 UTC)
+    PASS  record       23 of 23 items passed
+    SIGNOFF PASS ecc_merge: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both reports carry ``"release": true`` and the same setup and hold figures as the recorded run (+13.9 and
++7.1 ps for the partition, +8.9 and +2.9 ps for the top). A CI rehearsal (``.ci/run`` on a clean clone of
+``d1bb329`` with an empty ``HOME``) ran at the same time and passed in 21 min 56 s.
+
+Hand-off views
+--------------
+
+``make handoff`` wrote the same 32 views as for release 1.0, each listed in its manifest with size and checksum.
+The GDS files are 70.4 MB (partition) and 139.3 MB (top), the Liberty views 2.94 to 2.99 MB and 16.84 to
+17.39 MB, the SPEF files 67.0 MB and 88.3 MB each, the scan chain tables 0.85 MB and 8.41 MB. As in 1.0 the
+manifest gives the commit as ``d1bb329-dirty``, because the recorded sign-off of the partition had already
+written its figures into ``runs/signoff.csv`` of the clone when the views were made.
+
+What was not checked
+--------------------
+
+* Antenna: the kit has no antenna rules.
+* DRC ran on 337 of the top's 1,682 windows and 36 of the partition's 175. 359,279 markers in the top and
+  16,504 in the partition, in rules that the kit's own blocks also break, were not judged.
+* The register files have typical timing views only, and their power is the Liberty's plus 2 mW each, so
+  every figure through them is an estimate.
+* The three SPEF files of each level are one extraction, since the kit's rules hold one corner.
+
+
 Release run of e081a94
 ======================
 

@@ -67,3 +67,4 @@ int5,2026-12-21,uncommitted,ecc_merge,flat timing,,,,,,,,"ECO delays port regist
 int6,2026-12-21,uncommitted,ecc_merge,flat timing,,,,,,,,"clamp output nets untouched by hold repair: the repair padded after the port buffer instead, flat func -4.4 ps at SS on scan_out[415]"
 int7,2026-12-21,uncommitted,ecc_merge,sign-off (slack),11.7,0.0,-0.02,,,,,"clamp wires untouched through the port buffers to the pins: flat passes in all modes (+7.1 ps setup SS, +5.2 ps hold FF); sign-off hold FAIL by 0.02 ps on noc1_id[4] into slot_id[52] (flow +8.1 ps after the ECO's last route)"
 int8,2026-12-21,d1bb329,both,sign-off (slack),8.9,0.0,2.9,,0,,,"top hold margin 11 ps: sign-off slack 63/63 and electrical pass (setup +8.9 ps SS, hold +2.9 ps FF); flat passes in all modes (+6.6 ps setup SS, +7.4 ps hold FF); partition 1229 and top 3263 hold cells; layouts identical to the release run of d1bb329"
+release_d1bb329,2026-12-21,d1bb329,both,make signoff,8.9,0.0,2.9,0,0,39361,5213.1,"partition SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks); every own check passes and fails on its bad input; chip hold cells 13,095 (59,225 in 1.0); flat func +6.6 ps setup, +7.4 ps hold; idle 10.75%; top leakage 0.0632 mW (0.0616 in 1.0); 84 min on a fresh clone"
