@@ -1,6 +1,132 @@
-===================
-Release 1.0 note
-===================
+=============
+Release notes
+=============
+
+Release 1.1
+===========
+
+Release 1.1 of ``ecc_merge`` recovers the area and power that release 1.0
+spent on hold padding. It is commit d1bb329. The RTL (commit bbf75c9), the
+testbenches, the outline, the pin sides, the channel widths and the die areas
+are those of 1.0, and so are the port budgets, the uncertainties and the
+derates. We built it with ``make signoff`` on a fresh clone of that commit and
+then gave both levels the sign-off command's release bars in the same clone.
+The run is called ``release_d1bb329``, its record is in the run records (Hold
+recovery for release 1.1, Release run of d1bb329), and every figure below
+comes from it.
+
+What changed in 1.1
+-------------------
+
+* Hold repair pads with the kit's delay cells ``HB1xp67`` to ``HB4xp67`` in
+  RVT, which no other repair may choose, and it pads only the ends that miss
+  the margin.
+* The hold margins come from a measurement of sign-off's extraction against
+  the flow's: 7 ps at the partition and 11 ps at the top, against 10 ps at
+  both in 1.0.
+* The layout sessions count the port budgets from the register nearest the
+  mean clock arrival at FF, as sign-off's session at FF does.
+* The partition's scan chains are ordered down its clock tree once the tree
+  stands, so that neighbours share a leaf.
+* The partition's ECO stage gives the setup slack beyond its margin back to
+  leakage and area.
+* The top's partitions hang on a clock branch of their own, an H-tree from the
+  clock port, so that their flops lead the top's by construction.
+* At the top, hold repair leaves the wires from the isolation clamps to the
+  pins alone, and the ECO delays an early port register only into its window.
+* The flat timing check runs one session a corner, as sign-off does.
+
+Results of 1.1
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - Sign-off, partition and top
+     - SIGNOFF PASS, 28 and 29 checks
+     - SIGNOFF PASS, 28 and 29 checks
+   * - Release bars, partition and top
+     - SIGNOFF PASS, 29 and 30 checks
+     - SIGNOFF PASS, 29 and 30 checks
+   * - Own checks of the routed chip
+     - all pass, each fails on its bad input
+     - all pass, each fails on its bad input
+   * - Hold buffers, chip
+     - 59,225 (4,744 um2)
+     - 13,095 (1,056 um2)
+   * - Hold buffers, partition and top
+     - 5,502 and 15,209
+     - 1,229 and 3,263
+   * - Routed cells, partition and top
+     - 46,044 and 51,979
+     - 41,769 and 39,361
+   * - Standard-cell area, partition and top
+     - 7,959 and 6,263 um2
+     - 7,618 and 5,213 um2
+   * - Partition utilization, placed and routed
+     - 54.6% and 60.2%
+     - 54.6% and 57.7%
+   * - Leakage at TT, partition and top's own cells
+     - 0.822 and 0.0616 mW
+     - 0.810 and 0.0632 mW
+   * - Power at peak load (estimate), partition and block
+     - 62.7 and 521.4 mW
+     - 62.1 and 515.6 mW
+   * - Idle standard-cell power
+     - 10.48% of full load
+     - 10.75% of full load (10.50 of 97.63 mW)
+   * - Setup and hold, partition
+     - +25.1 ps at SS, +2.0 ps at FF
+     - +13.9 ps at SS, +7.1 ps at FF
+   * - Setup and hold, top (partitions by their views)
+     - +24.0 ps at SS, +12.4 ps at FF
+     - +8.9 ps at SS, +2.9 ps at FF
+   * - Flat timing, func
+     - +17.8 ps setup at SS, +10.0 ps hold at FF
+     - +6.6 ps setup at SS, +7.4 ps hold at FF
+   * - Static IR at peak load, partition
+     - 0.251% VDD, 0.263% VSS
+     - 0.317% VDD, 0.296% VSS
+   * - Static IR at peak load, top
+     - 1.67% VDD_AO, 1.95% VDD_SW, 1.86% VSS
+     - 1.66% VDD_AO, 1.93% VDD_SW, 1.85% VSS
+   * - Worst slew, top
+     - 261.4 ps
+     - 202.2 ps
+
+Known limitations of 1.1
+------------------------
+
+* The top's own leakage is 0.0632 mW against 0.0616 mW in 1.0, 2.6% more,
+  and so misses the aim that no figure gets worse. Setup repair after the
+  first detailed route sped up 965 of the top's hold cells into
+  ``BUFx2_ASAP7_75t_L``, and the top holds more LVT cells than 1.0. The
+  partition's power recovery was not tried at the top in this release. The
+  chip's leakage (eight partitions and the top) is 6.54 mW against 6.64 mW.
+* The idle share of standard-cell power is 10.75% against 10.48% in 1.0, so it
+  too misses the aim that no figure gets worse, though it stays under its 15%
+  limit. Idle power fell from 10.56 to 10.50 mW, but full-load power fell
+  further, from 100.75 to 97.63 mW, with the hold cells that no longer toggle.
+* The top's hold slack at FF is +2.9 ps in sign-off, with 11 ps of margin in
+  the flow. Sign-off reads the NoC inputs about 9 ps worse than the flow, more
+  than the 8.5 ps measured on release 1.0.
+* At the tree stage the partition clock branch put seven partitions inside
+  their window of 5 to 15 ps ahead of the top's flops at FF and
+  ``u_channel_2`` 0.9 ps beyond it. On the routed top they lead by 14.7 to
+  20.7 ps. The earliest data still reaches the partitions' inputs well after
+  their budgets (29.6 ps after their flops against 5 ps for the channel
+  inputs), and the flat hold check is the proof.
+* The setup slack of both levels is smaller than in 1.0 (+13.9 and +8.9 ps),
+  because the partition gives its slack beyond the 10 ps margin back to
+  leakage and the top pays for the partition clock branch.
+* The limitations of 1.0 below still hold, except the clock window, which the
+  branch replaces.
+
+Release 1.0
+===========
 
 Release 1.0 is the first release of ``ecc_merge``, the inline-ECC write merge
 engine for eight LPDDR5X channels, in ASAP7 at 1.0 GHz. It is commit e081a94.
@@ -9,8 +135,8 @@ both levels the sign-off command's release bars in the same clone. The record
 of that run (``release_e081a94``) is in the run records, under Release run of
 e081a94, and every figure below comes from it.
 
-Contents
-========
+Contents of 1.0
+---------------
 
 * The RTL of the block and of its channel partition ``ecc_channel``, frozen at
   commit bbf75c9 and unchanged since.
@@ -25,8 +151,8 @@ Contents
   databases and scan chain tables, with a manifest), and the integration notes
   that describe them.
 
-Results
-=======
+Results of 1.0
+--------------
 
 .. list-table::
    :header-rows: 1
@@ -60,8 +186,8 @@ Results
    * - Die
      - partition 14,928 um2, top 164,780 um2
 
-Known limitations
-=================
+Known limitations of 1.0
+------------------------
 
 * The kit's register files have typical timing views and no power data. Every
   path through a register file is timed on the typical view with 10% derates,

@@ -14,11 +14,18 @@ notes for chip integration.
 
 <img src="doc/images/ecc_merge.png" width="600" alt="Layout of ecc_merge: eight ecc_channel partitions in a row, VDD_SW over channels 4 to 7">
 
-## Release 1.0
+## Release 1.1
 
-This is release 1.0, commit `e081a94`. `make signoff SIGNOFF_FLAGS=--record` on a fresh clone of that commit
-(the release run, `release_e081a94`, recorded in [runs/release.rst](runs/release.rst) and `runs/signoff.csv`)
-took 89 minutes and gave:
+This is release 1.1, commit `d1bb329`. It recovers the area and power that release 1.0 (commit `e081a94`,
+still buildable from that commit) spent on hold padding: hold is padded with the kit's delay cells only where
+an end misses its margin, the margins come from a measurement of sign-off's extraction, the partition's scan
+chains follow its clock tree, the partitions hang on a clock branch of their own, and the partition gives its
+spare setup slack back to leakage. The RTL (`bbf75c9`), testbenches, constraints' budgets, outline and die are
+those of 1.0. [doc/release.rst](doc/release.rst) lists the changes, and the work is recorded in
+[runs/hold_recovery.rst](runs/hold_recovery.rst).
+
+`make signoff SIGNOFF_FLAGS=--record` on a fresh clone of `d1bb329` (the release run, `release_d1bb329`, recorded
+in [runs/release.rst](runs/release.rst) and `runs/signoff.csv`) took 84 minutes and gave:
 
 - **Partition `ecc_channel`: SIGNOFF PASS**, 28 checks: timing in both modes at SS, TT and FF, clocks,
   electrical, power, IR, DRC, LVS, gate-level simulation, equivalence of the routed netlist, crossings,
@@ -26,51 +33,78 @@ took 89 minutes and gave:
 - **Top `ecc_merge`: SIGNOFF PASS**, 29 checks: timing in all three modes at SS, TT and FF, clocks,
   electrical, IR on VDD_AO, VDD_SW and VSS, power, DRC, LVS, routing, gate-level simulation, equivalence,
   rtl, crossings, mutants, coverage, sdc and levels.
-- **Release bars**: `signoff run --release` in the same clone then gave SIGNOFF PASS at both levels (29 and
-  30 checks, with every recorded figure compared).
+- **Release bars**: `signoff run --release` in the same clone then gave SIGNOFF PASS at both levels (29 and 30 checks, with every recorded figure compared).
 - **Own checks** of the routed chip: every one passes, and each fails as it must on its bad input: scan
-  shift through all 458 chains, flat timing in func, func_sw_off and shift, four-state isolation and reset on
-  the routed netlists, test mode, idle power, IR at 1.25 times peak load, SLVT share, placed utilization and
-  channel widths.
-- **Open**: nothing in [signoff/pending](signoff/pending). The release note
-  [doc/release.rst](doc/release.rst) lists what 1.0 contains and its known limitations (the register files'
-  typical-only views and estimated power, one extraction for all corners, DRC on sampled windows, no antenna
-  rules in the kit, a clock window that five partitions miss at the tree stage, with flat hold as the proof).
+  shift through all 458 chains, flat timing in func, func_sw_off and shift (one session a corner), four-state
+  isolation and reset on the routed netlists, test mode, idle power, IR at 1.25 times peak load, SLVT share,
+  placed utilization and channel widths.
+- **Hold buffers**: 13,095 in the chip (1,229 in each partition and 3,263 in the top), against 59,225 in 1.0
+  and the aim of at most 30,000.
+- **Open**: nothing in [signoff/pending](signoff/pending). Two figures of the project's own got worse than in
+  1.0, against the aim that none should (see the table): the top's own leakage, 0.0632 mW against 0.0616 mW,
+  and the idle share of standard-cell power, 10.75% against 10.48% (still under its 15% limit), because
+  full-load power fell by 3.1% while idle power fell by 0.6%. The release note lists the known limitations,
+  among them the top's hold slack of +2.9 ps at FF and a clock window that one partition misses by 0.9 ps at
+  the tree stage.
 
-The commits after `e081a94` hold records and documents only; the flow, constraints and RTL are those of
-`e081a94`.
+The commits after `d1bb329` hold records and documents only; the flow, constraints and RTL are those of
+`d1bb329`.
+
+### Before and after
+
+Every figure comes from the sign-off reports and routed layouts of `release_e081a94` and `release_d1bb329`.
+The chip counts eight partitions and the top.
+
+| figure | level | release 1.0 | release 1.1 |
+|---|---|---|---|
+| Hold buffers (count, area) | partition | 5,502, 434.4 um2 | 1,229, 99.8 um2 |
+| | top | 15,209, 1,268.5 um2 | 3,263, 257.1 um2 |
+| | chip | 59,225, 4,743.7 um2 | 13,095, 1,055.5 um2 |
+| Routed cells | partition | 46,044 | 41,769 |
+| | top | 51,979 | 39,361 |
+| | chip | 420,331 | 373,513 |
+| Standard-cell area | partition | 7,959.4 um2 | 7,618.0 um2 |
+| | top | 6,263.3 um2 | 5,213.1 um2 |
+| | chip | 69,938.8 um2 | 66,156.8 um2 |
+| Partition utilization, routed (placed) | partition | 60.2% (54.6%) | 57.7% (54.6%) |
+| Leakage at TT | partition | 0.822 mW | 0.810 mW |
+| | top's own cells | 0.0616 mW | **0.0632 mW (worse)** |
+| | chip | 6.638 mW | 6.539 mW |
+| Idle standard-cell power over full load | chip | 10.48% (10.56 of 100.75 mW) | **10.75% (worse; 10.50 of 97.63 mW)** |
+| Power at peak load (estimate) | partition | 62.65 mW | 62.14 mW |
+| | block | 521.35 mW | 515.55 mW |
 
 ## Targets and results
 
-Every figure comes from the release run of `e081a94` unless its row names another run.
+Every figure comes from the release run of `d1bb329` unless its row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| Setup, partition, SS, 5% OCV, 30 ps | >= 0 | +25.1 ps, TNS 0 | sign-off, partition |
-| Hold, partition, SS and FF, 8 ps | >= 0 | +2.0 ps at FF, +13.6 ps at SS | sign-off, partition |
-| Setup and hold, top (partitions by their views), three modes | >= 0 | +24.0 ps, +12.4 ps | sign-off, top |
-| Flat timing, top with routed partitions | >= 0 | func +17.8 ps setup, +10.0 ps hold; func_sw_off +24.1 ps, +10.0 ps; shift +33.6 ps hold at SS, +10.0 ps at FF, setup with 10 ns | `make check-flat-timing` |
-| Slew, top | <= 320 ps | 261.4 ps worst | sign-off, top |
-| Port registers from the mean clock arrival, top | <= 50 ps | 26.8 ps at SS | sign-off clocks, top |
+| Setup, partition, SS, 5% OCV, 30 ps | >= 0 | +13.9 ps, TNS 0 | sign-off, partition |
+| Hold, partition, SS, TT and FF, 8 ps | >= 0 | +7.1 ps at FF, +13.8 ps at TT, +20.4 ps at SS | sign-off, partition |
+| Setup and hold, top (partitions by their views), three modes | >= 0 | +8.9 ps at SS, +2.9 ps at FF | sign-off, top |
+| Flat timing, top with routed partitions | >= 0 | func +6.6 ps setup, +7.4 ps hold; func_sw_off +6.6 ps, +7.4 ps; shift +23.7 ps hold at SS, +7.4 ps at FF, setup with 10 ns | `make check-flat-timing` |
+| Slew, top | <= 320 ps | 202.2 ps worst | sign-off, top |
+| Port registers from the mean clock arrival, top | <= 50 ps | 27.3 ps at SS | sign-off clocks, top |
 | DRC, both levels | none judged | 0 (top: 337 of 1,682 windows) | sign-off |
 | Partial-write throughput, 64 entries, 100-cycle round trip | >= 0.64 | 0.640 partition, 0.640 top (0.627 and 0.626 at 95 cycles) | benches in sign-off |
 | Full-granule write latency | <= 11 cycles | 8 cycles | `merge_tb +test=latency` |
 | Scattered-address and full-stream rates (stated) | 0.16, 0.89 | 0.1395, 0.8883 | `channel_tb +test=scatter` |
-| SLVT share | <= 32% | 6.8% of 420,331 cells | `make check-targets` |
-| Utilization, partition (placed, before the tree and hold repair) | 54 +- 1% | 54.6% placed, 60.2% routed | `make check-targets` |
+| Hold buffers, chip | <= 30,000 | 13,095 | routed databases, `scripts/hold_cells.tcl` |
+| SLVT share | <= 32% | 4.9% of 373,513 cells | `make check-targets` |
+| Utilization, partition (placed, before the tree and hold repair) | 54 +- 1% | 54.6% placed, 57.7% routed | `make check-targets` |
 | Outline goals | <= 15,000 um2, <= 166,000 um2 | 14,928 um2, 164,780 um2 | sign-off goals |
 | Channels between partitions | <= 12 um | 9.936 um | `make check-targets` |
 | Scan chains | <= 250 flops, one clock | 458 chains, 104,825 flops, all shift | `make check-scan-shift-top` |
-| Static IR at peak load, partition | <= 0.4% | 0.251% VDD, 0.263% VSS | sign-off, partition |
-| Static IR at peak load, top (bumps to partition pins) | <= 2.0% | 1.67% VDD_AO, 1.95% VDD_SW, 1.86% VSS | sign-off, top |
-| Static IR at 1.25 x peak, VDD_AO, VDD_SW, VSS | <= 3% | 2.41%, 2.75%, 2.66% (both levels' drops added) | `make check-targets` |
-| Idle standard-cell power | <= 15% of full load | 10.48% (10.56 of 100.75 mW, TT) | `make check-idle-power` |
-| Power at peak load (estimate) | (stated) | 62.7 mW a partition (45.2 mW of it register files); 521.4 mW the block | sign-off power |
+| Static IR at peak load, partition | <= 0.4% | 0.317% VDD, 0.296% VSS | sign-off, partition |
+| Static IR at peak load, top (bumps to partition pins) | <= 2.0% | 1.66% VDD_AO, 1.93% VDD_SW, 1.85% VSS | sign-off, top |
+| Static IR at 1.25 x peak, VDD_AO, VDD_SW, VSS | <= 3% | 2.47%, 2.81%, 2.68% (both levels' drops added) | `make check-targets` |
+| Idle standard-cell power | <= 15% of full load | 10.75% (10.50 of 97.63 mW, TT) | `make check-idle-power` |
+| Power at peak load (estimate) | (stated) | 62.1 mW a partition (45.2 mW of it register files); 515.6 mW the block | sign-off power |
 | No unknown past the clamps, four-state | none | none, RTL and routed netlists | `make check-isolation` |
 | Mutants, partition | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off mutants |
 | Mutants, top | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | sign-off mutants |
 | Coverage, partition and top | 90% lines and branches | partition 100%, 100%; top 99.2%, 98.3% | sign-off coverage |
-| Hold buffers | (reduced) | 5,502 a partition and 15,209 at the top, 59,225 in all, against 6,030, 15,273 and 63,513 before the closure | routed databases |
 
 **RTL freeze.** The RTL is frozen at commit `bbf75c9` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)) and has
 not changed since. The partition die is 61.776 x 241.650 um (14,928 um2 against the outline goal of 15,000)
@@ -78,10 +112,10 @@ and the top die 574.128 x 287.010 um (164,780 um2 against 166,000), with eight p
 9.936 um channels.
 
 Sizes: the partition has 35,622 synthesized cells and 12,383 flops at `TRACKER_ENTRIES` = 64 and routes at
-46,044 cells, 5,502 of them hold buffers. The top has 23,018 synthesized cells of its own and routes at
-51,979 cells, 15,209 of them hold buffers. All register-file timing and power figures rest on the kit's
-typical-only fake register-file Liberty and are estimates; the register files count their Liberty power plus
-2 mW each. The closure that led to this release is recorded in [runs/closure.rst](runs/closure.rst).
+41,769 cells, 1,229 of them hold cells. The top has 23,817 synthesized cells of its own and routes at 39,361
+cells, 3,263 of them hold cells. All register-file timing and power figures rest on the kit's typical-only
+fake register-file Liberty and are estimates; the register files count their Liberty power plus 2 mW each.
+The closure that led to release 1.0 is recorded in [runs/closure.rst](runs/closure.rst).
 
 <img src="doc/images/ecc_channel.png" width="120" alt="Layout of the ecc_channel partition">
 
@@ -114,7 +148,7 @@ partition and then the top, builds the hand-off views, runs every own check of t
 input (scan shift through all chains, flat timing in the three modes, four-state isolation and reset on the
 routed netlists, test mode, idle power, and IR at 1.25 times peak load, SLVT share, utilization and channel
 widths), and prints one table of verdicts into `build/signoff/verdicts.txt`. It fails if any step fails; only
-SIGNOFF PASS counts for a sign-off step. On this machine it takes about 90 minutes from a clean clone.
+SIGNOFF PASS counts for a sign-off step. On this machine it takes 89 to 126 minutes from a clean clone.
 `SIGNOFF_FLAGS=--record` records both levels' figures. A release then gives each level
 `signoff run signoff/LEVEL.toml --release` in the same clone, which compares the figures with that record.
 
