@@ -123,9 +123,19 @@ set early [early_port_registers $port_register_window]
 puts "eco: $before electrical violations at SS after the final route, [llength $early] port registers clocked early"
 set violations $before
 set round 0
-while {($violations > 0 || [llength $early] > 0) && $round < 2} {
+while {($violations > 0 || [llength $early] > 0 || $round == 0) && $round < 2} {
   incr round
   global_route -start_incremental
+  if {$round == 1} {
+    # Power recovery
+    # Setup repair after the first route sped up 965 of the hold cells that global route had put in to LVT, and
+    # left 3,025 SLVT cells, most of the top's leakage (release 1.1). The setup slack beyond the recovery margin
+    # goes back to leakage and area on the extracted route; the margin is the flow's setup margin plus what
+    # sign-off reads worse than the flow, so that sign-off's setup is not eaten into.
+    set cells_before [llength [$block getInsts]]
+    repair_timing -recover_power 100 -setup_margin $recover_setup_margin
+    puts "eco: power recovery at a setup margin of $recover_setup_margin ps, [expr {[llength [$block getInsts]] - $cells_before}] cells added"
+  }
   if {[llength $early] > 0} {
     puts "eco: round $round put [delay_early_port_registers $early] delay buffers ahead of port registers"
   }
