@@ -130,11 +130,24 @@ while {($violations > 0 || [llength $early] > 0 || $round == 0) && $round < 2} {
     # Power recovery
     # Setup repair after the first route sped up 965 of the hold cells that global route had put in to LVT, and
     # left 3,025 SLVT cells, most of the top's leakage (release 1.1). The setup slack beyond the recovery margin
-    # goes back to leakage and area on the extracted route; the margin is the flow's setup margin plus what
-    # sign-off reads worse than the flow, so that sign-off's setup is not eaten into.
+    # goes back to leakage and area on the extracted route, down to the recovery margin of the settings.
+    # Paths to the top's output ports are left as they are: flat timing, which counts their budgets from the
+    # reference register at SS with its derated clock, reads irq and pwr_sw_idle about 45 ps worse than the flow
+    # does, and recovery on them failed it by 30.7 ps (run recover_a2).
+    set port_cells {}
+    foreach cell [get_fanin -to [all_outputs] -only_cells] {
+      set inst [$block findInst [get_full_name $cell]]
+      if {$inst ne "NULL" && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend port_cells $inst
+      }
+    }
     set cells_before [llength [$block getInsts]]
     repair_timing -recover_power 100 -setup_margin $recover_setup_margin
-    puts "eco: power recovery at a setup margin of $recover_setup_margin ps, [expr {[llength [$block getInsts]] - $cells_before}] cells added"
+    foreach inst $port_cells {
+      $inst setDoNotTouch 0
+    }
+    puts "eco: power recovery at a setup margin of $recover_setup_margin ps, [llength $port_cells] cells on output port paths kept, [expr {[llength [$block getInsts]] - $cells_before}] cells added"
   }
   if {[llength $early] > 0} {
     puts "eco: round $round put [delay_early_port_registers $early] delay buffers ahead of port registers"

@@ -89,11 +89,11 @@ set cap_margin 10
 # the ends that miss it. Flat timing of the routed chip proves the paths through the partition views, whose
 # insertion delay takes no early derate.
 set setup_margin 10
-# Power recovery on the routed top keeps this much setup slack. Sign-off read the worst top path 7.1 ps worse
-# than the flow's final stage in release 1.1 (gen_port[0].u_ingress.skid_data[161]: +16.0 ps in the flow, +8.9
-# ps in sign-off at SS), so recovery keeps 14 ps in the flow, for about 7 ps in sign-off. Recovery takes nothing
-# back with a margin above the flow's worst slack.
-set recover_setup_margin 14
+# Power recovery on the routed top keeps this much setup slack, 2 ps above the setup margin. Sign-off read the
+# worst top path of release 1.1 7.1 ps worse than the flow's final stage (gen_port[0].u_ingress.skid_data[161]:
+# +16.0 ps in the flow, +8.9 ps in sign-off at SS). At 14 ps the router's recovery ended 1.4 ps under the margin
+# and took every change back; at 12 ps it resized 4,876 cells, and sign-off read the top's setup at +16.3 ps.
+set recover_setup_margin 12
 set hold_margin 11
 # The kit's delay cells pad hold, and no other repair may take them.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
