@@ -1192,6 +1192,28 @@ reorder at the top moved its padding onto the channel data outputs and lost
 47.7 ps of setup, and it was not taken.
 
 
+Power recovery
+==============
+
+Setup repair leaves many paths with more slack than sign-off needs, and
+hold cells that setup repair sped up keep their faster threshold voltage.
+At both levels the ECO stage therefore gives the setup slack beyond a
+recovery margin back to leakage and area on the extracted route, by sizing
+cells down and to slower threshold voltages, and repairs hold behind it.
+
+The partition recovers down to its 10 ps setup margin. At 8 ps the
+recovery resized about 3% more cells and took 0.4% more leakage (run
+``recover_ch``), too little for the setup slack it costs.
+
+The top recovers down to 12 ps, 2 ps above its setup margin, because
+sign-off read its worst path 7.1 ps worse than the flow's final stage
+(release run of ``d1bb329``), and keeps every cell in the fan-in of its
+output ports out of the recovery. Flat timing counts those ports' budgets
+from the reference register at SS with its derated clock and reads them
+about 45 ps tighter than the flow; recovery on them failed flat timing by
+30.7 ps (run ``recover_a2``). Recovery at 12 ps resized 4,876 cells and took
+the top's SLVT cells from 3,025 to 1,764 (run ``recover_a4``).
+
 Targets
 =======
 

@@ -266,6 +266,95 @@ extracted route, and repairs hold behind it (none was needed)::
 
 That left 1,932 SLVT cells and 0.810 mW in a trial, with setup +13.9 ps at SS in sign-off.
 
+Power recovery at the top
+-------------------------
+
+The release run of ``d1bb329`` left the top's own leakage 2.6% above 1.0's (0.0632 against 0.0616 mW in
+sign-off's power report). Setup repair after the first detailed route had sped up 965 hold cells to LVT, and the
+top held 3,025 SLVT cells, most of its leakage. The top's ECO stage now gives the setup slack beyond a recovery
+margin back to leakage and area on the extracted route, as the partition's does, and repairs hold behind it.
+Leakage below is the timer's figure at TT for the top's own cells on the final DEF, which read 0.0488 mW on the
+layout of ``d1bb329``; sign-off's figures are given with the release run below.
+
+.. list-table:: Power recovery trials at the top (ECO stage)
+   :header-rows: 1
+
+   * - Run
+     - Margin
+     - Paths
+     - Resized
+     - Result
+   * - ``recover_a1``
+     - 17 ps
+     - all
+     - none
+     - the margin lay above the worst slack (16.0 ps); the recovery took every change back
+   * - ``recover_a2``
+     - 14 ps
+     - all
+     - 6,728 (4,303 Vt)
+     - leakage 0.0209 mW, SLVT 1,044; sign-off slack passes, flat timing fails by 30.7 ps at SS
+   * - ``recover_a3``
+     - 14 ps
+     - output ports kept
+     - none
+     - the recovery ended at 12.6 ps, under its margin, and took every change back
+   * - ``recover_a4``
+     - 12 ps
+     - output ports kept
+     - 4,876 (2,755 Vt)
+     - leakage 0.0293 mW, SLVT 1,764; sign-off slack +16.3 ps SS, +4.1 ps FF; flat passes
+
+Flat timing of ``recover_a2`` failed on the top's output ports::
+
+    flat: ss setup -30.7 ps on irq, pwr_sw_idle, scan_out[432], scan_out[279], scan_out[435], scan_out[443]
+
+Flat timing counts these ports' output budgets from the reference register at SS with its derated clock, and
+reads them about 45 ps tighter than the flow, which had kept them at the recovery margin. The cells in the
+fan-in cones of all output ports (6,821 of them) are now kept out of the recovery. The 12 ps margin is 2 ps above
+the setup margin: sign-off read the worst top path of ``d1bb329`` 7.1 ps worse than the flow's final stage, and
+``recover_a4`` left sign-off's worst setup at +16.3 ps.
+
+The same recovery at the partition was tried once more, with a smaller margin (``recover_ch``): at 8 ps it
+resized 4,362 cells against 4,212 at 10 ps and took the partition's leakage by the timer from 0.03199 to
+0.03185 mW (0.4%), at 7 ps about as many, and at 6 ps none, because it ended under its margin. That was not
+worth the setup slack and was not taken.
+
+Idle share
+----------
+
+The idle check's window of ``release_d1bb329`` (TT) put 10.50 mW of idle standard-cell power on the chip:
+
+* 5.80 mW in the clock pins of the top's own flops, which the RTL clocks without a gate in idle (the RTL is
+  frozen for this release);
+* 4.18 mW in the top's clock tree, 517 ``BUFx12`` tree buffers among them, of which the partition branch takes
+  0.14 mW;
+* 0.36 mW of partition leakage (0.20 mW of it SLVT) and about 0.08 mW of the top's leakage; the partitions are
+  otherwise idle.
+
+Release 1.0 had 4.08 mW in the top's clock tree and 0.49 mW of partition leakage. For 10.48% at 97.63 mW of full
+load the idle power would have to fall by about 0.26 mW. Three attempts were made:
+
+1. The top's power recovery above (``recover_a4``), taken. The timer put the top's leakage 0.0195 mW lower;
+   the release run below gives the measured idle figure.
+2. The partition's recovery at a smaller margin (``recover_ch``), 0.4% of partition leakage, not taken.
+3. The top's tree built without the partitions' clock pins (``pclk_off1`` to ``pclk_off3``). With the pins on
+   it, the tree builder delays every top flop to the partitions' own insertion delay, about 300 ps at SS,
+   with chains of ``BUFx12`` and extra levels all over the tree, all of which toggle in idle. Built without
+   them, with each pin behind a ``BUFx12`` of its own afterwards, the branch's heads at the clock port's x (the
+   root buffer stood 49 um off the middle, and the far half came 45 ps later than the near one) and delay
+   buffers ahead of the top's root to set the window, the tree took 385 buffers instead of 479, and the timer
+   put the clock's power at default activity 0.28 mW lower (4.987 against 5.269 mW). At the tree stage the
+   eight led the top's flops by 10.4 to 11.3 ps at FF. But on the routed top channels 4 to 7 came about 7 ps
+   later than 0 to 3, and the partitions led by only 3.5 to 10.9 ps, outside the window's 5 ps near side;
+   3,023 input port buffers were sized into delay cells, and the flow's setup fell to +2.2 ps at SS on
+   ``ch3_wr_ready`` into ``u_channel_3``. Aiming the branch further ahead did not help: the delay buffers' 9 ps
+   steps did not resolve 14 ps, and at 16 ps the partitions came 20 ps ahead and hold repair on the global
+   routes took 1,608 cells. Not taken: it breaks the clock window that the partitions' budgets rest on. Built
+   again with the top's power recovery and measured by the idle check (``pclk_off_idle``), it gave 10.204 mW
+   idle (4.066 mW of it the clock network) over 96.917 mW of full load, 10.53%, so even at that price it would
+   not have met 1.0's 10.48%.
+
 Hold buffers by class
 ---------------------
 

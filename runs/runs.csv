@@ -68,3 +68,12 @@ int6,2026-12-21,uncommitted,ecc_merge,flat timing,,,,,,,,"clamp output nets unto
 int7,2026-12-21,uncommitted,ecc_merge,sign-off (slack),11.7,0.0,-0.02,,,,,"clamp wires untouched through the port buffers to the pins: flat passes in all modes (+7.1 ps setup SS, +5.2 ps hold FF); sign-off hold FAIL by 0.02 ps on noc1_id[4] into slot_id[52] (flow +8.1 ps after the ECO's last route)"
 int8,2026-12-21,d1bb329,both,sign-off (slack),8.9,0.0,2.9,,0,,,"top hold margin 11 ps: sign-off slack 63/63 and electrical pass (setup +8.9 ps SS, hold +2.9 ps FF); flat passes in all modes (+6.6 ps setup SS, +7.4 ps hold FF); partition 1229 and top 3263 hold cells; layouts identical to the release run of d1bb329"
 release_d1bb329,2026-12-21,d1bb329,both,make signoff,8.9,0.0,2.9,0,0,39361,5213.1,"partition SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks); every own check passes and fails on its bad input; chip hold cells 13,095 (59,225 in 1.0); flat func +6.6 ps setup, +7.4 ps hold; idle 10.75%; top leakage 0.0632 mW (0.0616 in 1.0); 84 min on a fresh clone"
+recover_a1,2026-12-21,uncommitted,ecc_merge,eco (flow),16.0,0.0,,,,,,"power recovery in the top's ECO at a 17 ps setup margin, above the flow's worst setup slack of 16.0 ps: the router's recovery took every change back"
+recover_a2,2026-12-21,251d38b,ecc_merge,flat timing,16.7,0.0,2.9,,,,,"power recovery at 14 ps on every path: 6,728 cells resized (4,303 Vt), top leakage at TT by the timer 0.0488 -> 0.0209 mW, SLVT 3,025 -> 1,044; sign-off slack and electrical pass (+16.7 ps SS, +2.9 ps FF); flat func FAIL -30.7 ps at SS on irq, pwr_sw_idle and scan_out[432], whose budgets flat timing reads about 45 ps tighter than the flow"
+recover_a3,2026-12-21,uncommitted,ecc_merge,eco (flow),12.6,0.0,,,,,,"power recovery at 14 ps with the fan-in cones of the output ports kept (6,821 cells): the recovery ended under its margin (12.6 ps) and took every change back"
+recover_a4,2026-12-21,8ee64cb,ecc_merge,sign-off (slack),16.3,0.0,4.1,,,39351,5166.5,"power recovery at 12 ps with the output port cones kept: 4,876 cells resized (2,755 Vt), top leakage at TT by the timer 0.0488 -> 0.0293 mW, SLVT 3,025 -> 1,764; sign-off slack and electrical pass (+16.3 ps SS, +4.1 ps FF); flat passes in all modes (func +6.6 setup SS, +7.8 hold FF; shift +27.0 setup SS)"
+recover_ch,2026-12-21,uncommitted,ecc_channel,eco (flow),9.6,0.0,,,,,,"partition power recovery margin 10 -> 8, 7 and 6 ps: 4,362 cells resized at 8 (4,212 at 10), 4,338 at 7, none at 6 (recovery ended under its margin); partition leakage by the timer 0.03199 -> 0.03185 mW at 8 (-0.4%), not taken"
+pclk_off1,2026-12-21,uncommitted,ecc_merge,final (flow),2.2,,,,,,,"partition clock pins off the top's tree while it is built, each behind its own BUFx12 after, branch heads at the clock port's x: top clock tree buffers 479 -> 385, clock power by the timer 5.269 -> 4.987 mW; partitions -11.3 to -10.4 ps at FF at the tree stage but -3.5 to -10.9 ps on the routed top, channels 4 to 7 about 7 ps later than 0 to 3 and the latest only 3.5 ps ahead, outside the 5 to 15 ps window; 3,023 input port buffers sized into delay cells; flow setup +2.2 ps at SS on ch3_wr_ready into u_channel_3; not taken"
+pclk_off2,2026-12-21,uncommitted,ecc_merge,cts,,,,,,,,"as pclk_off1 aiming the branch at 14 ps ahead: the same tree, the delay buffers' 9 ps steps do not resolve the aim; not taken"
+pclk_off3,2026-12-21,uncommitted,ecc_merge,final (flow),5.2,,,,,39984,,"as pclk_off1 aiming at 16 ps ahead: partitions 20 ps ahead, hold repair on the global routes 1,608 cells, 39,984 cells; not taken"
+pclk_off_idle,2026-12-21,uncommitted,both,idle power,2.2,0.0,11.1,,,,,"pclk_off1 with the top's power recovery at 12 ps, built again from scratch in its own folder and measured by make check-idle-power: idle 10.204 mW (clock network 4.066 mW) over full load 96.917 mW, 10.53% against 10.48% in release 1.0; a first try had died with the machine"
