@@ -209,8 +209,10 @@ moved them about 18 ps, past the window, so none went in, and the balance step t
     tree: u_channel_2 flops -14.7 ps from the top's flops at FF, -4.7 ps before
 
 After detailed placement the tree stage's partition clock report (``partition_clocks.rpt``) gives the eight
-7.2 to 15.9 ps ahead of the top's flops at FF: seven inside the window and ``u_channel_2`` 0.9 ps beyond its far
-side, against three inside in release 1.0. On the routed top the eight lead by 14.7 to 20.7 ps, because the top
+7.2 to 15.9 ps ahead of the top's flops at FF: six inside the window, and ``u_channel_1`` and ``u_channel_2`` 0.2
+and 0.9 ps beyond its far side (15.2 and 15.9 ps), against three inside in release 1.0. An earlier version of this
+record counted seven inside, overlooking ``u_channel_1``. On the routed top of ``d1bb329`` the eight lead by
+14.7 to 20.7 ps, because the top
 flops' mean moves later on the extracted wires. That is on the safe side for the partitions' input budgets: the
 earliest data reaches the channel inputs 29.6 ps after the partitions' flops (budget 5 ps) and the request and
 control inputs 57.3 ps after (budget 10 ps). The window's far side, 15 ps, is passed by up to 5.7 ps, which the
@@ -323,7 +325,8 @@ worth the setup slack and was not taken.
 Idle share
 ----------
 
-The idle check's window of ``release_d1bb329`` (TT) put 10.50 mW of idle standard-cell power on the chip:
+The idle check's window of ``release_d1bb329`` (TT) put 10.50 mW of idle standard-cell power on the chip. A
+one-off power session on the check's activity files (not kept in the repository) split it as follows:
 
 * 5.80 mW in the clock pins of the top's own flops, which the RTL clocks without a gate in idle (the RTL is
   frozen for this release);
@@ -506,12 +509,115 @@ Missed: the top's own leakage is 2.6% above 1.0's. Its LVT cells rose from 4,964
 recovery, which took the partition's leakage below 1.0's, was not tried at the top: it came late in the session,
 and each change to the top needs a new release run. This is one attempt, not three, and the figure is listed as a
 miss in the README rather than in sign-off's open items, since it is a figure of the project's own. The chip's
-leakage is lower than in 1.0.
+leakage is lower than in 1.0. The top's power recovery (Power recovery at the top, above) then met it in the
+release run of ``8ee64cb`` below.
 
 Missed as well: the idle share of standard-cell power, 10.75% against 10.48% (limit 15%). Idle power fell from
-10.56 to 10.50 mW, and full-load power from 100.75 to 97.63 mW, so the share rose. No attempt was made on it.
+10.56 to 10.50 mW, and full-load power from 100.75 to 97.63 mW, so the share rose. No attempt was made on it in
+that run; the three attempts that followed are under Idle share above.
 
 Not checked: the TT corner is not timed in the layout flow, only in sign-off. The partition's own scan shift check
 (``make check-scan-shift``) reads the placed database and the placement's chain table, not the reordered routed
 chains; the top's scan shift check, which traces the routed layouts, covers the reordered chains. The DRC deck ran
 on sampled windows (337 of the top's 1,682, 36 of the partition's 175), and the kit has no antenna rules.
+
+Release run of 8ee64cb
+----------------------
+
+Commit ``8ee64cb`` adds the top's power recovery to ``d1bb329``. It was built with ``make signoff
+SIGNOFF_FLAGS=--record`` on a fresh clone (run ``release_8ee64cb``, run record "Release run of 8ee64cb"). Both levels pass sign-off.
+The partition is the same layout as in ``release_d1bb329`` (the same cells, area, slack, IR and power in its
+sign-off report), and the top's ECO stage resized 4,876 cells, as in ``recover_a4``::
+
+    [INFO RSZ-0051] Resized 4876 instances: 461 up, 0 up match, 1660 down, 2755 VT
+    eco: power recovery at a setup margin of 12 ps, 6821 cells on output port paths kept, 0 cells added
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Level
+     - Release 1.0
+     - ``release_d1bb329``
+     - ``release_8ee64cb``
+   * - Hold buffers
+     - top
+     - 15,209 (1,268.5 um2)
+     - 3,263 (257.1 um2)
+     - 3,263 (257.0 um2)
+   * -
+     - chip
+     - 59,225 (4,743.7 um2)
+     - 13,095 (1,055.5 um2)
+     - 13,095 (1,055.4 um2)
+   * - Routed cells
+     - top
+     - 51,979
+     - 39,361
+     - 39,351
+   * -
+     - chip
+     - 420,331
+     - 373,513
+     - 373,503
+   * - Standard-cell area
+     - top
+     - 6,263.3 um2
+     - 5,213.1 um2
+     - 5,166.5 um2
+   * -
+     - chip
+     - 69,938.8 um2
+     - 66,156.8 um2
+     - 66,110.2 um2
+   * - Leakage at TT
+     - top's own cells
+     - 0.0616 mW
+     - 0.0632 mW
+     - 0.0379 mW
+   * -
+     - chip
+     - 6.638 mW
+     - 6.539 mW
+     - 6.514 mW
+   * - Top's LVT and SLVT cells
+     - top
+     - 4,964 and 3,177
+     - about 8,200 and 3,025
+     - 6,754 and 1,764
+   * - Idle over full-load standard-cell power
+     - chip
+     - 10.48%
+     - 10.75%
+     - 10.75% (10.465 of 97.379 mW), worse
+   * - Power at peak load (estimate)
+     - block
+     - 521.35 mW
+     - 515.55 mW
+     - 515.30 mW
+   * - Setup, hold (sign-off)
+     - top
+     - +24.0 ps SS, +12.4 ps FF
+     - +8.9 ps SS, +2.9 ps FF
+     - +16.3 ps SS, +4.1 ps FF
+   * - Flat timing, func
+     - chip
+     - +17.8 ps SS, +10.0 ps FF
+     - +6.6 ps SS, +7.4 ps FF
+     - +6.6 ps SS, +7.8 ps FF
+   * - SLVT share
+     - chip
+     - 6.8%
+     - 4.9%
+     - 4.6% of 373,503 cells
+
+The partition's rows of the table under Release run of d1bb329 hold unchanged. The top's leakage is now 38% under
+1.0's. The top's worst setup path moved from ``skid_data[161]`` (+8.9 ps in sign-off against +16.0 ps in the flow)
+to ``u_channel_0/req_ready`` into ``gen_port[1].u_ingress.out_strb[20]`` (+16.3 ps in sign-off, +16.7 ps in the
+flow's final report). Why sign-off read the former 7.1 ps worse than the flow in ``d1bb329`` was not traced.
+
+Still missed: the idle share, 10.75%, against 10.48% in 1.0. Idle power fell from 10.50 to 10.465 mW, and
+full-load power from 97.63 to 97.379 mW, so the share stayed where it was. The three attempts on it are under
+Idle share above; the best measured figure was 10.53% (``pclk_off_idle``), on a tree that was not taken. The
+limit is the top's ungated flop clocks and their tree, which the frozen RTL sets, and the figure is listed as a
+miss in the README.

@@ -1,3 +1,108 @@
+Release run of 8ee64cb
+======================
+
+Release 1.1 is built from commit ``8ee64cb``, which adds the top's power recovery (run record "Hold recovery for
+release 1.1", Power recovery at the top) to ``d1bb329``. We cloned it afresh into an empty folder, linked
+``build/`` to an empty cache folder, and ran ``make signoff SIGNOFF_FLAGS=--record`` with an empty environment
+apart from ``HOME`` and ``PATH`` (started 2026-12-21 11:56 UTC, finished 14:10 UTC, 134 minutes, with a trial
+build of the top and its idle check running beside it for the first 40 minutes). In the same clone we then gave
+each level ``signoff run --release``, the partition first. The run is called ``release_8ee64cb`` in the other
+records and in the integration notes.
+
+Verdicts of make signoff
+------------------------
+
+The verdict table (``build/signoff/verdicts.txt``)::
+
+    partition_layout         PASS    293 s
+    top_layout               PASS    359 s
+    signoff_ecc_channel      PASS   1658 s  SIGNOFF PASS ecc_channel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, fau...
+    signoff_ecc_merge        PASS   3285 s  SIGNOFF PASS ecc_merge: 29 passed; not applicable: frozen, antenna, rebuilt, faults, recor...
+    handoff                  PASS     92 s  handoff: failed as expected: handoff: FAIL ecc_merge/ecc_merge_TT.lib is empty
+    scan_shift_top           PASS     42 s  scan_trace_top: failed as expected: scan_chains: FAIL chain 323 is broken after 115 flops
+    flat_timing_func         PASS     73 s  flat: no negative slack at SS
+    flat_timing_func_sw_off  PASS     73 s  flat: no negative slack at SS
+    flat_timing_shift        PASS     77 s  flat: no negative slack at SS
+    flat_timing_fault        PASS     76 s
+    isolation                PASS     44 s
+    reset                    PASS     31 s
+    test_mode                PASS      1 s
+    idle_power               PASS   1963 s  idle_power: failed as expected: idle_power: FAIL: idle standard-cell power is 100.35% of f...
+    targets                  PASS      6 s
+    make signoff: PASS
+
+Sign-off of the top, by check (``ecc_merge``)::
+
+    PASS  lock, placement, size, structure, design, equiv, crossings, grid, parasitics, electrical (19 of 19),
+          slack (63 of 63), corners, macros, rtl, bench, gatesim, coverage, power, routing, lvs, ir, mutants,
+          clocks, exceptions, constrained, sdc, drc, levels, goals
+    N/A   frozen, antenna (the kit has no antenna rules), rebuilt, faults, record
+
+Report lines::
+
+    slack       setup/func/SS 0.016331 ns, u_channel_0/req_ready to gen_port[1].u_ingress.out_strb[20]$_DFFE_PP_/D
+                hold/func/FF 0.004109 ns, ch0_rsp_data[15] to u_channel_0/rsp_data[15]
+    electrical  slew/func/SS: 0 pins over; worst rebuffer806/A 0.2009 ns (at most 0.32)
+    clocks      port_skew/func/SS/clk 0.027245 ns (at most 0.05), gen_port[1].u_response.slot_id[37]$_DFFE_PP_/CLK
+                at 0.5175, mean 0.4903; 0 of 1642 port registers over
+    power       515.3 mW on the run test=workload, mode func, corner TT; leakage of the top's own cells 0.0379 mW
+    ir          drop/VDD_AO 1.6593 %, drop/VDD_SW 1.9311 %, drop/VSS 1.8469 % (at most 2)
+    drc         deck ran 258 rules on 337 of 1682 windows; 359293 markers in 16 rules that stock blocks
+                break too, not judged; 0 others
+
+Sign-off of the partition (``ecc_channel``): 28 checks pass, with the figures of ``release_d1bb329``: setup
++13.9 ps at SS, hold +7.1 ps at FF, IR 0.317% VDD and 0.296% VSS, 62.14 mW, leakage 0.810 mW, worst slew
+267.9 ps.
+
+Own checks::
+
+    scan_chains: 458 chains, 104825 flops, lengths 79 to 230
+    flat: ss setup 6.6 ps (func), 6.6 ps (func_sw_off), 27.0 ps (shift, 10 ns); ff hold 7.8 ps in every mode
+    idle: 4980.0 to 6480.0 ns, standard cells 10.465 mW (clock network 4.319 mW, other 6.146 mW)
+    load: 1462.0 to 4462.0 ns, standard cells 97.379 mW (clock network 31.926 mW, other 65.454 mW)
+    idle/full load 10.75% (limit 15%)
+    pass  static_ir_1p25/VDD_AO: 2.471% at 1.25x load (1.659% top + 0.317% partition, at most 3.0%)
+    pass  static_ir_1p25/VDD_SW: 2.810% at 1.25x load (1.931% top + 0.317% partition, at most 3.0%)
+    pass  static_ir_1p25/VSS: 2.678% at 1.25x load (1.847% top + 0.296% partition, at most 3.0%)
+    pass  slvt_share: 4.6% of 373503 cells (top 4.5%, partition 4.6%; at most 32.0%)
+    pass  channel_width: 9.936 to 9.936 um between partitions (at most 12.0 um)
+    pass  partition_utilization: 54.6% placed (target 54 +- 1%), 57.7% routed
+
+Hold cells (``scripts/hold_cells.tcl`` on the final DEFs): 1,229 (99.8 um2) in the partition and 3,263
+(257.0 um2) in the top, 13,095 in the chip. ``make report-port-offsets`` in the same clone gave the partitions'
+flops 14.6 to 20.6 ps ahead of the top's flops at FF, with the earliest data 32.1 ps after them at the channel
+inputs and 57.0 ps at the request inputs.
+
+Release bars
+------------
+
+After the recorded run, ``signoff run signoff/LEVEL.toml --release --out build/release/LEVEL`` in the same
+clone applied the release bars, under which an open item fails, and compared each figure with the record::
+
+    ecc_channel (14:13 to 14:47 UTC)
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS ecc_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    ecc_merge (14:47 to 15:38 UTC)
+    PASS  record       23 of 23 items passed
+    SIGNOFF PASS ecc_merge: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both reports carry ``"release": true`` and the same setup and hold figures as the recorded run (+13.9 and
++7.1 ps for the partition, +16.3 and +4.1 ps for the top). A CI rehearsal (``.ci/run`` on a clean clone of
+``1e02002``, which holds the flow of ``8ee64cb``, with an empty ``HOME``) ran beside the partition's bars and
+passed in 32 minutes.
+
+What was not checked
+--------------------
+
+* Antenna: the kit has no antenna rules.
+* DRC ran on 337 of the top's 1,682 windows and 36 of the partition's 175. 359,293 markers in the top and
+  16,504 in the partition, in rules that the kit's own blocks also break, were not judged.
+* The register files have typical timing views only, and their power is the Liberty's plus 2 mW each, so
+  every figure through them is an estimate.
+* The three SPEF files of each level are one extraction, since the kit's rules hold one corner.
+
+
 Release run of d1bb329
 ======================
 

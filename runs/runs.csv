@@ -77,3 +77,4 @@ pclk_off1,2026-12-21,uncommitted,ecc_merge,final (flow),2.2,,,,,,,"partition clo
 pclk_off2,2026-12-21,uncommitted,ecc_merge,cts,,,,,,,,"as pclk_off1 aiming the branch at 14 ps ahead: the same tree, the delay buffers' 9 ps steps do not resolve the aim; not taken"
 pclk_off3,2026-12-21,uncommitted,ecc_merge,final (flow),5.2,,,,,39984,,"as pclk_off1 aiming at 16 ps ahead: partitions 20 ps ahead, hold repair on the global routes 1,608 cells, 39,984 cells; not taken"
 pclk_off_idle,2026-12-21,uncommitted,both,idle power,2.2,0.0,11.1,,,,,"pclk_off1 with the top's power recovery at 12 ps, built again from scratch in its own folder and measured by make check-idle-power: idle 10.204 mW (clock network 4.066 mW) over full load 96.917 mW, 10.53% against 10.48% in release 1.0; a first try had died with the machine"
+release_8ee64cb,2026-12-21,8ee64cb,both,make signoff,16.3,0.0,4.1,0,0,39351,5166.5,"partition SIGNOFF PASS (28 checks, layout of release_d1bb329), top SIGNOFF PASS (29 checks); every own check passes and fails on its bad input; top leakage 0.0379 mW (0.0616 in 1.0), 4,876 cells resized by the power recovery; chip hold cells 13,095; flat func +6.6 ps setup, +7.8 ps hold; idle 10.75% (10.465 of 97.379 mW); 134 min on a fresh clone with a trial beside it"
