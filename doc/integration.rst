@@ -14,12 +14,15 @@ while software has them parked.
 The ports, the registers and every ordering rule are given in the interface
 specification, and the park and wake steps in the specification (section Power
 intent). These notes add what the chip must provide around the block. The
-layout figures come from the release run of commit d1bb329 (release 1.1),
-called ``release_d1bb329`` below, which built the final layouts of both levels,
+layout figures come from the release run of commit 8ee64cb (release 1.1),
+called ``release_8ee64cb`` below, which built the final layouts of both levels,
 ran sign-off on them and wrote the hand-off views. Both levels pass sign-off in
 that run, the partition on 28 checks and the top on 29. Every figure names its
-run. The release run of release 1.0, ``release_e081a94``, is named where a
-result has changed since.
+run. The first release run of 1.1, ``release_d1bb329``, differs from it only in
+the top's final ECO stage, which moves no pin, bump, supply shape or scan stage,
+and the figures of those that were read from ``release_d1bb329`` still name it.
+The release run of release 1.0, ``release_e081a94``, is named where a result
+has changed since.
 
 
 Outline
@@ -52,7 +55,7 @@ to M9. After each global placement, every top cell is moved into the strip,
 north or south, where more of its nets lie. A net whose pins lie more than
 200 um apart in y must cross over the partitions on M7, and such nets are routed
 0.16 um wide on that layer to lower their resistance (41 nets after repair in
-``release_d1bb329``). No tracks are reserved over the block for the chip's own
+``release_8ee64cb``). No tracks are reserved over the block for the chip's own
 wires.
 
 
@@ -177,7 +180,7 @@ Supplies and bumps
 
 Both supplies run at the same voltage, 0.70 V nominal. The timing views are
 characterized at SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C (partition
-views read by ``release_d1bb329``). The block has no switch cell and no level
+views read by ``release_8ee64cb``). The block has no switch cell and no level
 shifter, so VDD_SW must be at the level of VDD_AO whenever it is on, and it must
 never be on while VDD_AO is off.
 
@@ -302,8 +305,8 @@ VDD_AO.
    :header-rows: 1
 
    * - Net
-     - Top, bumps to partition pins (``release_d1bb329``)
-     - Inside a partition (``release_d1bb329``)
+     - Top, bumps to partition pins (``release_8ee64cb``)
+     - Inside a partition (``release_8ee64cb``)
      - Both at 1.25 x peak load
    * - VDD_AO
      - 1.66% (11.6 mV)
@@ -320,7 +323,7 @@ VDD_AO.
 
 The requirement is at most 3% at 1.25 times peak load, from the bumps down.
 The last column is 1.25 times the sum of the other two, from the target check
-(``make check-targets``) of ``release_d1bb329``. Any drop in the package and the
+(``make check-targets``) of ``release_8ee64cb``. Any drop in the package and the
 board comes on top of these figures.
 
 .. list-table:: Power at TT (estimates, see Limits of the figures)
@@ -330,23 +333,23 @@ board comes on top of these figures.
      - Power
      - Source
    * - Peak load, whole block
-     - 515.6 mW
-     - ``release_d1bb329``, workload run of the top bench
+     - 515.3 mW
+     - ``release_8ee64cb``, workload run of the top bench
    * - One partition at peak load
      - 62.1 mW, of which 45.2 mW in its register files
-     - ``release_d1bb329``
+     - ``release_8ee64cb``
    * - VDD_SW at peak load
      - 248.5 mW
-     - four partitions of ``release_d1bb329``
+     - four partitions of ``release_8ee64cb``
    * - VDD_AO at peak load
-     - 267.0 mW
-     - ``release_d1bb329`` less the VDD_SW share
+     - 266.7 mW
+     - ``release_8ee64cb`` less the VDD_SW share
    * - Idle with both clocks running, standard cells only
-     - 10.50 mW (10.75% of their 97.63 mW at full load)
-     - ``make check-idle-power`` on the layouts of ``release_d1bb329``
+     - 10.47 mW (10.75% of their 97.38 mW at full load)
+     - ``make check-idle-power`` on the layouts of ``release_8ee64cb``
 
 The top's sign-off counts each partition with the 62.14 mW of the partition's
-own sign-off, so the whole block is the top's 18.5 mW plus eight times that.
+own sign-off, so the whole block is the top's 18.2 mW plus eight times that.
 Power with channels 4 to 7 parked has not been measured.
 
 
@@ -365,12 +368,12 @@ partitions' ``clk`` pins hang on a branch of their own, an H-tree of
 ``BUFx16f_ASAP7_75t_L`` from the clock port with each partition's branch clock
 gate above its pin, so that the partitions' own trees (298.3 ps at SS and
 138.0 ps at FF in their views) bring their flops just ahead of the top's. At
-the clock tree stage of ``release_d1bb329`` the pins arrived at 242.4 to
+the clock tree stage of ``release_8ee64cb`` the pins arrived at 242.4 to
 249.9 ps at SS and 131.0 to 139.7 ps at FF, against the top's mean of 533.3 ps
 and 284.9 ps at that stage. The partitions' flops were then 7.5 to 14.9 ps
 behind the top's mean at SS and 7.2 to 15.9 ps ahead of it at FF, where hold is
 checked (partition clock report of the clock tree stage). On the extracted
-route they lead by 14.7 to 20.7 ps at FF (``make report-port-offsets``). The
+route they lead by 14.6 to 20.6 ps at FF (``make report-port-offsets``). The
 routed layout moves the top's mean, and the figures below are those of
 sign-off.
 
@@ -378,13 +381,13 @@ The tree balances the port registers on placement estimates, and the extracted
 route can clock some of them earlier. The final ECO stage therefore measures
 them again on the extracted route, puts delay buffers ahead of the clock pin of
 every port register clocked more than 30 ps before the mean until it is inside
-that window, and repairs hold behind them. In ``release_d1bb329`` it found nine
+that window, and repairs hold behind them. In ``release_8ee64cb`` it found nine
 registers, 35.0 to 51.4 ps early: the isolation flop ``iso_en[1]`` and the NoC
 response registers ``gen_port[1].u_response.slot_id[44]`` to ``[47]`` and
 ``[52]`` to ``[55]``. They took one buffer each, and none was early after the
 round (log of the ECO stage).
 
-.. list-table:: Clock insertion delay (sign-off ``release_d1bb329``)
+.. list-table:: Clock insertion delay (sign-off ``release_8ee64cb``)
    :header-rows: 1
 
    * - Clock
@@ -395,10 +398,10 @@ round (log of the ECO stage).
      - Port registers' spread from the mean, SS / TT / FF
    * - ``clk``
      - north, x 287.052 um, M5
-     - 490.2 ps
-     - 366.0 ps
+     - 490.3 ps
+     - 366.1 ps
      - 296.4 ps
-     - 27.3 / 27.3 / 30.8 ps over 1,642 registers
+     - 27.2 / 27.3 / 30.8 ps over 1,642 registers
    * - ``reg_clk``
      - west, y 268.332 um, M4
      - 377.8 ps
@@ -410,10 +413,10 @@ The SoC must balance each clock at its pin. In the SoC's tree the pin is one
 sink with the insertion delay above, so the edge reaches the block's registers
 at the same time as it reaches the SoC's registers that drive and capture the
 block's ports. For example, at SS the SoC delivers the ``clk`` edge to the pin
-490.2 ps before it reaches those registers. Sign-off allows the port registers
+490.3 ps before it reaches those registers. Sign-off allows the port registers
 50 ps from the mean, and the worst clock-pin slew in the top is 29.2 ps at TT
-(``release_d1bb329``). The port register furthest from the mean at SS is
-``gen_port[1].u_response.slot_id[37]``, 27.3 ps late.
+(``release_8ee64cb``). The port register furthest from the mean at SS is
+``gen_port[1].u_response.slot_id[37]``, 27.2 ps late.
 
 
 Port budgets
@@ -429,21 +432,30 @@ difference between the two arrivals comes out of one side's budget. Sign-off
 times each corner in a session of its own, so each corner picks its own
 reference register, although the same one may win at more than one corner.
 
-.. list-table:: Reference registers and their clock arrival (``release_d1bb329``)
+.. list-table:: Reference registers (constraints as sign-off read them in ``release_8ee64cb``)
    :header-rows: 1
 
    * - Corner
      - ``clk``
      - ``reg_clk``
    * - SS
-     - ``gen_port[1].u_ingress.skid_data[49]``, 490.2 ps
-     - ``u_reg_port.reg_rdata[3]``, 378.5 ps
+     - ``gen_port[0].u_ingress.skid_data[115]``
+     - ``u_reg_port.reg_rdata[3]``
    * - TT
-     - ``gen_channel[4].u_transport.addr[10]``, 366.0 ps
-     - ``u_reg_port.reg_rdata[5]``, 284.6 ps
+     - ``gen_port[0].u_ingress.skid_data[225]``
+     - ``u_reg_port.reg_rdata[5]``
    * - FF
-     - ``gen_channel[7].u_transport.strb[7]``, 296.4 ps
-     - ``u_reg_port.reg_rdata[9]``, 232.0 ps
+     - ``gen_channel[1].u_transport.data[97]``
+     - ``u_reg_port.reg_rdata[9]``
+
+Each is the register whose clock arrives nearest the mean arrival of its clock
+in the table under Clocks; the arrivals of these registers themselves were not
+read out in this run. In ``release_d1bb329`` the ``clk`` references were
+``gen_port[1].u_ingress.skid_data[49]``, ``gen_channel[4].u_transport.addr[10]``
+and ``gen_channel[7].u_transport.strb[7]``, and the ``reg_clk`` ones the same
+as above, with the ``reg_clk`` registers at 378.5, 284.6 and 232.0 ps. The
+reference moves with any change of the layout, and the SoC should balance to
+the mean arrival rather than to one register.
 
 .. list-table:: Port budgets in the functional modes
    :header-rows: 1
@@ -495,13 +507,13 @@ the edge, and the SoC has 500 ps from the pin to its register. Every minimum
 delay is 0 ps, so the SoC must not change an input before the edge reaches the
 reference register, and the block holds every output until 8 ps after it.
 Outputs are characterized with a 10 fF load and inputs with a
-``BUFx4_ASAP7_75t_R`` driver. In ``release_d1bb329`` the worst output has a
-setup slack of +53.4 ps at SS (``u_power_sequencer.idle_request`` to
-``pwr_sw_idle``) and a hold slack of +62.0 ps at FF (``noc0_rsp_id[5]``).
-Over the whole top the worst setup slack is +8.9 ps at SS, from
+``BUFx4_ASAP7_75t_R`` driver. In ``release_8ee64cb`` the worst output has a
+setup slack of +53.3 ps at SS (``u_power_sequencer.idle_request`` to
+``pwr_sw_idle``) and a hold slack of +61.1 ps at FF (``noc0_rsp_id[5]``).
+Over the whole top the worst setup slack is +16.3 ps at SS, from
 ``u_channel_0/req_ready`` into the NoC ingress register
-``gen_port[0].u_ingress.skid_data[161]``. The worst hold slack is +2.9 ps at FF,
-from ``noc1_id[4]`` into ``gen_port[1].u_response.slot_id[52]``.
+``gen_port[1].u_ingress.out_strb[20]``. The worst hold slack is +4.1 ps at FF,
+from ``ch0_rsp_data[15]`` into ``u_channel_0/rsp_data[15]``.
 
 The three asynchronous inputs each feed two-flop synchronizers, and ``rst_n``
 also sets the isolation state. Inside the block each is bounded to 1.0 ns from
@@ -521,14 +533,14 @@ paths from the isolation flops through the clamps failed by up to 32.1 ps at SS
 on 218 endpoints (run record "Own four-state and scan shift checks", section
 Flat timing of the routed top). A flat session must therefore take the
 reference over the top's own registers, or name one of the reference registers
-above. The flat timing check of ``release_d1bb329`` takes it over the top's
+above. The flat timing check of ``release_8ee64cb`` takes it over the top's
 registers in one session a corner, as sign-off does, and passes with a setup
-slack of +6.6 ps at SS and a hold slack of +7.4 ps at FF in the functional mode
-and with channels 4 to 7 off. At FF the top's own paths have +7.4 ps, the paths
+slack of +6.6 ps at SS and a hold slack of +7.8 ps at FF in the functional mode
+and with channels 4 to 7 off. At FF the top's own paths have +7.8 ps, the paths
 inside the partitions +8.3 ps and those through the partitions' pins +9.7 ps.
 The flat check's worst setup path is an output, from the sequencer's
 ``idle_request`` to ``pwr_sw_idle``, at +6.6 ps, where sign-off's list of
-output paths reads +53.4 ps. The flat check times the top on the flow's own
+output paths reads +53.3 ps. The flat check times the top on the flow's own
 extraction, which gave about 8% more wire capacitance than sign-off's on
 release 1.0 (run record "Hold recovery for release 1.1"), and that explains
 part of the difference. The rest is not traced, as in release 1.0, and the SoC
@@ -544,7 +556,7 @@ through a two-flop synchronizer, the core carries out the access, and its
 acknowledge returns through another synchronizer. Address, write data, read data
 and error are held stable by the handshake and cross as plain registers that are
 loaded on the synchronized level. Each of these paths is bounded to 1.0 ns
-without a hold check, and sign-off lists all 91 crossings (``release_d1bb329``).
+without a hold check, and sign-off lists all 91 crossings (``release_8ee64cb``).
 
 A third synchronizer brings the core's reset state into ``reg_clk``. It is fed
 by the raw ``rst_n`` together with the core's synchronized reset, so an access
@@ -734,7 +746,7 @@ test enable is on ``scan_en``. Each chain stays within one partition instance or
 the top, on one supply and one clock, with at most 250 flops. The eight
 isolation flops of the sequencer (``iso_en`` and ``parked``) are not scanned.
 
-.. list-table:: Scan chains (scan chain tables of ``release_d1bb329``)
+.. list-table:: Scan chains (scan chain tables of ``release_8ee64cb``)
    :header-rows: 1
 
    * - Scan ports
@@ -782,7 +794,7 @@ rows from the south, and the chain numbers rise towards the north.
 ``scan_in``, stage k holds the bit applied at ``scan_in`` when k is odd and its
 complement when k is even. A chain of odd length returns its pattern inverted
 at ``scan_out``, and a chain of even length returns it as applied. The scan
-chain tables of ``release_d1bb329``, traced in its routed databases, give an
+chain tables of ``release_8ee64cb``, traced in its routed databases, give an
 even number of added inverters ahead of every chain and between every two
 neighbouring stages, so all 104,825 stages follow that rule. Of these stages, 33
 are ``SDFHx2`` (four in each partition and one in the top), which also has only
@@ -803,11 +815,12 @@ chain takes 230 shifts. Capture runs with ``scan_en`` low at the same rate and
 is covered by the functional timing. Paths between ``clk`` and ``reg_clk`` have
 no hold check in any mode, so a capture must not depend on them when both clocks
 pulse. Before functional use, lower ``test_mode`` with ``scan_en`` low and apply
-both resets. In ``release_d1bb329`` the shift mode has +407.4 ps of setup slack
-at SS and +2.9 ps of hold slack at FF.
+both resets. In ``release_8ee64cb`` the shift mode has +286.9 ps of setup slack
+at SS, from ``pwr_sw_good`` into its synchronizer, and +4.1 ps of hold slack at
+FF (sign-off).
 
 Shift through all 458 chains was simulated on the routed netlists of
-``release_d1bb329``, with the chains taken from its hand-off table, and it
+``release_8ee64cb``, with the chains taken from its hand-off table, and it
 passed (longest chain 230 flops, 96 pattern bits each). The simulator takes the
 LVT and SLVT cells as their RVT models. Capture in test mode was checked on the
 RTL only.
@@ -819,23 +832,23 @@ Limits of the figures
 The register files have a typical Liberty view only. Their timing is taken from
 it with a 10% derate at every corner, and their power is their Liberty power
 plus 2 mW each. Every figure that includes them is therefore an estimate: the
-partition's 62.1 mW (45.2 mW of it in the register files), the block's 515.6 mW
+partition's 62.1 mW (45.2 mW of it in the register files), the block's 515.3 mW
 and its split by supply, the IR drops, which take that power as their load, and
 the timing of every path that starts or ends at a register file. Power comes
 from activity simulated without delays, so glitch power is left out. IR is
 static, with ideal supplies at the bumps.
 
-Both levels pass sign-off in ``release_d1bb329``, the partition on 28 checks
+Both levels pass sign-off in ``release_8ee64cb``, the partition on 28 checks
 and the top on 29, so no item of sign-off is open. The top's worst slew is
-202.2 ps at SS, at ``rebuffer806/A``, against the limit of 320 ps. The top's
-hold slack is +2.9 ps at FF, on the NoC inputs, which sign-off reads about
-9 ps worse than the layout flow does.
+200.9 ps at SS, at ``rebuffer806/A``, against the limit of 320 ps. The top's
+hold slack is +4.1 ps at FF, on ``ch0_rsp_data[15]`` into ``u_channel_0``,
+against +11.1 ps at FF in the layout flow's final report.
 
 The top's mutants pass with 27 of 30 caught (18 of 20 in the control draw),
 the flat timing check passes in all three modes (see Port budgets), and the
 partition's layout places at 54.6% against its 54% target and routes at 57.7%.
 DRC ran on 337 of the top's 1,682 windows and on 36 of the partition's 175, and
-359,279 markers in the top and 16,504 in the partition, in rules that stock
+359,293 markers in the top and 16,504 in the partition, in rules that stock
 blocks of the kit also break, were not judged. The kit has no antenna rules, so
 antenna was not checked.
 

@@ -1171,8 +1171,8 @@ recovery the eight came out 9.6 to 10.9 ps ahead at the tree stage (run
 ``branch_c2``). With the final partition the branch alone put them 4.2 to 9.0 ps
 ahead, one delay buffer would have overshot the window, and after two gates
 had moved the tree stage's partition clock report gave 7.2 to 15.9 ps ahead,
-seven inside the window and ``u_channel_2`` 0.9 ps beyond its far side
-(release run of 1.1). This is the construction that the budgets rest on, and the
+six inside the window, and ``u_channel_1`` and ``u_channel_2`` 0.2 and 0.9 ps
+beyond its far side (release run of 1.1). This is the construction that the budgets rest on, and the
 flat hold check of the routed chip still proves them.
 
 Scan chain order

@@ -6,14 +6,19 @@ Release 1.1
 ===========
 
 Release 1.1 of ``ecc_merge`` recovers the area and power that release 1.0
-spent on hold padding. It is commit d1bb329. The RTL (commit bbf75c9), the
+spent on hold padding. It is commit 8ee64cb. The RTL (commit bbf75c9), the
 testbenches, the outline, the pin sides, the channel widths and the die areas
 are those of 1.0, and so are the port budgets, the uncertainties and the
 derates. We built it with ``make signoff`` on a fresh clone of that commit and
 then gave both levels the sign-off command's release bars in the same clone.
-The run is called ``release_d1bb329``, its record is in the run records (Hold
-recovery for release 1.1, Release run of d1bb329), and every figure below
-comes from it.
+The run is called ``release_8ee64cb``, its record is in the run records (Hold
+recovery for release 1.1, Release run of 8ee64cb), and every figure below
+comes from it unless it names another run.
+
+A first release run, of commit d1bb329 (``release_d1bb329``), passed
+sign-off at both levels but left the top's own leakage and the idle share of
+standard-cell power worse than in 1.0. Commit 8ee64cb adds the top's power
+recovery and nothing else to the design; the partition is the same layout.
 
 What changed in 1.1
 -------------------
@@ -28,8 +33,9 @@ What changed in 1.1
   mean clock arrival at FF, as sign-off's session at FF does.
 * The partition's scan chains are ordered down its clock tree once the tree
   stands, so that neighbours share a leaf.
-* The partition's ECO stage gives the setup slack beyond its margin back to
-  leakage and area.
+* The ECO stage of both levels gives the setup slack beyond a recovery margin
+  back to leakage and area: 10 ps at the partition, and 12 ps at the top,
+  where the paths to the output ports are kept as they are.
 * The top's partitions hang on a clock branch of their own, an H-tree from the
   clock port, so that their flops lead the top's by construction.
 * At the top, hold repair leaves the wires from the isolation clamps to the
@@ -56,37 +62,37 @@ Results of 1.1
      - all pass, each fails on its bad input
    * - Hold buffers, chip
      - 59,225 (4,744 um2)
-     - 13,095 (1,056 um2)
+     - 13,095 (1,055 um2)
    * - Hold buffers, partition and top
      - 5,502 and 15,209
      - 1,229 and 3,263
    * - Routed cells, partition and top
      - 46,044 and 51,979
-     - 41,769 and 39,361
+     - 41,769 and 39,351
    * - Standard-cell area, partition and top
      - 7,959 and 6,263 um2
-     - 7,618 and 5,213 um2
+     - 7,618 and 5,167 um2
    * - Partition utilization, placed and routed
      - 54.6% and 60.2%
      - 54.6% and 57.7%
    * - Leakage at TT, partition and top's own cells
      - 0.822 and 0.0616 mW
-     - 0.810 and 0.0632 mW
+     - 0.810 and 0.0379 mW
    * - Power at peak load (estimate), partition and block
      - 62.7 and 521.4 mW
-     - 62.1 and 515.6 mW
+     - 62.1 and 515.3 mW
    * - Idle standard-cell power
      - 10.48% of full load
-     - 10.75% of full load (10.50 of 97.63 mW)
+     - 10.75% of full load (10.47 of 97.38 mW)
    * - Setup and hold, partition
      - +25.1 ps at SS, +2.0 ps at FF
      - +13.9 ps at SS, +7.1 ps at FF
    * - Setup and hold, top (partitions by their views)
      - +24.0 ps at SS, +12.4 ps at FF
-     - +8.9 ps at SS, +2.9 ps at FF
+     - +16.3 ps at SS, +4.1 ps at FF
    * - Flat timing, func
      - +17.8 ps setup at SS, +10.0 ps hold at FF
-     - +6.6 ps setup at SS, +7.4 ps hold at FF
+     - +6.6 ps setup at SS, +7.8 ps hold at FF
    * - Static IR at peak load, partition
      - 0.251% VDD, 0.263% VSS
      - 0.317% VDD, 0.296% VSS
@@ -95,33 +101,37 @@ Results of 1.1
      - 1.66% VDD_AO, 1.93% VDD_SW, 1.85% VSS
    * - Worst slew, top
      - 261.4 ps
-     - 202.2 ps
+     - 200.9 ps
 
 Known limitations of 1.1
 ------------------------
 
-* The top's own leakage is 0.0632 mW against 0.0616 mW in 1.0, 2.6% more,
-  and so misses the aim that no figure gets worse. Setup repair after the
-  first detailed route sped up 965 of the top's hold cells into
-  ``BUFx2_ASAP7_75t_L``, and the top holds more LVT cells than 1.0. The
-  partition's power recovery was not tried at the top in this release. The
-  chip's leakage (eight partitions and the top) is 6.54 mW against 6.64 mW.
 * The idle share of standard-cell power is 10.75% against 10.48% in 1.0, so it
-  too misses the aim that no figure gets worse, though it stays under its 15%
-  limit. Idle power fell from 10.56 to 10.50 mW, but full-load power fell
-  further, from 100.75 to 97.63 mW, with the hold cells that no longer toggle.
-* The top's hold slack at FF is +2.9 ps in sign-off, with 11 ps of margin in
-  the flow. Sign-off reads the NoC inputs about 9 ps worse than the flow, more
-  than the 8.5 ps measured on release 1.0.
-* At the tree stage the partition clock branch put seven partitions inside
-  their window of 5 to 15 ps ahead of the top's flops at FF and
-  ``u_channel_2`` 0.9 ps beyond it. On the routed top they lead by 14.7 to
-  20.7 ps. The earliest data still reaches the partitions' inputs well after
-  their budgets (29.6 ps after their flops against 5 ps for the channel
+  misses the aim that no figure gets worse, though it stays under its 15%
+  limit. Idle power fell from 10.56 to 10.47 mW, but full-load power fell
+  further, from 100.75 to 97.38 mW, with the hold cells that no longer toggle.
+  Most of the idle power is the clock of the top's own flops, which the frozen
+  RTL does not gate in idle, and the top's clock tree. Three attempts are
+  recorded (Hold recovery for release 1.1, Idle share): the top's power
+  recovery, taken; the partition's recovery at a smaller margin, not taken;
+  and a top tree built without the partitions' clock pins, whose measured
+  10.53% was the best figure but which took the partitions out of their clock
+  window, not taken. Gating the top's flops in idle needs an RTL change.
+* The top's hold slack at FF is +4.1 ps in sign-off, with 11 ps of margin in
+  the flow, on ``ch0_rsp_data[15]`` into ``u_channel_0``. Sign-off reads the
+  top's inputs up to about 9 ps worse than the flow.
+* At the tree stage the partition clock branch put six partitions inside
+  their window of 5 to 15 ps ahead of the top's flops at FF, and
+  ``u_channel_1`` and ``u_channel_2`` 0.2 and 0.9 ps beyond it. On the routed top they lead by 14.6 to
+  20.6 ps. The earliest data still reaches the partitions' inputs well after
+  their budgets (32.1 ps after their flops against 5 ps for the channel
   inputs), and the flat hold check is the proof.
-* The setup slack of both levels is smaller than in 1.0 (+13.9 and +8.9 ps),
-  because the partition gives its slack beyond the 10 ps margin back to
+* The setup slack of both levels is smaller than in 1.0 (+13.9 and +16.3 ps),
+  because both levels give their slack beyond the recovery margin back to
   leakage and the top pays for the partition clock branch.
+* The top's power recovery leaves the 965 hold cells that setup repair sped
+  up to ``BUFx2_ASAP7_75t_L`` as they are; most of them pad paths to the
+  output ports, whose cones the recovery keeps.
 * The limitations of 1.0 below still hold, except the clock window, which the
   branch replaces.
 
