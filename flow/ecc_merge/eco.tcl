@@ -73,6 +73,16 @@ proc early_port_registers {limit_ps} {
   return $early
 }
 set port_delay_count 0
+proc register_output_slack {name} {
+  set slack 1e9
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+    set pin_slack [get_property $pin slack_max]
+    if {$pin_slack ne "" && $pin_slack < $slack} {
+      set slack $pin_slack
+    }
+  }
+  return $slack
+}
 proc delay_port_register {name offset buffer_master max_buffers} {
   set block [ord::get_db_block]
   set inst [$block findInst $name]
@@ -94,6 +104,16 @@ proc delay_port_register {name offset buffer_master max_buffers} {
     incr ::port_delay_count
     set delay [expr {[get_property [get_pins port_delay_$index/Y] arrival_max_rise] \
       - [get_property [get_pins port_delay_$index/A] arrival_max_rise]}]
+    # A buffer that would leave the register's output paths under the setup margin is taken back, unless the
+    # register stands beyond port_register_limit without it.
+    if {[register_output_slack $name] < $::setup_margin && $early <= $::port_register_limit} {
+      $clock_pin disconnect
+      $clock_pin connect $net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $delayed
+      puts [format "eco: %s %.1f ps early, a delay buffer taken back for its output paths' setup" $name $early]
+      break
+    }
     set early [expr {$early - $delay}]
     if {$early <= $::port_register_window} {
       incr added
@@ -112,6 +132,46 @@ proc delay_early_port_registers {early} {
   return $added
 }
 
+# Clock leaf buffers
+# The tree is built from BUFx12 alone, and its last level drives clusters of up to 24 register clock pins, about
+# 17 fF with their wires. The top's own registers are clocked in idle, and the idle check of release 1.1 put
+# 1.2 mW of the tree's 4.2 mW in the internal power of those leaf buffers (run record "Hold recovery for release
+# 1.1", section Idle share). A smaller buffer drives such a load with a slower edge but hardly later: in a trial
+# tree built with them (run tree4), a leaf at 15 fF took 62 ps at SS against 59 ps for BUFx12 at 17 fF, and the
+# smaller input pin speeds up the level above. So every tree buffer that drives no other buffer of the tree,
+# those of the partitions' clock pins included, so that the partitions' clock window moves with the top's flops,
+# takes the leaf buffer of the settings on the routed top, in place.
+proc size_clock_leaves {tree_masters leaf_master} {
+  set block [ord::get_db_block]
+  set sized 0
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $tree_masters [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set leaf 1
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} {
+        continue
+      }
+      set load_master [[[$load getInst] getMaster] getName]
+      if {[string match BUF* $load_master] || [string match INV* $load_master] || [string match HB* $load_master]} {
+        set leaf 0
+        break
+      }
+    }
+    if {$leaf} {
+      replace_cell [get_cells [$inst getName]] $leaf_master
+      incr sized
+    }
+  }
+  return $sized
+}
+
 # Repair on the final route
 # The repair after the first detailed route cannot see what the second route changes, which left three pins over
 # the slew limit at sign-off. Each round repairs on the extracted wires of the last route and routes the
@@ -127,6 +187,11 @@ while {($violations > 0 || [llength $early] > 0 || $round == 0) && $round < 2} {
   incr round
   global_route -start_incremental
   if {$round == 1} {
+    puts "eco: [size_clock_leaves $clock_buffers $clock_leaf_buffer] clock leaf buffers sized to $clock_leaf_buffer"
+    # The port budgets count from a register's clock arrival, which the new leaves move: they are read again, so
+    # that the repairs below see the budgets that the final stage and sign-off see.
+    read_constraints $::env(SDC)
+    set_propagated_clock [all_clocks]
     # Power recovery
     # Setup repair after the first route sped up 965 of the hold cells that global route had put in to LVT, and
     # left 3,025 SLVT cells, most of the top's leakage (release 1.1). The setup slack beyond the recovery margin

@@ -52,6 +52,9 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L}
 set clock_cluster_size 24
+# The ECO puts this buffer in place of every tree buffer that drives registers, clock gates or partition clock
+# pins only (eco.tcl, Clock leaf buffers).
+set clock_leaf_buffer BUFx4_ASAP7_75t_L
 # The partitions' flops lead the top's by 5 to 15 ps at the fast corner, by moving their clock gates to root-tree
 # nets driven within 60 um or by delay buffers ahead of them.
 set partition_clock_window {-15 -5}
@@ -75,6 +78,11 @@ set port_register_reach 40
 # iso_en[1] had been delayed to the mean (run int4).
 set port_delay_buffer BUFx2_ASAP7_75t_R
 set port_delay_max_buffers 5
+# A delay buffer that would leave the register's output paths under the setup margin goes in only for a register
+# that stands more than this far from the mean without it, 10 ps inside the 50 ps that sign-off allows. The
+# leaf buffers of the ECO moved the mean 4 ps later, and a second buffer ahead of iso_en[1], then 31.2 ps early,
+# left scan_out[279] 5.3 ps of setup (run tree6).
+set port_register_limit 40
 
 # Timing repair
 # Slew and load keep a fifth of their limits in hand: the sign-off extraction and the typical corner, which the
