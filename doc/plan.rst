@@ -1214,6 +1214,30 @@ about 45 ps tighter than the flow; recovery on them failed flat timing by
 30.7 ps (run ``recover_a2``). Recovery at 12 ps resized 4,876 cells and took
 the top's SLVT cells from 3,025 to 1,764 (run ``recover_a4``).
 
+Clock leaf buffers
+==================
+
+The top's own flops are clocked whether the block is busy or idle, so the
+top's clock tree sets most of its idle power. The tree is built from
+``BUFx12`` alone, for a short insertion delay, and its last level drives
+clusters of up to 24 register clock pins, about 17 fF with their wires.
+There a ``BUFx12`` spends about three times the internal energy of a
+``BUFx4`` for an edge that only has to stay well inside the clock slew
+limit. The routed top's ECO therefore puts ``BUFx4`` in place of every tree
+buffer that drives registers, clock gates or partition clock pins only, and
+reads the port budgets again before it repairs anything. Sized in place,
+the leaves leave the placement, tree and route of the rest as they were, and
+move the top's flops and the partitions' clock pins together by a few ps,
+so the partition clock window holds. Built into the tree instead, the
+smaller buffers changed every repair after it and failed sign-off setup on
+long input wires (run record "Hold recovery for release 1.1", section Clock
+leaf buffers).
+
+A port register that the final route clocks more than 30 ps early gets
+delay buffers ahead of its clock pin in the ECO, but not where a buffer would
+leave the register's output paths under the setup margin while the register
+stands within 40 ps of the mean without it, 10 ps inside sign-off's 50 ps.
+
 Targets
 =======
 

@@ -621,3 +621,91 @@ full-load power from 97.63 to 97.379 mW, so the share stayed where it was. The t
 Idle share above; the best measured figure was 10.53% (``pclk_off_idle``), on a tree that was not taken. The
 limit is the top's ungated flop clocks and their tree, which the frozen RTL sets, and the figure is listed as a
 miss in the README.
+
+Clock leaf buffers
+------------------
+
+A fourth attempt on the idle share, after the release run of ``8ee64cb``. The idle window's activity files of
+that run (``release_8ee64cb``) were read into a one-off power session of its routed netlists (not kept in the
+repository), with the top's clock-tree cells sorted by what they drive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree cells of the top
+     - Count
+     - Idle power
+     - Of it internal
+   * - ``BUFx12`` driving register clusters (most of 24 pins)
+     - 198
+     - 2.871 mW
+     - 1.200 mW
+   * - ``BUFx12`` behind clock gates (4 to 6 pins, gated in idle)
+     - 207
+     - 0.077 mW
+     - 0.056 mW
+   * - ``BUFx12`` driving other tree buffers
+     - 104
+     - 1.087 mW
+     - 0.454 mW
+   * - ``BUFx16f`` of the partition branch, delay buffers, clock gates
+     - 232
+     - 0.228 mW
+     - 0.142 mW
+
+The clock pins of the top's 4,777 ungated flops took 5.79 mW (1.2 uW each, ``SDFHx1`` RVT, the smallest scan
+flop; the kit's other flops have the same clock-pin capacitance within 7%). So the leaf buffers' internal power
+was the largest part that the layout sets: a ``BUFx12`` toggles about 2.9 fJ of internal energy a cycle at TT
+against 1.0 fJ for ``BUFx4`` (the kit's TT Liberty, smallest slew and load), for a load of about 17 fF. The measure
+for each trial below is the power, at TT and the clock's own activity, of the top's tree cells that no clock gate
+follows; it reads 4.107 mW on ``release_8ee64cb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Ungated tree
+     - Result
+   * - ``tree1``
+     - tree built from ``BUFx4``, ``BUFx6f``, ``BUFx8`` and ``BUFx12``
+     - 3.583 mW
+     - the top's flops came 27 ps later against the partitions at SS than at FF, where the window is set: flow setup
+       +1.1 ps at SS; not taken
+   * - ``tree2``, ``tree3``
+     - ``BUFx12`` tree with ``BUFx6f`` or ``BUFx8`` leaves
+     - 3.558 mW (``tree2``)
+     - partition branch 50 and 64 ps wide (channels 4 to 7 behind 0 to 3), flow hold -5.5 and -3.8 ps; not taken
+   * - ``tree4``
+     - ``BUFx12`` tree with ``BUFx4`` leaves
+     - 3.121 mW
+     - idle check 9.78% (9.409 of 96.157 mW); but the tree changed every repair after it, and sign-off failed setup by
+       12.6 ps (``pwr_sw_good`` into ``iso_en[3]``) and 13.9 ps (``scan_in[443]`` on long wires); not taken
+   * - ``tree5``
+     - release tree and route, with the 431 leaf buffers sized to ``BUFx4`` in the routed top's ECO
+     - 3.177 mW
+     - the ECO kept the budgets of the old tree; the final stage read setup +5.3 ps, hold +4.6 ps at FF
+   * - ``tree6``
+     - as ``tree5``, the budgets read again after the sizing
+     - 3.177 mW
+     - a second delay buffer ahead of ``iso_en[1]`` (31.2 ps early against the 30 ps window) left ``scan_out[279]``
+       +5.3 ps of setup
+   * - ``tree7``
+     - as ``tree6``, that buffer taken back (see below)
+     - 3.177 mW
+     - sign-off slack and electrical pass, +11.9 ps setup at SS and +5.5 ps hold at FF; taken as ``6a0cedf``
+
+``tree7`` keeps the release's placement, tree and route up to the ECO (the routed databases of ``tree5`` to
+``tree7`` and ``release_8ee64cb`` gave the same stage reports). The sizing is the ECO's first step::
+
+    eco: 431 clock leaf buffers sized to BUFx4_ASAP7_75t_L
+
+It takes every buffer of the tree that drives no other buffer, those of the eight partition clock pins among them,
+so that the partitions move with the top's flops. A leaf of 24 pins takes about 3 to 5 ps longer at SS, with an edge
+of 55 to 61 ps against 29. The ECO's delay buffers ahead of port registers now stop where a buffer would leave the
+register's output paths under the setup margin while the register stands within 40 ps of the mean without it, 10 ps
+inside sign-off's 50 ps: ``iso_en[1]`` stays 31.2 ps early at SS in the flow.
+
+The idle check on the layouts of ``tree7`` (``tree7_idle``) read 9.485 mW of idle standard-cell power, 3.361 mW of
+it the clock network, over 96.348 mW at full load: 9.84%, against 10.48% in release 1.0 and 10.75% in
+``release_8ee64cb``. Idle power fell by 0.98 mW, close to the 0.93 mW by which the measure above fell.

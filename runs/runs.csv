@@ -78,3 +78,11 @@ pclk_off2,2026-12-21,uncommitted,ecc_merge,cts,,,,,,,,"as pclk_off1 aiming the b
 pclk_off3,2026-12-21,uncommitted,ecc_merge,final (flow),5.2,,,,,39984,,"as pclk_off1 aiming at 16 ps ahead: partitions 20 ps ahead, hold repair on the global routes 1,608 cells, 39,984 cells; not taken"
 pclk_off_idle,2026-12-21,uncommitted,both,idle power,2.2,0.0,11.1,,,,,"pclk_off1 with the top's power recovery at 12 ps, built again from scratch in its own folder and measured by make check-idle-power: idle 10.204 mW (clock network 4.066 mW) over full load 96.917 mW, 10.53% against 10.48% in release 1.0; a first try had died with the machine"
 release_8ee64cb,2026-12-21,8ee64cb,both,make signoff,16.3,0.0,4.1,0,0,39351,5166.5,"partition SIGNOFF PASS (28 checks, layout of release_d1bb329), top SIGNOFF PASS (29 checks); every own check passes and fails on its bad input; top leakage 0.0379 mW (0.0616 in 1.0), 4,876 cells resized by the power recovery; chip hold cells 13,095; flat func +6.6 ps setup, +7.8 ps hold; idle 10.75% (10.465 of 97.379 mW); 134 min on a fresh clone with a trial beside it"
+tree1,2026-12-21,uncommitted,ecc_merge,final (flow),1.1,0.0,11.2,,,38865,5154.9,"top tree built from BUFx4, BUFx6f, BUFx8 and BUFx12: ungated tree power at TT 4.107 -> 3.583 mW; the top's flops 27 ps later against the partitions at SS than at FF (budget reference at 547.9 ps against 520.7 ps at SS); not taken"
+tree2,2026-12-21,uncommitted,ecc_merge,final (flow),7.2,0.0,-5.5,,,41386,5335.9,"BUFx12 tree with BUFx6f sink-cluster buffers: partitions -36.0 to +14.7 ps from the top's flops at FF at the tree stage; hold -5.5 ps at SS, 2.1 ps at FF; ungated tree 3.558 mW; not taken"
+tree3,2026-12-21,uncommitted,ecc_merge,final (flow),4.6,0.0,-3.8,,,41907,5356.2,"BUFx12 tree with BUFx8 sink-cluster buffers: partitions -38.9 to +25.6 ps at FF at the tree stage; hold -3.8 ps at SS, -0.1 ps at FF; not taken"
+tree4,2026-12-21,uncommitted,ecc_merge,sign-off (slack),-13.9,-34.5,,,,39634,5108.9,"BUFx12 tree with BUFx4 sink-cluster buffers: partitions -15.0 to -8.1 ps at FF; ungated tree 3.121 mW; idle check 9.78% (9.409 of 96.157 mW); sign-off slack FAIL: setup -13.9 ps scan_in[443] to data[60]/SI on long wires, recovery -12.6 ps pwr_sw_good to iso_en[3]; electrical pass; not taken"
+tree5,2026-12-21,uncommitted,ecc_merge,final (flow),5.3,0.0,4.6,,,39400,5112.7,"release tree and route of 8ee64cb, 431 leaf buffers sized to BUFx4 in the ECO with the budgets of the old tree: ECO report +12.4 ps, final stage +5.3 ps setup and +4.6 ps hold at FF"
+tree6,2026-12-21,uncommitted,ecc_merge,final (flow),5.3,0.0,9.3,,,,,"as tree5 with the budgets read again after the sizing: a second delay buffer ahead of iso_en[1] (31.2 ps early) left scan_out[279] +5.3 ps of setup"
+tree7,2026-12-21,6a0cedf,ecc_merge,sign-off (slack),11.9,0.0,5.5,,,39454,5115.8,"as tree6, the delay buffer taken back where it would cost the register's outputs the setup margin: flow final +11.5 ps setup, +9.3 ps hold at FF; sign-off slack and electrical pass (+11.9 ps SS, +5.5 ps FF); ungated tree 3.177 mW"
+tree7_idle,2026-12-21,6a0cedf,both,idle power,11.9,0.0,5.5,,,39454,5115.8,"make check-idle-power on the layouts of tree7: idle 9.485 mW (clock network 3.361 mW) over full load 96.348 mW, 9.84% against 10.48% in release 1.0 and 10.75% in release_8ee64cb"
