@@ -136,14 +136,23 @@ proc delay_early_port_registers {early} {
 # The tree is built from BUFx12 alone, and its last level drives clusters of up to 24 register clock pins, about
 # 17 fF with their wires. The top's own registers are clocked in idle, and the idle check of release 1.1 put
 # 1.2 mW of the tree's 4.2 mW in the internal power of those leaf buffers (run record "Hold recovery for release
-# 1.1", section Idle share). A smaller buffer drives such a load with a slower edge but hardly later: in a trial
-# tree built with them (run tree4), a leaf at 15 fF took 62 ps at SS against 59 ps for BUFx12 at 17 fF, and the
-# smaller input pin speeds up the level above. So every tree buffer that drives no other buffer of the tree,
+# 1.1", section Clock leaf buffers). A smaller buffer drives such a load with a slower edge but hardly later, and
+# its smaller input pin speeds up the level above. So every tree buffer that drives no other buffer of the tree,
 # those of the partitions' clock pins included, so that the partitions' clock window moves with the top's flops,
-# takes the leaf buffer of the settings on the routed top, in place.
-proc size_clock_leaves {tree_masters leaf_master} {
+# takes a smaller buffer on the routed top, in place: the small leaf buffer up to clock_leaf_small_load of
+# extracted load, the large one above it. Leaves of registers that drive output ports keep the tree's buffer:
+# their slower edge adds to the clock-to-output delay of the launching register, and flat timing, which counts
+# the output budgets from the reference register's derated clock, read pwr_sw_idle 11.3 ps short with it (run
+# release_6a0cedf).
+proc size_clock_leaves {tree_masters small_master large_master small_load} {
   set block [ord::get_db_block]
-  set sized 0
+  set output_registers [dict create]
+  foreach cell [get_fanin -to [all_outputs] -startpoints_only -only_cells] {
+    dict set output_registers [get_full_name $cell] 1
+  }
+  set small 0
+  set large 0
+  set kept 0
   foreach inst [$block getInsts] {
     if {[lsearch -exact $tree_masters [[$inst getMaster] getName]] < 0} {
       continue
@@ -154,22 +163,35 @@ proc size_clock_leaves {tree_masters leaf_master} {
       continue
     }
     set leaf 1
+    set output_register 0
     foreach load [$net getITerms] {
       if {[$load isOutputSignal]} {
         continue
       }
-      set load_master [[[$load getInst] getMaster] getName]
+      set load_inst [$load getInst]
+      set load_master [[$load_inst getMaster] getName]
       if {[string match BUF* $load_master] || [string match INV* $load_master] || [string match HB* $load_master]} {
         set leaf 0
         break
       }
+      if {[dict exists $output_registers [$load_inst getName]]} {
+        set output_register 1
+      }
     }
-    if {$leaf} {
-      replace_cell [get_cells [$inst getName]] $leaf_master
-      incr sized
+    if {!$leaf} {
+      continue
+    }
+    if {$output_register} {
+      incr kept
+    } elseif {[get_property [get_nets [$net getName]] capacitance] <= $small_load} {
+      replace_cell [get_cells [$inst getName]] $small_master
+      incr small
+    } else {
+      replace_cell [get_cells [$inst getName]] $large_master
+      incr large
     }
   }
-  return $sized
+  return "$small to $small_master, $large to $large_master, $kept of output-port registers kept"
 }
 
 # Repair on the final route
@@ -187,7 +209,7 @@ while {($violations > 0 || [llength $early] > 0 || $round == 0) && $round < 2} {
   incr round
   global_route -start_incremental
   if {$round == 1} {
-    puts "eco: [size_clock_leaves $clock_buffers $clock_leaf_buffer] clock leaf buffers sized to $clock_leaf_buffer"
+    puts "eco: clock leaf buffers [size_clock_leaves $clock_buffers {*}$clock_leaf_buffers $clock_leaf_small_load]"
     # The port budgets count from a register's clock arrival, which the new leaves move: they are read again, so
     # that the repairs below see the budgets that the final stage and sign-off see.
     read_constraints $::env(SDC)

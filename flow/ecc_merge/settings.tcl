@@ -52,9 +52,13 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L}
 set clock_cluster_size 24
-# The ECO puts this buffer in place of every tree buffer that drives registers, clock gates or partition clock
-# pins only (eco.tcl, Clock leaf buffers).
-set clock_leaf_buffer BUFx4_ASAP7_75t_L
+# The ECO puts the first of these buffers in place of every tree buffer that drives registers, clock gates or
+# partition clock pins only, up to the load below, and the second above it (eco.tcl, Clock leaf buffers). Sign-off
+# limits the clock slew to 60 ps at TT. BUFx4 reaches 48 ps, four fifths of it, at 23 fF in the kit's TT Liberty
+# (20 ps input slew), and the wire to the far pins adds to that; with BUFx4 on every leaf sign-off read 58.3 ps
+# (run release_6a0cedf). BUFx6f stays under 40 ps to 33 fF.
+set clock_leaf_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set clock_leaf_small_load 20
 # The partitions' flops lead the top's by 5 to 15 ps at the fast corner, by moving their clock gates to root-tree
 # nets driven within 60 um or by delay buffers ahead of them.
 set partition_clock_window {-15 -5}
