@@ -1223,8 +1223,13 @@ top's clock tree sets most of its idle power. The tree is built from
 clusters of up to 24 register clock pins, about 17 fF with their wires.
 There a ``BUFx12`` spends about three times the internal energy of a
 ``BUFx4`` for an edge that only has to stay well inside the clock slew
-limit. The routed top's ECO therefore puts ``BUFx4`` in place of every tree
-buffer that drives registers, clock gates or partition clock pins only, and
+limit of 60 ps at TT. The routed top's ECO therefore puts a smaller buffer
+in place of every tree buffer that drives registers, clock gates or
+partition clock pins only: ``BUFx4`` up to 20 fF of extracted load, where
+its TT slew stays under four fifths of the limit, and ``BUFx6f`` above.
+Leaves of registers that drive output ports keep ``BUFx12``, since the
+slower edge lengthens the launching register's clock-to-output delay
+against a budget that counts from the reference register. The ECO then
 reads the port budgets again before it repairs anything. Sized in place,
 the leaves leave the placement, tree and route of the rest as they were, and
 move the top's flops and the partitions' clock pins together by a few ps,

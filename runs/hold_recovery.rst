@@ -693,7 +693,15 @@ follows; it reads 4.107 mW on ``release_8ee64cb``.
    * - ``tree7``
      - as ``tree6``, that buffer taken back (see below)
      - 3.177 mW
-     - sign-off slack and electrical pass, +11.9 ps setup at SS and +5.5 ps hold at FF; taken as ``6a0cedf``
+     - sign-off slack and electrical pass, +11.9 ps setup at SS and +5.5 ps hold at FF; committed as ``6a0cedf``,
+       whose release run failed flat timing (below)
+   * - ``tree8``
+     - leaves by load: ``BUFx4`` up to 20 fF, ``BUFx6f`` above; leaves of registers that drive output ports keep
+       ``BUFx12``
+     - 3.210 mW
+     - flat timing passes in all three modes (func +10.3 ps setup at SS, +8.3 ps hold at FF), sign-off slack and
+       electrical pass (+12.5 ps, +5.4 ps), worst register clock slew 45.6 ps at TT by the timer; taken as
+       ``fce778b``
 
 ``tree7`` keeps the release's placement, tree and route up to the ECO (the routed databases of ``tree5`` to
 ``tree7`` and ``release_8ee64cb`` gave the same stage reports). The sizing is the ECO's first step::
@@ -709,3 +717,17 @@ inside sign-off's 50 ps: ``iso_en[1]`` stays 31.2 ps early at SS in the flow.
 The idle check on the layouts of ``tree7`` (``tree7_idle``) read 9.485 mW of idle standard-cell power, 3.361 mW of
 it the clock network, over 96.348 mW at full load: 9.84%, against 10.48% in release 1.0 and 10.75% in
 ``release_8ee64cb``. Idle power fell by 0.98 mW, close to the 0.93 mW by which the measure above fell.
+
+The release run of ``6a0cedf`` (``release_6a0cedf``, started 16:46 UTC, stopped 18:33 UTC) passed sign-off at both
+levels, the top at +11.9 ps setup and +5.5 ps hold, but its clock slew reached 58.3 ps of the 60 ps that sign-off
+allows at TT, and flat timing failed func and func_sw_off at SS by 11.3 ps on ``pwr_sw_idle``::
+
+    flat: ss     setup      -11.3      -11.3      1     -11.3      10.3      13.5      13.5      19.0
+    Error: flat_timing.tcl, 321 flat timing fails: setup at SS -11.3 ps (1 endpoint), top -11.3 ps
+
+Against ``release_8ee64cb`` the launching register ``u_power_sequencer.idle_request`` was clocked 12.5 ps later
+and its clock-to-output took 9.7 ps longer behind the slower edge of its ``BUFx4`` leaf, while the reference
+register that flat timing counts the output budget from moved 4.1 ps. The run was stopped; its shift, isolation,
+reset and test-mode checks had passed. ``tree8`` answers both findings: the 11 leaves of the 95 registers that drive
+output ports keep ``BUFx12``, and a leaf takes ``BUFx4`` only up to 20 fF of extracted load, where its TT slew
+stays under 48 ps (four fifths of the limit) in the kit's Liberty, and ``BUFx6f`` above (20 leaves).
