@@ -731,3 +731,114 @@ register that flat timing counts the output budget from moved 4.1 ps. The run wa
 reset and test-mode checks had passed. ``tree8`` answers both findings: the 11 leaves of the 95 registers that drive
 output ports keep ``BUFx12``, and a leaf takes ``BUFx4`` only up to 20 fF of extracted load, where its TT slew
 stays under 48 ps (four fifths of the limit) in the kit's Liberty, and ``BUFx6f`` above (20 leaves).
+
+Release run of fce778b
+----------------------
+
+Commit ``fce778b`` adds the sizing of the top's clock leaves (above) to ``8ee64cb``. It was built with ``make
+signoff SIGNOFF_FLAGS=--record`` on a fresh clone (run ``release_fce778b``, run record "Release run of fce778b"),
+121 minutes, and the release bars then passed at both levels in the same clone. Both levels pass sign-off, every
+own check passes and fails on its bad input, and the final DEFs are
+those of ``tree8`` (top) and ``release_8ee64cb`` (partition). The ECO stage of the top logged::
+
+    eco: clock leaf buffers 400 to BUFx4_ASAP7_75t_L, 20 to BUFx6f_ASAP7_75t_L, 11 of output-port registers kept
+    eco: power recovery at a setup margin of 12 ps, 6821 cells on output port paths kept, 0 cells added
+    eco: round 1 hold repair added 94 cells
+
+Hold cells of the top by class (``scripts/hold_cells.tcl``): 260 on scan hops, 428 on input ports, 1,043 on output
+ports and 1,626 on other paths, 3,357 in all (3,263 in ``release_8ee64cb``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Level
+     - Release 1.0
+     - ``release_8ee64cb``
+     - ``release_fce778b``
+   * - Hold buffers
+     - partition
+     - 5,502 (434.4 um2)
+     - 1,229 (99.8 um2)
+     - 1,229 (99.8 um2)
+   * -
+     - top
+     - 15,209 (1,268.5 um2)
+     - 3,263 (257.0 um2)
+     - 3,357 (262.4 um2)
+   * -
+     - chip
+     - 59,225 (4,743.7 um2)
+     - 13,095 (1,055.4 um2)
+     - 13,189 (1,060.8 um2)
+   * - Routed cells
+     - top
+     - 51,979
+     - 39,351
+     - 39,445
+   * -
+     - chip
+     - 420,331
+     - 373,503
+     - 373,597
+   * - Standard-cell area
+     - top
+     - 6,263.3 um2
+     - 5,166.5 um2
+     - 5,115.8 um2
+   * -
+     - chip
+     - 69,938.8 um2
+     - 66,110.2 um2
+     - 66,059.5 um2
+   * - Partition utilization, routed (placed)
+     - partition
+     - 60.2% (54.6%)
+     - 57.7% (54.6%)
+     - 57.7% (54.6%)
+   * - Leakage at TT
+     - top's own cells
+     - 0.0616 mW
+     - 0.0379 mW
+     - 0.0356 mW
+   * -
+     - chip
+     - 6.638 mW
+     - 6.514 mW
+     - 6.512 mW
+   * - Idle over full-load standard-cell power
+     - chip
+     - 10.48% (10.56 of 100.75 mW)
+     - 10.75% (10.465 of 97.379 mW), worse
+     - 9.87% (9.516 of 96.400 mW)
+   * - Power at peak load (estimate)
+     - block
+     - 521.35 mW
+     - 515.30 mW
+     - 514.31 mW
+   * - Setup, hold (sign-off)
+     - top
+     - +24.0 ps SS, +12.4 ps FF
+     - +16.3 ps SS, +4.1 ps FF
+     - +12.5 ps SS, +5.4 ps FF
+   * - Flat timing, func
+     - chip
+     - +17.8 ps SS, +10.0 ps FF
+     - +6.6 ps SS, +7.8 ps FF
+     - +10.3 ps SS, +8.3 ps FF
+   * - Worst register clock slew at TT
+     - top
+     - not read
+     - 29.2 ps
+     - 43.5 ps (limit 60)
+   * - SLVT share
+     - chip
+     - 6.8%
+     - 4.6%
+     - 4.6% of 373,597 cells
+
+The partition's rows of the table under Release run of d1bb329 hold unchanged. No figure of the before-and-after
+list is worse than in release 1.0 now, the idle share included, which the three earlier attempts under Idle share
+had not reached. The top's setup slack in sign-off fell from +16.3 to +12.5 ps; its worst path is now
+``scan_in[440]`` into a scan input, on long wires. The flow's own final report reads the top at +0.3 ps setup on
+``pwr_sw_idle`` (see the release record), which sign-off reads at +61.2 ps and the flat check at +11.7 ps.

@@ -1,3 +1,114 @@
+Release run of fce778b
+======================
+
+Release 1.1 is built from commit ``fce778b``, which adds the sizing of the top's clock leaves in its ECO (run
+record "Hold recovery for release 1.1", Clock leaf buffers) to ``8ee64cb``. It was cloned afresh into an empty
+folder, with ``build/`` linked to an empty cache folder, and ``make signoff SIGNOFF_FLAGS=--record`` ran with an
+empty environment apart from ``HOME`` and ``PATH`` (started 2026-12-21 18:40 UTC, finished 20:41 UTC, 121
+minutes). In the same clone each level was then given ``signoff run --release``, the partition first. The run is
+called ``release_fce778b`` in the other records and in the integration notes. Its final DEFs are byte for byte
+those of trial ``tree8`` (top) and of ``release_8ee64cb`` (partition).
+
+Verdicts of make signoff
+------------------------
+
+The verdict table (``build/signoff/verdicts.txt``)::
+
+    partition_layout         PASS    257 s
+    top_layout               PASS    274 s
+    signoff_ecc_channel      PASS   1504 s  SIGNOFF PASS ecc_channel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, fau
+    signoff_ecc_merge        PASS   3044 s  SIGNOFF PASS ecc_merge: 29 passed; not applicable: frozen, antenna, rebuilt, faults, recor
+    handoff                  PASS     54 s  handoff: failed as expected: handoff: FAIL ecc_merge/ecc_merge_TT.lib is empty
+    scan_shift_top           PASS     26 s  scan_trace_top: failed as expected: scan_chains: FAIL chain 323 is broken after 115 flops
+    flat_timing_func         PASS     53 s  flat: no negative slack at SS
+    flat_timing_func_sw_off  PASS     51 s  flat: no negative slack at SS
+    flat_timing_shift        PASS     66 s  flat: no negative slack at SS
+    flat_timing_fault        PASS     74 s
+    isolation                PASS     34 s
+    reset                    PASS     34 s
+    test_mode                PASS      2 s
+    idle_power               PASS   1784 s  idle_power: failed as expected: idle_power: FAIL: idle standard-cell power is 100.36% of f
+    targets                  PASS      4 s
+    make signoff: PASS
+
+Sign-off of the top, by check (``ecc_merge``)::
+
+    PASS  lock, placement, size, structure, design, equiv, crossings, grid, parasitics, electrical (19 of 19),
+          slack (63 of 63), corners, macros, rtl, bench, gatesim, coverage, power, routing, lvs, ir, mutants,
+          clocks (24 of 24), exceptions, constrained, sdc, drc, levels, goals
+    N/A   frozen, antenna (the kit has no antenna rules), rebuilt, faults, record
+
+Report lines::
+
+    slack       setup/func/SS 0.012472 ns, scan_in[440] to gen_channel[2].u_transport.data[9]$_DFFE_PP_/SI
+                output_setup/func/SS 0.061211 ns, u_power_sequencer.idle_request$_SDFF_PP0_/QN to pwr_sw_idle
+                hold/func/FF 0.00536 ns, ch0_rsp_data[78] to u_channel_0/rsp_data[78]
+    electrical  slew/func/SS: 0 pins over; worst rebuffer806/A 0.201 ns (at most 0.32)
+    clocks      slew/func/TT 43.538 ps (at most 60), gen_channel[7].u_transport.strb[19]$_DFFE_PP_/CLK
+                port_skew/func/SS/clk 0.024631 ns (at most 0.05), u_power_sequencer.iso_en[1]$_DFF_PP1_/CLK
+                at 0.4693, mean 0.4939; 0 of 1642 port registers over
+    power       514.3 mW on the run test=workload, mode func, corner TT; leakage of the top's own cells 0.0356 mW
+    ir          drop/VDD_AO 1.6593 %, drop/VDD_SW 1.9311 %, drop/VSS 1.8469 % (at most 2)
+    drc         deck ran 258 rules on 337 of 1682 windows; 359307 markers in 16 rules that stock blocks
+                break too, not judged; 0 others
+
+Sign-off of the partition (``ecc_channel``): 28 checks pass, with the figures of ``release_d1bb329`` and
+``release_8ee64cb``: setup +13.9 ps at SS, hold +7.1 ps at FF, IR 0.317% VDD and 0.296% VSS, 62.14 mW, leakage
+0.810 mW, worst slew 267.9 ps.
+
+Own checks::
+
+    scan_chains: 458 chains, 104825 flops, lengths 79 to 230
+    flat: ss setup 10.3 ps (func), 10.3 ps (func_sw_off), 29.4 ps (shift, 10 ns); ff hold 8.3 ps in every mode
+    idle: 4980.0 to 6480.0 ns, standard cells 9.516 mW (clock network 3.393 mW, other 6.123 mW)
+    load: 1462.0 to 4462.0 ns, standard cells 96.400 mW (clock network 30.985 mW, other 65.414 mW)
+    idle/full load 9.87% (limit 15%)
+    pass  static_ir_1p25/VDD_AO: 2.471% at 1.25x load (1.659% top + 0.317% partition, at most 3.0%)
+    pass  static_ir_1p25/VDD_SW: 2.810% at 1.25x load (1.931% top + 0.317% partition, at most 3.0%)
+    pass  static_ir_1p25/VSS: 2.678% at 1.25x load (1.847% top + 0.296% partition, at most 3.0%)
+    pass  slvt_share: 4.6% of 373597 cells (top 4.3%, partition 4.6%; at most 32.0%)
+    pass  channel_width: 9.936 to 9.936 um between partitions (at most 12.0 um)
+    pass  partition_utilization: 54.6% placed (target 54 +- 1%), 57.7% routed
+
+The layout flow's own final report of the top reads setup +0.3 ps at SS on ``pwr_sw_idle``, against +61.2 ps in
+sign-off's list of output paths and +11.7 ps in the flat check: the three count that output's budget from
+different reference registers (the flow from the register nearest the mean at FF in a session of both corners),
+and the gap was not traced further. Its hold figure at FF is +5.1 ps against sign-off's +5.4 ps.
+
+Hold cells (``scripts/hold_cells.tcl`` on the final DEFs): 1,229 (99.8 um2) in the partition and 3,357
+(262.4 um2) in the top, 13,189 in the chip; the top's 94 more than in ``release_8ee64cb`` come from the ECO's hold
+repair after the leaves were sized. ``make report-port-offsets`` on the same layouts (in the trial folder of
+``tree8``, whose DEFs are identical) gave the partitions' flops 15.7 to 21.6 ps ahead of the top's flops at FF,
+with the earliest data 24.1 ps after them at the channel inputs and 62.4 ps at the request inputs.
+
+Release bars
+------------
+
+After the recorded run, ``signoff run signoff/LEVEL.toml --release --out build/release/LEVEL`` in the same
+clone applied the release bars, under which an open item fails, and compared each figure with the record::
+
+    ecc_channel (20:41 to 21:06 UTC)
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS ecc_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    ecc_merge (21:06 to 21:50 UTC)
+    PASS  record       23 of 23 items passed
+    SIGNOFF PASS ecc_merge: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both reports carry ``"release": true`` and the same setup and hold figures as the recorded run (+13.9 and
++7.1 ps for the partition, +12.5 and +5.4 ps for the top).
+
+What was not checked
+--------------------
+
+* Antenna: the kit has no antenna rules.
+* DRC ran on 337 of the top's 1,682 windows and 36 of the partition's 175. 359,307 markers in the top and
+  16,504 in the partition, in rules that the kit's own blocks also break, were not judged.
+* The register files have typical timing views only, and their power is the Liberty's plus 2 mW each, so
+  every figure through them is an estimate.
+* The three SPEF files of each level are one extraction, since the kit's rules hold one corner.
+
+
 Release run of 8ee64cb
 ======================
 
