@@ -14,13 +14,14 @@ while software has them parked.
 The ports, the registers and every ordering rule are given in the interface
 specification, and the park and wake steps in the specification (section Power
 intent). These notes add what the chip must provide around the block. The
-layout figures come from the release run of commit 8ee64cb (release 1.1),
-called ``release_8ee64cb`` below, which built the final layouts of both levels,
+layout figures come from the release run of commit fce778b (release 1.1),
+called ``release_fce778b`` below, which built the final layouts of both levels,
 ran sign-off on them and wrote the hand-off views. Both levels pass sign-off in
 that run, the partition on 28 checks and the top on 29. Every figure names its
-run. The first release run of 1.1, ``release_d1bb329``, differs from it only in
-the top's final ECO stage, which moves no pin, bump, supply shape or scan stage,
-and the figures of those that were read from ``release_d1bb329`` still name it.
+run. The earlier release runs of 1.1, ``release_d1bb329`` and
+``release_8ee64cb``, differ from it only in the top's final ECO stage, which
+moves no pin, bump, supply shape or scan stage, and the figures of those that
+were read from them and have not changed still name them.
 The release run of release 1.0, ``release_e081a94``, is named where a result
 has changed since.
 
@@ -55,7 +56,7 @@ to M9. After each global placement, every top cell is moved into the strip,
 north or south, where more of its nets lie. A net whose pins lie more than
 200 um apart in y must cross over the partitions on M7, and such nets are routed
 0.16 um wide on that layer to lower their resistance (41 nets after repair in
-``release_8ee64cb``). No tracks are reserved over the block for the chip's own
+``release_fce778b``). No tracks are reserved over the block for the chip's own
 wires.
 
 
@@ -180,7 +181,7 @@ Supplies and bumps
 
 Both supplies run at the same voltage, 0.70 V nominal. The timing views are
 characterized at SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C (partition
-views read by ``release_8ee64cb``). The block has no switch cell and no level
+views read by ``release_fce778b``). The block has no switch cell and no level
 shifter, so VDD_SW must be at the level of VDD_AO whenever it is on, and it must
 never be on while VDD_AO is off.
 
@@ -305,8 +306,8 @@ VDD_AO.
    :header-rows: 1
 
    * - Net
-     - Top, bumps to partition pins (``release_8ee64cb``)
-     - Inside a partition (``release_8ee64cb``)
+     - Top, bumps to partition pins (``release_fce778b``)
+     - Inside a partition (``release_fce778b``)
      - Both at 1.25 x peak load
    * - VDD_AO
      - 1.66% (11.6 mV)
@@ -323,7 +324,7 @@ VDD_AO.
 
 The requirement is at most 3% at 1.25 times peak load, from the bumps down.
 The last column is 1.25 times the sum of the other two, from the target check
-(``make check-targets``) of ``release_8ee64cb``. Any drop in the package and the
+(``make check-targets``) of ``release_fce778b``. Any drop in the package and the
 board comes on top of these figures.
 
 .. list-table:: Power at TT (estimates, see Limits of the figures)
@@ -333,23 +334,23 @@ board comes on top of these figures.
      - Power
      - Source
    * - Peak load, whole block
-     - 515.3 mW
-     - ``release_8ee64cb``, workload run of the top bench
+     - 514.3 mW
+     - ``release_fce778b``, workload run of the top bench
    * - One partition at peak load
      - 62.1 mW, of which 45.2 mW in its register files
-     - ``release_8ee64cb``
+     - ``release_fce778b``
    * - VDD_SW at peak load
      - 248.5 mW
-     - four partitions of ``release_8ee64cb``
+     - four partitions of ``release_fce778b``
    * - VDD_AO at peak load
-     - 266.7 mW
-     - ``release_8ee64cb`` less the VDD_SW share
+     - 265.8 mW
+     - ``release_fce778b`` less the VDD_SW share
    * - Idle with both clocks running, standard cells only
-     - 10.47 mW (10.75% of their 97.38 mW at full load)
-     - ``make check-idle-power`` on the layouts of ``release_8ee64cb``
+     - 9.52 mW (9.87% of their 96.40 mW at full load)
+     - ``make check-idle-power`` on the layouts of ``release_fce778b``
 
 The top's sign-off counts each partition with the 62.14 mW of the partition's
-own sign-off, so the whole block is the top's 18.2 mW plus eight times that.
+own sign-off, so the whole block is the top's 17.2 mW plus eight times that.
 Power with channels 4 to 7 parked has not been measured.
 
 
@@ -368,26 +369,29 @@ partitions' ``clk`` pins hang on a branch of their own, an H-tree of
 ``BUFx16f_ASAP7_75t_L`` from the clock port with each partition's branch clock
 gate above its pin, so that the partitions' own trees (298.3 ps at SS and
 138.0 ps at FF in their views) bring their flops just ahead of the top's. At
-the clock tree stage of ``release_8ee64cb`` the pins arrived at 242.4 to
+the clock tree stage of ``release_fce778b`` the pins arrived at 242.4 to
 249.9 ps at SS and 131.0 to 139.7 ps at FF, against the top's mean of 533.3 ps
 and 284.9 ps at that stage. The partitions' flops were then 7.5 to 14.9 ps
 behind the top's mean at SS and 7.2 to 15.9 ps ahead of it at FF, where hold is
 checked (partition clock report of the clock tree stage). On the extracted
-route they lead by 14.6 to 20.6 ps at FF (``make report-port-offsets``). The
-routed layout moves the top's mean, and the figures below are those of
-sign-off.
+route they lead by 15.7 to 21.6 ps at FF (``make report-port-offsets``), after
+the ECO has sized the tree's leaves (see below). The routed layout moves the
+top's mean, and the figures below are those of sign-off.
 
 The tree balances the port registers on placement estimates, and the extracted
 route can clock some of them earlier. The final ECO stage therefore measures
 them again on the extracted route, puts delay buffers ahead of the clock pin of
 every port register clocked more than 30 ps before the mean until it is inside
-that window, and repairs hold behind them. In ``release_8ee64cb`` it found nine
+that window, and repairs hold behind them. In ``release_fce778b`` it found nine
 registers, 35.0 to 51.4 ps early: the isolation flop ``iso_en[1]`` and the NoC
 response registers ``gen_port[1].u_response.slot_id[44]`` to ``[47]`` and
 ``[52]`` to ``[55]``. They took one buffer each, and none was early after the
-round (log of the ECO stage).
+round (log of the ECO stage). Before that, the ECO sizes the tree's leaves to
+their load: 400 take ``BUFx4_ASAP7_75t_L`` (up to 20 fF), 20 take
+``BUFx6f_ASAP7_75t_L``, and the 11 leaves of registers that drive output ports,
+and the tree above the leaves, keep ``BUFx12_ASAP7_75t_L``.
 
-.. list-table:: Clock insertion delay (sign-off ``release_8ee64cb``)
+.. list-table:: Clock insertion delay (sign-off ``release_fce778b``)
    :header-rows: 1
 
    * - Clock
@@ -398,25 +402,27 @@ round (log of the ECO stage).
      - Port registers' spread from the mean, SS / TT / FF
    * - ``clk``
      - north, x 287.052 um, M5
-     - 490.3 ps
-     - 366.1 ps
-     - 296.4 ps
-     - 27.2 / 27.3 / 30.8 ps over 1,642 registers
+     - 493.9 ps
+     - 368.0 ps
+     - 297.0 ps
+     - 24.6 / 28.9 / 32.5 ps over 1,642 registers
    * - ``reg_clk``
      - west, y 268.332 um, M4
-     - 377.8 ps
-     - 284.7 ps
-     - 232.0 ps
-     - 16.7 / 11.1 / 7.8 ps over 70 registers
+     - 375.6 ps
+     - 283.1 ps
+     - 230.4 ps
+     - 20.2 / 10.6 / 6.8 ps over 70 registers
 
 The SoC must balance each clock at its pin. In the SoC's tree the pin is one
 sink with the insertion delay above, so the edge reaches the block's registers
 at the same time as it reaches the SoC's registers that drive and capture the
 block's ports. For example, at SS the SoC delivers the ``clk`` edge to the pin
-490.3 ps before it reaches those registers. Sign-off allows the port registers
-50 ps from the mean, and the worst clock-pin slew in the top is 29.2 ps at TT
-(``release_8ee64cb``). The port register furthest from the mean at SS is
-``gen_port[1].u_response.slot_id[37]``, 27.2 ps late.
+493.9 ps before it reaches those registers. Sign-off allows the port registers
+50 ps from the mean, and the worst clock-pin slew in the top is 43.5 ps at TT,
+at ``gen_channel[7].u_transport.strb[19]``, against 60 ps allowed
+(``release_fce778b``; 29.2 ps in ``release_8ee64cb``, before the leaves were
+sized). The port register furthest from the mean at SS is
+``u_power_sequencer.iso_en[1]``, 24.6 ps early.
 
 
 Port budgets
@@ -432,21 +438,21 @@ difference between the two arrivals comes out of one side's budget. Sign-off
 times each corner in a session of its own, so each corner picks its own
 reference register, although the same one may win at more than one corner.
 
-.. list-table:: Reference registers (constraints as sign-off read them in ``release_8ee64cb``)
+.. list-table:: Reference registers (constraints as sign-off read them in ``release_fce778b``)
    :header-rows: 1
 
    * - Corner
      - ``clk``
      - ``reg_clk``
    * - SS
-     - ``gen_port[0].u_ingress.skid_data[115]``
-     - ``u_reg_port.reg_rdata[3]``
+     - ``u_error_counters.corr_count[148]``
+     - ``u_reg_port.reg_rdata[22]``
    * - TT
-     - ``gen_port[0].u_ingress.skid_data[225]``
-     - ``u_reg_port.reg_rdata[5]``
+     - ``gen_channel[6].u_transport.data[245]``
+     - ``u_reg_port.reg_rdata[21]``
    * - FF
-     - ``gen_channel[1].u_transport.data[97]``
-     - ``u_reg_port.reg_rdata[9]``
+     - ``gen_port[1].u_ingress.skid_data[210]``
+     - ``u_reg_port.reg_rdata[31]``
 
 Each is the register whose clock arrives nearest the mean arrival of its clock
 in the table under Clocks; the arrivals of these registers themselves were not
@@ -507,13 +513,13 @@ the edge, and the SoC has 500 ps from the pin to its register. Every minimum
 delay is 0 ps, so the SoC must not change an input before the edge reaches the
 reference register, and the block holds every output until 8 ps after it.
 Outputs are characterized with a 10 fF load and inputs with a
-``BUFx4_ASAP7_75t_R`` driver. In ``release_8ee64cb`` the worst output has a
-setup slack of +53.3 ps at SS (``u_power_sequencer.idle_request`` to
-``pwr_sw_idle``) and a hold slack of +61.1 ps at FF (``noc0_rsp_id[5]``).
-Over the whole top the worst setup slack is +16.3 ps at SS, from
-``u_channel_0/req_ready`` into the NoC ingress register
-``gen_port[1].u_ingress.out_strb[20]``. The worst hold slack is +4.1 ps at FF,
-from ``ch0_rsp_data[15]`` into ``u_channel_0/rsp_data[15]``.
+``BUFx4_ASAP7_75t_R`` driver. In ``release_fce778b`` the worst output has a
+setup slack of +61.2 ps at SS (``u_power_sequencer.idle_request`` to
+``pwr_sw_idle``) and a hold slack of +59.3 ps at FF (``noc0_rsp_id[4]``).
+Over the whole top the worst setup slack is +12.5 ps at SS, from
+``scan_in[440]`` into the scan input of ``gen_channel[2].u_transport.data[9]``.
+The worst hold slack is +5.4 ps at FF, from ``ch0_rsp_data[78]`` into
+``u_channel_0/rsp_data[78]``.
 
 The three asynchronous inputs each feed two-flop synchronizers, and ``rst_n``
 also sets the isolation state. Inside the block each is bounded to 1.0 ns from
@@ -533,14 +539,15 @@ paths from the isolation flops through the clamps failed by up to 32.1 ps at SS
 on 218 endpoints (run record "Own four-state and scan shift checks", section
 Flat timing of the routed top). A flat session must therefore take the
 reference over the top's own registers, or name one of the reference registers
-above. The flat timing check of ``release_8ee64cb`` takes it over the top's
+above. The flat timing check of ``release_fce778b`` takes it over the top's
 registers in one session a corner, as sign-off does, and passes with a setup
-slack of +6.6 ps at SS and a hold slack of +7.8 ps at FF in the functional mode
-and with channels 4 to 7 off. At FF the top's own paths have +7.8 ps, the paths
-inside the partitions +8.3 ps and those through the partitions' pins +9.7 ps.
-The flat check's worst setup path is an output, from the sequencer's
-``idle_request`` to ``pwr_sw_idle``, at +6.6 ps, where sign-off's list of
-output paths reads +53.3 ps. The flat check times the top on the flow's own
+slack of +10.3 ps at SS and a hold slack of +8.3 ps at FF in the functional mode
+and with channels 4 to 7 off. At FF the top's own paths have +10.3 ps, the paths
+inside the partitions +8.3 ps and those through the partitions' pins +11.6 ps.
+The flat check's worst setup path of the top is an output, from the
+sequencer's ``idle_request`` to ``pwr_sw_idle``, at +11.7 ps, where sign-off's
+list of output paths reads +61.2 ps. In ``release_6a0cedf``, with a ``BUFx4``
+leaf ahead of ``idle_request``, the same path failed the flat check by 11.3 ps. The flat check times the top on the flow's own
 extraction, which gave about 8% more wire capacitance than sign-off's on
 release 1.0 (run record "Hold recovery for release 1.1"), and that explains
 part of the difference. The rest is not traced, as in release 1.0, and the SoC
@@ -556,7 +563,7 @@ through a two-flop synchronizer, the core carries out the access, and its
 acknowledge returns through another synchronizer. Address, write data, read data
 and error are held stable by the handshake and cross as plain registers that are
 loaded on the synchronized level. Each of these paths is bounded to 1.0 ns
-without a hold check, and sign-off lists all 91 crossings (``release_8ee64cb``).
+without a hold check, and sign-off lists all 91 crossings (``release_fce778b``).
 
 A third synchronizer brings the core's reset state into ``reg_clk``. It is fed
 by the raw ``rst_n`` together with the core's synchronized reset, so an access
@@ -746,7 +753,7 @@ test enable is on ``scan_en``. Each chain stays within one partition instance or
 the top, on one supply and one clock, with at most 250 flops. The eight
 isolation flops of the sequencer (``iso_en`` and ``parked``) are not scanned.
 
-.. list-table:: Scan chains (scan chain tables of ``release_8ee64cb``)
+.. list-table:: Scan chains (scan chain tables of ``release_fce778b``)
    :header-rows: 1
 
    * - Scan ports
@@ -794,7 +801,7 @@ rows from the south, and the chain numbers rise towards the north.
 ``scan_in``, stage k holds the bit applied at ``scan_in`` when k is odd and its
 complement when k is even. A chain of odd length returns its pattern inverted
 at ``scan_out``, and a chain of even length returns it as applied. The scan
-chain tables of ``release_8ee64cb``, traced in its routed databases, give an
+chain tables of ``release_fce778b``, traced in its routed databases, give an
 even number of added inverters ahead of every chain and between every two
 neighbouring stages, so all 104,825 stages follow that rule. Of these stages, 33
 are ``SDFHx2`` (four in each partition and one in the top), which also has only
@@ -815,12 +822,12 @@ chain takes 230 shifts. Capture runs with ``scan_en`` low at the same rate and
 is covered by the functional timing. Paths between ``clk`` and ``reg_clk`` have
 no hold check in any mode, so a capture must not depend on them when both clocks
 pulse. Before functional use, lower ``test_mode`` with ``scan_en`` low and apply
-both resets. In ``release_8ee64cb`` the shift mode has +286.9 ps of setup slack
-at SS, from ``pwr_sw_good`` into its synchronizer, and +4.1 ps of hold slack at
+both resets. In ``release_fce778b`` the shift mode has +291.3 ps of setup slack
+at SS, from ``pwr_sw_good`` into its synchronizer, and +5.4 ps of hold slack at
 FF (sign-off).
 
 Shift through all 458 chains was simulated on the routed netlists of
-``release_8ee64cb``, with the chains taken from its hand-off table, and it
+``release_fce778b``, with the chains taken from its hand-off table, and it
 passed (longest chain 230 flops, 96 pattern bits each). The simulator takes the
 LVT and SLVT cells as their RVT models. Capture in test mode was checked on the
 RTL only.
@@ -832,17 +839,17 @@ Limits of the figures
 The register files have a typical Liberty view only. Their timing is taken from
 it with a 10% derate at every corner, and their power is their Liberty power
 plus 2 mW each. Every figure that includes them is therefore an estimate: the
-partition's 62.1 mW (45.2 mW of it in the register files), the block's 515.3 mW
+partition's 62.1 mW (45.2 mW of it in the register files), the block's 514.3 mW
 and its split by supply, the IR drops, which take that power as their load, and
 the timing of every path that starts or ends at a register file. Power comes
 from activity simulated without delays, so glitch power is left out. IR is
 static, with ideal supplies at the bumps.
 
-Both levels pass sign-off in ``release_8ee64cb``, the partition on 28 checks
+Both levels pass sign-off in ``release_fce778b``, the partition on 28 checks
 and the top on 29, so no item of sign-off is open. The top's worst slew is
-200.9 ps at SS, at ``rebuffer806/A``, against the limit of 320 ps. The top's
-hold slack is +4.1 ps at FF, on ``ch0_rsp_data[15]`` into ``u_channel_0``,
-against +11.1 ps at FF in the layout flow's final report.
+201.0 ps at SS, at ``rebuffer806/A``, against the limit of 320 ps. The top's
+hold slack is +5.4 ps at FF, on ``ch0_rsp_data[78]`` into ``u_channel_0``,
+against +5.1 ps at FF in the layout flow's final report.
 
 The top's mutants pass with 27 of 30 caught (18 of 20 in the control draw),
 the flat timing check passes in all three modes (see Port budgets), and the

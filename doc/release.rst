@@ -6,19 +6,24 @@ Release 1.1
 ===========
 
 Release 1.1 of ``ecc_merge`` recovers the area and power that release 1.0
-spent on hold padding. It is commit 8ee64cb. The RTL (commit bbf75c9), the
+spent on hold padding. It is commit fce778b. The RTL (commit bbf75c9), the
 testbenches, the outline, the pin sides, the channel widths and the die areas
 are those of 1.0, and so are the port budgets, the uncertainties and the
-derates. We built it with ``make signoff`` on a fresh clone of that commit and
-then gave both levels the sign-off command's release bars in the same clone.
-The run is called ``release_8ee64cb``, its record is in the run records (Hold
-recovery for release 1.1, Release run of 8ee64cb), and every figure below
-comes from it unless it names another run.
+derates. It was built with ``make signoff`` on a fresh clone of that commit,
+and both levels were then given the sign-off command's release bars in the
+same clone. The run is called ``release_fce778b``, its record is in the run
+records (Hold recovery for release 1.1, Release run of fce778b), and every
+figure below comes from it unless it names another run.
 
-A first release run, of commit d1bb329 (``release_d1bb329``), passed
-sign-off at both levels but left the top's own leakage and the idle share of
-standard-cell power worse than in 1.0. Commit 8ee64cb adds the top's power
-recovery and nothing else to the design; the partition is the same layout.
+Earlier release runs of 1.1: that of commit d1bb329 (``release_d1bb329``)
+passed sign-off at both levels but left the top's own leakage and the idle
+share of standard-cell power worse than in 1.0. Commit 8ee64cb added the top's
+power recovery and was released as 1.1 with the idle share, 10.75% against
+10.48%, as a listed miss (``release_8ee64cb``). Commit 6a0cedf put ``BUFx4`` on
+every leaf of the top's clock tree; its release run passed sign-off at both
+levels but failed flat timing by 11.3 ps (``release_6a0cedf``). Commit fce778b
+sizes the leaves by load and keeps those of the registers that drive output
+ports; the partition is the same layout in all of these runs.
 
 What changed in 1.1
 -------------------
@@ -39,7 +44,14 @@ What changed in 1.1
 * The top's partitions hang on a clock branch of their own, an H-tree from the
   clock port, so that their flops lead the top's by construction.
 * At the top, hold repair leaves the wires from the isolation clamps to the
-  pins alone, and the ECO delays an early port register only into its window.
+  pins alone, and the ECO delays an early port register only into its window,
+  and not where the delay would leave the register's outputs under the setup
+  margin while the register stands within 40 ps of the mean (a rule that took
+  one buffer back in trial ``tree7`` and none in the release run).
+* The top's ECO sizes the clock tree's leaves to their load on the routed
+  layout: ``BUFx4`` up to 20 fF (400 leaves), ``BUFx6f`` above (20), and
+  ``BUFx12`` kept on the 11 leaves of registers that drive output ports. This
+  is what brings the idle share under 1.0's.
 * The flat timing check runs one session a corner, as sign-off does.
 
 Results of 1.1
@@ -62,37 +74,37 @@ Results of 1.1
      - all pass, each fails on its bad input
    * - Hold buffers, chip
      - 59,225 (4,744 um2)
-     - 13,095 (1,055 um2)
+     - 13,189 (1,061 um2)
    * - Hold buffers, partition and top
      - 5,502 and 15,209
-     - 1,229 and 3,263
+     - 1,229 and 3,357
    * - Routed cells, partition and top
      - 46,044 and 51,979
-     - 41,769 and 39,351
+     - 41,769 and 39,445
    * - Standard-cell area, partition and top
      - 7,959 and 6,263 um2
-     - 7,618 and 5,167 um2
+     - 7,618 and 5,116 um2
    * - Partition utilization, placed and routed
      - 54.6% and 60.2%
      - 54.6% and 57.7%
    * - Leakage at TT, partition and top's own cells
      - 0.822 and 0.0616 mW
-     - 0.810 and 0.0379 mW
+     - 0.810 and 0.0356 mW
    * - Power at peak load (estimate), partition and block
      - 62.7 and 521.4 mW
-     - 62.1 and 515.3 mW
+     - 62.1 and 514.3 mW
    * - Idle standard-cell power
      - 10.48% of full load
-     - 10.75% of full load (10.47 of 97.38 mW)
+     - 9.87% of full load (9.52 of 96.40 mW)
    * - Setup and hold, partition
      - +25.1 ps at SS, +2.0 ps at FF
      - +13.9 ps at SS, +7.1 ps at FF
    * - Setup and hold, top (partitions by their views)
      - +24.0 ps at SS, +12.4 ps at FF
-     - +16.3 ps at SS, +4.1 ps at FF
+     - +12.5 ps at SS, +5.4 ps at FF
    * - Flat timing, func
      - +17.8 ps setup at SS, +10.0 ps hold at FF
-     - +6.6 ps setup at SS, +7.8 ps hold at FF
+     - +10.3 ps setup at SS, +8.3 ps hold at FF
    * - Static IR at peak load, partition
      - 0.251% VDD, 0.263% VSS
      - 0.317% VDD, 0.296% VSS
@@ -101,37 +113,37 @@ Results of 1.1
      - 1.66% VDD_AO, 1.93% VDD_SW, 1.85% VSS
    * - Worst slew, top
      - 261.4 ps
-     - 200.9 ps
+     - 201.0 ps
 
 Known limitations of 1.1
 ------------------------
 
-* The idle share of standard-cell power is 10.75% against 10.48% in 1.0, so it
-  misses the aim that no figure gets worse, though it stays under its 15%
-  limit. Idle power fell from 10.56 to 10.47 mW, but full-load power fell
-  further, from 100.75 to 97.38 mW, with the hold cells that no longer toggle.
-  Most of the idle power is the clock of the top's own flops, which the frozen
-  RTL does not gate in idle, and the top's clock tree. Three attempts are
-  recorded (Hold recovery for release 1.1, Idle share): the top's power
-  recovery, taken; the partition's recovery at a smaller margin, not taken;
-  and a top tree built without the partitions' clock pins, whose measured
-  10.53% was the best figure but which took the partitions out of their clock
-  window, not taken. Gating the top's flops in idle needs an RTL change.
-* The top's hold slack at FF is +4.1 ps in sign-off, with 11 ps of margin in
-  the flow, on ``ch0_rsp_data[15]`` into ``u_channel_0``. Sign-off reads the
+* The top's own flops are clocked in idle, since the frozen RTL does not
+  gate them, and their clock pins take most of the idle power (5.8 mW of
+  10.47 mW in ``release_8ee64cb``, by a one-off power session). Gating them
+  needs an RTL change.
+* The top's hold slack at FF is +5.4 ps in sign-off, with 11 ps of margin in
+  the flow, on ``ch0_rsp_data[78]`` into ``u_channel_0``. Sign-off reads the
   top's inputs up to about 9 ps worse than the flow.
 * At the tree stage the partition clock branch put six partitions inside
   their window of 5 to 15 ps ahead of the top's flops at FF, and
-  ``u_channel_1`` and ``u_channel_2`` 0.2 and 0.9 ps beyond it. On the routed top they lead by 14.6 to
-  20.6 ps. The earliest data still reaches the partitions' inputs well after
-  their budgets (32.1 ps after their flops against 5 ps for the channel
-  inputs), and the flat hold check is the proof.
-* The setup slack of both levels is smaller than in 1.0 (+13.9 and +16.3 ps),
+  ``u_channel_1`` and ``u_channel_2`` 0.2 and 0.9 ps beyond it. The earliest
+  data still reaches the partitions' inputs well after their budgets, and the
+  flat hold check is the proof.
+* The setup slack of both levels is smaller than in 1.0 (+13.9 and +12.5 ps),
   because both levels give their slack beyond the recovery margin back to
-  leakage and the top pays for the partition clock branch.
-* The top's power recovery leaves the 965 hold cells that setup repair sped
-  up to ``BUFx2_ASAP7_75t_L`` as they are; most of them pad paths to the
-  output ports, whose cones the recovery keeps.
+  leakage, the top pays for the partition clock branch, and the smaller clock
+  leaves lengthen the top's clock-to-output delays by a few ps.
+* The layout flow's own final report reads the top's setup at +0.3 ps at SS
+  on ``pwr_sw_idle``, which sign-off reads at +61.2 ps and the flat check at
+  +11.7 ps. The three count the output budget from different reference
+  registers, and the gap was not traced further.
+* The top's clock leaves have slower edges than before: 43.5 ps at TT at the
+  worst register pin, against 29.2 ps in ``release_8ee64cb`` and the limit of
+  60 ps.
+* The top's power recovery leaves the hold cells that setup repair sped up to
+  ``BUFx2_ASAP7_75t_L`` as they are; most of them pad paths to the output
+  ports, whose cones the recovery keeps.
 * The limitations of 1.0 below still hold, except the clock window, which the
   branch replaces.
 
