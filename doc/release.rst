@@ -136,8 +136,14 @@ Known limitations of 1.1
   leaves lengthen the top's clock-to-output delays by a few ps.
 * The layout flow's own final report reads the top's setup at +0.3 ps at SS
   on ``pwr_sw_idle``, which sign-off reads at +61.2 ps and the flat check at
-  +11.7 ps. The three count the output budget from different reference
-  registers, and the gap was not traced further.
+  +11.7 ps. The final stage reads its constraints before the extracted
+  wires, so the register that the output budgets count from is chosen on
+  arrivals without wire delay, and its clock then arrives 11.3 ps early at
+  SS; read after the wires, the same rule gives +11.6 ps (run
+  ``probe_budget_reference``, in the record of the release run of
+  fce778b). The report is pessimistic only, and reading the constraints
+  again after the extraction, which changes no layout, is left to the
+  next release. The gap to sign-off's +61.2 ps was not traced.
 * The top's clock leaves have slower edges than before: 43.5 ps at TT at the
   worst register pin, against 29.2 ps in ``release_8ee64cb`` and the limit of
   60 ps.

@@ -71,15 +71,59 @@ Own checks::
     pass  partition_utilization: 54.6% placed (target 54 +- 1%), 57.7% routed
 
 The layout flow's own final report of the top reads setup +0.3 ps at SS on ``pwr_sw_idle``, against +61.2 ps in
-sign-off's list of output paths and +11.7 ps in the flat check: the three count that output's budget from
-different reference registers (the flow from the register nearest the mean at FF in a session of both corners),
-and the gap was not traced further. Its hold figure at FF is +5.1 ps against sign-off's +5.4 ps.
+sign-off's list of output paths and +11.7 ps in the flat check. Its hold figure at FF is +5.1 ps against
+sign-off's +5.4 ps. The gap to the flat check is traced below (Trace of the final report's output setup); the
+gap to sign-off's figure was not traced.
 
 Hold cells (``scripts/hold_cells.tcl`` on the final DEFs): 1,229 (99.8 um2) in the partition and 3,357
 (262.4 um2) in the top, 13,189 in the chip; the top's 94 more than in ``release_8ee64cb`` come from the ECO's hold
 repair after the leaves were sized. ``make report-port-offsets`` on the same layouts (in the trial folder of
 ``tree8``, whose DEFs are identical) gave the partitions' flops 15.7 to 21.6 ps ahead of the top's flops at FF,
 with the earliest data 24.1 ps after them at the channel inputs and 62.4 ps at the request inputs.
+
+Trace of the final report's output setup
+----------------------------------------
+
+Run ``probe_budget_reference``: ``scripts/budget_reference.tcl`` in four sessions of the layout tool on this
+run's routed top (``final.odb``, ``final.spef``, the partition's views of this run, the functional
+constraints), each printing the register that the output budgets count from and the setup path to
+``pwr_sw_idle`` at SS. The launch is ``u_power_sequencer.idle_request`` with its clock at 511.9 ps in every
+session; only the budget's reference register changes::
+
+    session                                        reference register                     its clock   reconvergence   slack
+    ss and ff, constraints before the wires,       gen_channel[6].u_transport.strb[16]     1446.9 ps     10.7 ps      +0.3 ps
+      flow's reference (the final stage)
+    ss and ff, wires before the constraints,       gen_channel[3].u_transport.data[192]    1458.2 ps     10.7 ps     +11.6 ps
+      flow's reference (as the ECO stage reads)
+    ss alone, wires first, sign-off's helper       gen_channel[3].u_transport.data[158]    1458.3 ps     10.7 ps     +11.7 ps
+    ss and ff, wires first, sign-off's helper      gen_channel[6].u_transport.data[88]     1457.1 ps     38.3 ps     +38.1 ps
+
+The first session reproduces the final report. The final stage reads its constraints when it opens the routed
+database, before the wires are extracted, so the reference register is chosen on clock arrivals without wire
+delay: ``strb[16]`` was then 1.68 ps from the mean at FF and 3.16 ps ahead of it at SS, and once the extracted
+wires are read its clock reaches it 11.3 ps earlier at SS than that of the register that the same rule picks on
+the extracted tree. With the wires read first, the flow's rule gives +11.6 ps, within 0.1 ps of a one-corner
+session with sign-off's own helper and of the flat check. The final report is therefore 11.4 ps pessimistic on
+this path. The ECO stage reads the constraints again after its extraction, in the order of the second session. The remedy, to
+read the constraints again after the extraction in the final stage of both levels, changes no layout and was
+not made in release 1.1, so that the released commit stays the signed-off one. The partition's final stage
+reads its constraints in the same order and was not probed.
+
+The last session shows how much the choice of register alone moves this figure: a reference that shares more of
+the launch register's clock path earns 38.3 ps of clock reconvergence credit. Sign-off's +61.2 ps comes from its
+own extraction and sessions, which are not examined here.
+
+Timing views and the corrected tool notes
+-----------------------------------------
+
+The sign-off command's notes on closing (version 1.6d) now ask for a partition's timing view to be written in a
+session of its own for each corner, since with several corners loaded the fast view gets the slow corner's
+clock-to-output and hides hold misses at the top. The hand-off and the layout flow already write each view in a
+session of one corner, from constraints without a driving cell on the ports. The views of this run read as
+such: over the 409 outputs of ``ecc_channel`` with a clock-to-output arc, the first entry of the rise table
+spans 354.4 to 560.5 ps in the SS view, 261.2 to 390.2 ps in the TT view and 207.3 to 294.4 ps in the FF view
+(read from the hand-off's Liberty files of this run). No row of ``signoff/pending`` names the tool, so none was
+tried again.
 
 Release bars
 ------------

@@ -89,3 +89,4 @@ tree7_idle,2026-12-21,6a0cedf,both,idle power,11.9,0.0,5.5,,,39454,5115.8,"make 
 release_6a0cedf,2026-12-21,6a0cedf,both,make signoff,11.9,0.0,5.5,0,0,39454,5115.8,"failed: partition SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks, +11.9 ps setup, +5.5 ps hold, clock slew 58.3 ps at TT against 60); flat timing func and func_sw_off FAIL at SS, -11.3 ps on pwr_sw_idle (launch clock 12.5 ps later and clock-to-output 9.7 ps longer behind a BUFx4 leaf than in release_8ee64cb); shift, isolation, reset and test mode passed; stopped before the idle and target checks"
 tree8,2026-12-21,fce778b,ecc_merge,flat timing,10.3,0.0,8.3,,,,,"leaves by load (400 BUFx4 up to 20 fF, 20 BUFx6f above), 11 leaves of output-port registers kept BUFx12: flat passes in all modes (func +10.3 ps setup SS, +8.3 ps hold FF; shift +29.4 ps setup SS); sign-off slack and electrical pass (+12.5 ps SS, +5.4 ps FF); worst register clock slew 45.6 ps at TT by the timer; ungated tree 3.210 mW"
 release_fce778b,2026-12-21,fce778b,both,make signoff,12.5,0.0,5.4,0,0,39445,5115.8,"partition SIGNOFF PASS (28 checks, layout of release_8ee64cb), top SIGNOFF PASS (29 checks, final DEF equal to tree8); every own check passes and fails on its bad input; idle 9.87% (9.516 of 96.400 mW); top leakage 0.0356 mW; chip hold cells 13,189; flat func +10.3 ps setup, +8.3 ps hold; clock slew 43.5 ps at TT; 121 min on a fresh clone; release bars SIGNOFF PASS at both levels (record 21/21, 23/23)"
+probe_budget_reference,2026-12-21,fce778b,ecc_merge,final report,0.3,,,,,,,"scripts/budget_reference.tcl on the routed top of release_fce778b, setup to pwr_sw_idle at SS: +0.3 ps with the constraints read before the extracted wires in a session of both corners (the final stage's order, reference strb[16] 11.3 ps early), +11.6 ps with the wires first, +11.7 ps in an SS session with sign-off's helper (flat check +11.7), +38.1 ps with the helper in a session of both corners (38.3 ps reconvergence credit)"

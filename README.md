@@ -52,8 +52,8 @@ in [runs/release.rst](runs/release.rst) and `runs/signoff.csv`) took 121 minutes
   than in 1.0. The release note lists the known limitations, among them the top's hold slack of +5.4 ps at FF
   and a clock window that two partitions miss by 0.2 and 0.9 ps at the tree stage.
 
-The commits after `fce778b` hold records and documents only; the flow, constraints and RTL are those of
-`fce778b`.
+The commits after `fce778b` hold records, documents and a probe script (`scripts/budget_reference.tcl`) only;
+the flow, constraints and RTL are those of `fce778b`.
 
 ### Before and after
 
