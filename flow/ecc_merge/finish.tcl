@@ -38,6 +38,12 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $result_dir/final.spef
 read_spef -corner ss $result_dir/final.spef
 read_spef -corner ff $result_dir/final.spef
+# The budgets count from a register's clock arrival, which the extracted wires move: read before them, they
+# counted from a register that the wires then put 11.3 ps early at SS, and the top's report read pwr_sw_idle at
+# +0.3 ps where the ECO stage read +11.6 ps (release run of fce778b, run probe_budget_reference). They are read
+# again here, as in the ECO stage.
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
 report_clock_latency > $result_dir/clock.rpt
 report_clock_skew >> $result_dir/clock.rpt
 report_clock_skew -hold >> $result_dir/clock.rpt
