@@ -72,8 +72,8 @@ proc partition_offset {index insertion} {
 # The tree builder places the branch gates of the partitions like any other sink, so their flops came out 23 ps
 # apart on the 1.0 placement, and the window above is reached by moving them one at a time. Here the eight
 # gates instead hang on a branch of their own: an H-tree of buffers from the clock port, each buffer at the
-# middle of the gates it serves, so that every gate sees the same stages and wires. Delay buffers at the head
-# then set the branch's arrival, which moves all eight together.
+# middle of the gates it serves, so that every gate sees the same stages and wires. Delay buffers ahead of the
+# top's own tree and ahead of each half's head then set the branch's arrival against the top's flops.
 proc branch_buffer {name master x y input output} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block $master $name]
@@ -146,7 +146,70 @@ proc partition_offsets {insertion} {
   return $offsets
 }
 
-proc build_partition_branch {clock_port buffer_name leaf_gates delay_name low high max_delays} {
+proc partition_subset {indices insertion} {
+  lmap index $indices {partition_offset $index $insertion}
+}
+
+proc mean_of {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# One half's delay stages: each stage goes between the half's head and its feed, tried with every buffer of the
+# list, and keeps the one that brings the half's mean offset nearest the aim; a stage that brings it no nearer
+# is taken out again, and the stages end there.
+proc branch_half_delay {head indices insertion aim masters max_stages x y tag} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set chosen {}
+  for {set stage 0} {$stage < $max_stages} {incr stage} {
+    set error [expr {abs([mean_of [partition_subset $indices $insertion]] - $aim)}]
+    set input [$head findITerm A]
+    set feed [$input getNet]
+    set name "partition_branch_half_${tag}_delay_[expr {$stage + 1}]"
+    set delayed [odb::dbNet_create $block "clk_$name"]
+    $delayed setSigType CLOCK
+    set buffer [branch_buffer $name [$db findMaster [lindex $masters 0]] $x $y $feed $delayed]
+    $input disconnect
+    $input connect $delayed
+    set best ""
+    set best_error $error
+    foreach master $masters {
+      $buffer swapMaster [$db findMaster $master]
+      estimate_parasitics -placement
+      set trial [expr {abs([mean_of [partition_subset $indices $insertion]] - $aim)}]
+      if {$trial < $best_error} {
+        set best $master
+        set best_error $trial
+      }
+    }
+    if {$best eq ""} {
+      $input disconnect
+      $input connect $feed
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $delayed
+      estimate_parasitics -placement
+      break
+    }
+    $buffer swapMaster [$db findMaster $best]
+    estimate_parasitics -placement
+    lappend chosen $best
+  }
+  return $chosen
+}
+
+# A half's delay stage {buffer input feed delayed}: in place with the given master, or bypassed for none
+proc set_half_stage {stage master} {
+  lassign $stage buffer input feed delayed
+  $input disconnect
+  if {$master eq "none"} {
+    $input connect $feed
+  } else {
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+    $input connect $delayed
+  }
+}
+
+proc build_partition_branch {clock_port buffer_name leaf_gates delay_name low high max_delays vernier_masters} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set master [$db findMaster $buffer_name]
@@ -170,7 +233,7 @@ proc build_partition_branch {clock_port buffer_name leaf_gates delay_name low hi
       set gate_buffer [[$partition_net getFirstOutput] getInst]
       $gate_buffer setLocation [expr {[$pin xCenter] - [[$gate_buffer getMaster] getWidth] / 2}] $y
     }
-    lappend gates [list [$pin xCenter] $y [$gate findITerm CLK]]
+    lappend gates [list [$pin xCenter] $y [$gate findITerm CLK] $index]
   }
   # Each half has a head of its own beside the root buffer, on the clock port's net. One buffer driving both
   # long wires to the middles of the halves left 100 ps edges there, and the wires themselves on the port's net
@@ -194,74 +257,111 @@ proc build_partition_branch {clock_port buffer_name leaf_gates delay_name low hi
   }
   set idle [remove_idle_clock_buffers]
   estimate_parasitics -placement
-
-  # Delay buffers ahead of both halves while the mean offset lies further ahead than the window's middle
-  set x $root_x
-  set y $root_y
   set aim [expr {($low + $high) / 2.0}]
-  set added 0
-  while {$added < $max_delays} {
-    set offsets [partition_offsets $insertion]
-    set mean [expr {[tcl::mathop::+ {*}$offsets] / 8.0}]
-    if {$mean >= $aim} {
-      break
-    }
-    set delayed [odb::dbNet_create $block "clk_partition_branch_delay_$added"]
-    $delayed setSigType CLOCK
-    set delay_buffer [branch_buffer "partition_branch_delay_$added" $delay_master $x $y $feed $delayed]
-    foreach head $heads {
-      [$head findITerm A] disconnect
-      [$head findITerm A] connect $delayed
-    }
-    estimate_parasitics -placement
-    set later [partition_offsets $insertion]
-    set later_mean [expr {[tcl::mathop::+ {*}$later] / 8.0}]
-    # A buffer that overshoots the middle by more than the mean fell short of it is taken back.
-    if {$later_mean - $aim > $aim - $mean} {
-      foreach head $heads {
-        [$head findITerm A] disconnect
-        [$head findITerm A] connect $feed
-      }
-      odb::dbInst_destroy $delay_buffer
-      odb::dbNet_destroy $delayed
-      estimate_parasitics -placement
-      break
-    }
-    set feed $delayed
-    incr added
-  }
 
-  # Delay buffers ahead of the top's root buffer while the partitions lie behind the window's middle
+  # Delay buffers ahead of the top's root buffer while either half of the branch lies behind the window's middle
   # The branch reaches the partitions' pins in four stages, fewer than the top's tree has to its flops, but its
   # long wires still leave it behind them. The top's own tree then starts later, which moves every top flop
-  # together and leaves the spread of the branch as it is.
+  # together and leaves the spread of the branch as it is. A delay buffer moves the top by about 18 ps at FF,
+  # more than the window's half width, so the last one may overshoot: the halves' own delays below take the
+  # overshoot back.
+  set halves {}
+  foreach half [list [lrange $sorted 0 3] [lrange $sorted 4 7]] {
+    set indices {}
+    foreach gate $half {
+      lappend indices [lindex $gate 3]
+    }
+    lappend halves $indices
+  }
   set root_input [$root_buffer findITerm A]
   set top_delays 0
   while {$top_delays < $max_delays} {
-    set offsets [partition_offsets $insertion]
-    set mean [expr {[tcl::mathop::+ {*}$offsets] / 8.0}]
-    if {$mean <= $aim} {
+    set latest [tcl::mathfunc::max {*}[lmap indices $halves {mean_of [partition_subset $indices $insertion]}]]
+    if {$latest <= $aim} {
       break
     }
     set source [$root_input getNet]
     set delayed [odb::dbNet_create $block "clk_top_tree_delay_$top_delays"]
     $delayed setSigType CLOCK
-    set delay_buffer [branch_buffer "top_tree_delay_$top_delays" $delay_master $root_x $root_y $source $delayed]
+    branch_buffer "top_tree_delay_$top_delays" $delay_master $root_x $root_y $source $delayed
     $root_input disconnect
     $root_input connect $delayed
     estimate_parasitics -placement
-    set earlier [partition_offsets $insertion]
-    set earlier_mean [expr {[tcl::mathop::+ {*}$earlier] / 8.0}]
-    if {$aim - $earlier_mean > $mean - $aim} {
-      $root_input disconnect
-      $root_input connect $source
-      odb::dbInst_destroy $delay_buffer
-      odb::dbNet_destroy $delayed
-      estimate_parasitics -placement
-      break
-    }
     incr top_delays
   }
+
+  # Vernier of the halves
+  # Every buffer adds at least about 9 ps at FF, more than the window's half width, so no single stage can move a
+  # half by less. The vernier therefore takes differences: each half gets a delay stage ahead of its head, and
+  # the master of the last delay buffer ahead of the top's tree and of each half's stage are chosen together
+  # from the list, so that the partition furthest from the window's middle lands nearest to it. A half may also
+  # go without its stage. A half still early by more than a stage can take gets further stages after that.
+  set stage_buffers {}
+  foreach head $heads tag {0 1} {
+    set input [$head findITerm A]
+    set feed [$input getNet]
+    set name "partition_branch_half_${tag}_delay"
+    set delayed [odb::dbNet_create $block "clk_$name"]
+    $delayed setSigType CLOCK
+    lappend stage_buffers [list [branch_buffer $name $delay_master $root_x $root_y $feed $delayed] $input $feed \
+      $delayed]
+  }
+  set last_top [expr {$top_delays > 0 ? [$block findInst "top_tree_delay_[expr {$top_delays - 1}]"] : "NULL"}]
+  set top_masters [expr {$last_top eq "NULL" ? {{}} : $vernier_masters}]
+  set best_error Inf
+  set best_choice {}
+  foreach top_master $top_masters {
+    if {$top_master ne ""} {
+      $last_top swapMaster [$db findMaster $top_master]
+    }
+    set choice [list $top_master]
+    set error 0.0
+    foreach stage $stage_buffers indices $halves {
+      set half_error Inf
+      set half_master ""
+      foreach master [concat none $vernier_masters] {
+        set_half_stage $stage $master
+        estimate_parasitics -placement
+        set trial [tcl::mathfunc::max {*}[lmap offset [partition_subset $indices $insertion] {
+          expr {abs($offset - $aim)}
+        }]]
+        if {$trial < $half_error} {
+          set half_error $trial
+          set half_master $master
+        }
+      }
+      lappend choice $half_master
+      set error [expr {max($error, $half_error)}]
+    }
+    if {$error < $best_error} {
+      set best_error $error
+      set best_choice $choice
+    }
+  }
+  set top_master [lindex $best_choice 0]
+  if {$top_master ne ""} {
+    $last_top swapMaster [$db findMaster $top_master]
+  }
+  set added 0
+  set stages {}
+  foreach stage $stage_buffers master [lrange $best_choice 1 end] head $heads indices $halves tag {0 1} {
+    set_half_stage $stage $master
+    if {$master eq "none"} {
+      lassign $stage buffer input feed delayed
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $delayed
+      set chosen {}
+    } else {
+      incr added
+      set chosen [list $master]
+    }
+    estimate_parasitics -placement
+    set more [branch_half_delay $head $indices $insertion $aim $vernier_masters $max_delays $root_x $root_y $tag]
+    incr added [llength $more]
+    lappend stages [format "half %d {%s}" $tag [join [concat $chosen $more] " "]]
+  }
+  puts [format "tree: partition branch vernier: last top delay %s, %s, %.1f ps from the middle at most" \
+    [expr {$top_master eq "" ? "none" : $top_master}] [join $stages {, }] $best_error]
   set offsets [partition_offsets $insertion]
   puts [format "tree: partition branch of %d buffers and %d delay buffers, %d delay buffers ahead of the top's tree,\
     %d idle tree buffers removed, partitions %+.1f to %+.1f ps from the top's flops at FF" \
@@ -393,6 +493,22 @@ proc balance_partition_clocks {low high reach_um buffer_name max_buffers} {
       [partition_offset $index $insertion] $offset]
   }
   puts "tree: $moves partition clock gates moved, $buffers delay buffers put ahead of them"
+}
+
+# Partitions inside the window after the last placement of the tree stage, at the fast corner
+proc report_partition_window {low high} {
+  set insertion [view_min_insertion_ps ff]
+  set inside 0
+  set offsets {}
+  for {set index 0} {$index < 8} {incr index} {
+    set offset [partition_offset $index $insertion]
+    lappend offsets [format %+.1f $offset]
+    if {$offset >= $low && $offset <= $high} {
+      incr inside
+    }
+  }
+  puts "tree: $inside of 8 partitions inside the window of [expr {-$high}] to [expr {-$low}] ps ahead of the\
+    top's flops at FF: [join $offsets { }] ps"
 }
 
 proc view_min_insertion_ps {corner} {

@@ -28,15 +28,19 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source $flow_dir/balance.tcl
 report_partition_clocks $result_dir/partition_clocks_before.rpt
+# The port registers move first: their moves shift the mean arrival of the top's flops by a few ps, which the
+# partitions' window counts from (release run of fce778b: two partitions 0.2 and 0.9 ps past the window).
+balance_port_registers $port_register_window $port_register_reach
+estimate_parasitics -placement
 if {$partition_clock_branch} {
   build_partition_branch clk $partition_branch_buffer $partition_branch_leaf_gates $partition_delay_buffer \
-    {*}$partition_clock_window $partition_branch_delays
+    {*}$partition_clock_window $partition_branch_delays $partition_branch_vernier
 }
 balance_partition_clocks {*}$partition_clock_window $partition_clock_reach $partition_delay_buffer 4
-balance_port_registers $port_register_window $port_register_reach
 detailed_placement
 estimate_parasitics -placement
 report_partition_clocks $result_dir/partition_clocks.rpt
+report_partition_window {*}$partition_clock_window
 report_clock_latency > $result_dir/tree.rpt
 report_clock_skew >> $result_dir/tree.rpt
 report_clock_skew -hold >> $result_dir/tree.rpt
@@ -46,7 +50,7 @@ puts "tree: setup WNS [format %.1f $before_setup] ps at SS, hold WNS [format %.1
 
 # Timing repair
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
-repair_timing -setup -setup_margin $setup_margin
+repair_setup -setup_margin $setup_margin
 if {$tree_hold_repair} {
   set hold_cells_before [llength [$block getInsts]]
   repair_hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent

@@ -147,8 +147,13 @@ proc delay_early_port_registers {early} {
 proc size_clock_leaves {tree_masters small_master large_master small_load} {
   set block [ord::get_db_block]
   set output_registers [dict create]
+  # Keyed by the database's names, which escape brackets: keyed by the timer's names, registers such as
+  # iso_en[3] went unmatched and their leaves were sized down (release run of fce778b, 11 leaves kept).
   foreach cell [get_fanin -to [all_outputs] -startpoints_only -only_cells] {
-    dict set output_registers [get_full_name $cell] 1
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst ne "NULL"} {
+      dict set output_registers [$inst getName] 1
+    }
   }
   set small 0
   set large 0
@@ -214,6 +219,13 @@ while {($violations > 0 || [llength $early] > 0 || $round == 0) && $round < 2} {
     # that the repairs below see the budgets that the final stage and sign-off see.
     read_constraints $::env(SDC)
     set_propagated_clock [all_clocks]
+    # The budgets read again move with the leaves: in a trial top the reference register came 16 ps earlier
+    # against the isolation flop iso_en[3], and its paths through the clamps to scan_out, at +16.5 ps after the
+    # route, fell to 0.0 ps (run win4). Setup is repaired to the margin on the new budgets before the recovery.
+    set cells_before [llength [$block getInsts]]
+    repair_setup -setup_margin $setup_margin -skip_buffer_removal
+    puts "eco: setup repair on the new budgets added [expr {[llength [$block getInsts]] - $cells_before}] cells,\
+      setup WNS [format %.1f [worst_slack -max -corner ss]] ps at SS"
     # Power recovery
     # Setup repair after the first route sped up 965 of the hold cells that global route had put in to LVT, and
     # left 3,025 SLVT cells, most of the top's leakage (release 1.1). The setup slack beyond the recovery margin

@@ -28,7 +28,7 @@ puts "global route: setup WNS [format %.1f [worst_slack -max -corner ss]] ps at 
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
 # Setup repair keeps the buffers that hold repair put in before.
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+repair_setup -setup_margin $setup_margin -skip_buffer_removal
 set cells_before [llength [$block getInsts]]
 repair_hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 puts "global route: hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"

@@ -31,7 +31,7 @@ puts "route: setup WNS [format %.1f [worst_slack -max -corner ss]] ps at SS, hol
   [format %.1f [expr {min([worst_slack -min -corner ss], [worst_slack -min -corner ff])}]] ps on the first route"
 global_route -start_incremental
 # Setup repair keeps the buffers that hold repair put in before.
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+repair_setup -setup_margin $setup_margin -skip_buffer_removal
 set cells_before [llength [$block getInsts]]
 repair_hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 puts "route: hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"

@@ -69,6 +69,13 @@ set partition_clock_branch 1
 set partition_branch_buffer BUFx16f_ASAP7_75t_L
 set partition_branch_leaf_gates 2
 set partition_branch_delays 8
+# Each half of the branch is then set to the window's middle by delay stages ahead of its head, each the buffer of
+# this list whose delay lands nearest (low threshold voltage, as the tree). One delay buffer ahead of the top's
+# tree moved the partitions about 18 ps, past the window, and moving single gates to earlier nets left two
+# partitions 0.2 and 0.9 ps past it (release run of fce778b).
+set partition_branch_vernier {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+  BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+  BUFx16f_ASAP7_75t_L}
 set partition_clock_reach 60
 set partition_delay_buffer BUFx2_ASAP7_75t_L
 # Registers on port paths are kept within 30 ps of the mean arrival at SS, for the 50 ps that sign-off allows at

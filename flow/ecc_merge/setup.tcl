@@ -108,6 +108,22 @@ proc repair_hold {args} {
   }
 }
 
+# Setup repair with the clamp wires held
+# Setup repair pads the hold misses that its own moves make, with buffers, outside the procedure above: at global
+# route of a trial top (run win2) 18 of them went between port buffers of channels 6 and 7 and their pins, and
+# two on ch7_wr_data[128] took 84 ps at SS from the path from iso_en[3] through its clamp (-5.8 ps after the ECO).
+# The same wires are therefore held during setup repair too.
+proc repair_setup {args} {
+  set clamp_nets [clamp_output_nets]
+  foreach net $clamp_nets {
+    $net setDoNotTouch 1
+  }
+  repair_timing -setup {*}$args
+  foreach net $clamp_nets {
+    $net setDoNotTouch 0
+  }
+}
+
 # Untimed endpoints
 # Input ports that drive nothing (the register port's unused write-data bits) are listed too, and pass.
 proc check_constrained {report_file} {
