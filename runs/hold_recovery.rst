@@ -842,3 +842,213 @@ list is worse than in release 1.0 now, the idle share included, which the three 
 had not reached. The top's setup slack in sign-off fell from +16.3 to +12.5 ps; its worst path is now
 ``scan_in[440]`` into a scan input, on long wires. The flow's own final report reads the top at +0.3 ps setup on
 ``pwr_sw_idle`` (see the release record), which sign-off reads at +61.2 ps and the flat check at +11.7 ps.
+
+Partition clock window by construction
+--------------------------------------
+
+At the tree stage of ``release_fce778b`` two partitions stood 0.2 and 0.9 ps past the far side of their window
+(``partition_clocks.rpt``: ``u_channel_1`` 15.2 ps and ``u_channel_2`` 15.9 ps ahead of the top's flops at FF),
+and on the routed top the eight led by 15.7 to 21.6 ps. The stage's log showed the causes::
+
+    tree: partition branch of 8 buffers and 0 delay buffers, 0 delay buffers ahead of the top's tree,
+      4 idle tree buffers removed, partitions -9.0 to -4.2 ps from the top's flops at FF
+    tree: u_channel_1 flops -14.1 ps from the top's flops at FF, -4.4 ps before
+    tree: u_channel_2 flops -14.7 ps from the top's flops at FF, -4.7 ps before
+    tree: 10 clock gates of late port registers moved up one level
+
+The branch's only fine step was a gate moved to an earlier net, about 10 ps, and the port registers and clock
+gates moved after the branch had been set, which shifted the top's mean by up to 3 ps. The trials below ran the
+top alone, from the synthesized netlist of ``fce778b``, on the partition of ``release_fce778b``; ``win1`` to
+``win5`` with 8 threads in the layout tool and ``win6`` with the default 4, whose final DEF is byte-identical to
+that of ``win5``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - ``win1``
+     - port registers moved ahead of the branch; a delay stage per half, chosen from ``BUFx2`` to ``BUFx16f``
+     - one buffer ahead of the top's tree (``BUFx2``); the western half took no stage, since every buffer
+       (at least about 9 ps) overshot its 4.1 ps to the middle: 14.2 to 14.9 and 9.4 to 10.1 ps ahead, all
+       inside but the western half at the window's edge
+   * - ``win2``
+     - vernier: the last buffer ahead of the top's tree and each half's stage chosen together
+     - ``BUFx4``, ``BUFx12f`` and ``BUFx2``, 0.7 ps from the middle at most; 9.8 to 11.0 ps ahead after the
+       placement. The ECO then read -5.8 ps of setup on ``ch7_wr_data[128]``: two ``BUFx2_R`` (84 ps at SS)
+       stood between its port buffer and pin
+   * - ``win3``
+     - the clamp wires held in setup repair too
+     - no buffer on the clamp wires of channels 4 to 7 (18 in ``win2``, from setup repair's own hold step:
+       "Inserted 116 hold buffers" inside the setup repair of the global-route stage); the ECO read -8.0 ps on
+       ``iso_en[3]`` to ``scan_out[396]``, whose register clock came 6.2 ps later behind a ``BUFx4`` leaf
+   * - ``win4``
+     - output-port registers matched by the database's names in the leaf sizing
+     - 46 leaves kept ``BUFx12`` (11 before: the escaped names of ``iso_en[0]`` to ``iso_en[3]`` and others
+       never matched, in ``release_fce778b`` too); the ECO read 0.0 ps on ``scan_out[396]``, at +16.5 ps after
+       the route: the budgets read again after the sizing count from a register 16.5 ps earlier against
+       ``iso_en[3]``
+   * - ``win5``
+     - setup repaired in the ECO on the budgets read again, before the power recovery
+     - ECO +10.3 ps after the repair, +4.5 ps at the end, worst ``ch2_wr_ready`` into ``u_channel_2`` behind an
+       input buffer that hold repair sized to ``HB1xp67``; sign-off slack and electrical pass (+4.6 ps setup at
+       SS, +7.9 ps hold at FF); flat func passes (+0.6 ps setup at SS on the same input, +8.3 ps hold at FF)
+   * - ``win6``
+     - ``win5`` with 4 threads, and the final stages reading the constraints again after the wires
+     - final DEF equal to ``win5``; the top's final report +1.7 ps setup (constraints before the wires: -9.3 ps),
+       the partition's +10.3 ps setup and +7.2 ps hold at FF (+7.4 ps before), its DEF unchanged; the routed
+       partitions lead by 12.1 to 14.5 ps (``make report-port-offsets``); 3,525 hold cells in the top
+
+The setup slack of the top falls from +12.5 ps to +4.6 ps in sign-off. With the partitions 10 ps ahead, at the
+window's middle, instead of up to 21.6 ps, the inputs that go straight from a port into a partition have less
+hold slack; the hold repair sized the input buffer of ``ch2_wr_ready`` to ``HB1xp67`` (75.3 ps at SS), which
+leaves that input +0.6 ps of setup in the flat check and is the top's worst path in the ECO stage.
+
+Release run of 752e5e9
+----------------------
+
+Commit ``752e5e9`` carries the changes of ``win6`` and was built with ``make signoff SIGNOFF_FLAGS=--record`` on a
+fresh clone (run ``release_752e5e9``, run record "Release run of 752e5e9"), 124 minutes, followed by the release
+bars in the same clone. Its final DEFs are those of ``win6`` (top) and ``release_fce778b`` (partition). The ECO
+stage of the top logged::
+
+    eco: clock leaf buffers 361 to BUFx4_ASAP7_75t_L, 19 to BUFx6f_ASAP7_75t_L, 46 of output-port registers kept
+    eco: setup repair on the new budgets added 0 cells, setup WNS 10.3 ps at SS
+    eco: power recovery at a setup margin of 12 ps, 7386 cells on output port paths kept, 0 cells added
+    eco: round 1 hold repair added 170 cells
+
+The power recovery was taken back whole ("The repair is taken back (WNS 10.304, TNS -11.9, area -0.4%)"): the
+setup repair ahead of it stopped at its 10 ps margin, under the recovery's 12 ps, on output-port paths that the
+recovery keeps as they are. Hold cells of the top by class (``scripts/hold_cells.tcl``): 316 on scan hops, 365 on
+input ports, 1,123 on output ports, 1 into a partition and 1,720 on other paths, 3,525 in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Level
+     - Release 1.0
+     - ``release_fce778b``
+     - ``release_752e5e9``
+   * - Hold buffers
+     - partition
+     - 5,502 (434.4 um2)
+     - 1,229 (99.8 um2)
+     - 1,229 (99.8 um2)
+   * -
+     - top
+     - 15,209 (1,268.5 um2)
+     - 3,357 (262.4 um2)
+     - 3,525 (276.5 um2)
+   * -
+     - chip
+     - 59,225 (4,743.7 um2)
+     - 13,189 (1,060.8 um2)
+     - 13,357 (1,074.9 um2)
+   * - Routed cells
+     - top
+     - 51,979
+     - 39,445
+     - 39,558
+   * -
+     - chip
+     - 420,331
+     - 373,597
+     - 373,710
+   * - Standard-cell area
+     - top
+     - 6,263.3 um2
+     - 5,115.8 um2
+     - 5,143.1 um2
+   * -
+     - chip
+     - 69,938.8 um2
+     - 66,059.5 um2
+     - 66,086.8 um2
+   * - Partition utilization, routed (placed)
+     - partition
+     - 60.2% (54.6%)
+     - 57.7% (54.6%)
+     - 57.7% (54.6%)
+   * - Leakage at TT
+     - top's own cells
+     - 0.0616 mW
+     - 0.0356 mW
+     - 0.0488 mW
+   * -
+     - chip
+     - 6.638 mW
+     - 6.512 mW
+     - 6.525 mW
+   * - Idle over full-load standard-cell power
+     - chip
+     - 10.48% (10.56 of 100.75 mW)
+     - 9.87% (9.516 of 96.400 mW)
+     - 9.98% (9.637 of 96.562 mW)
+   * - Power at peak load (estimate)
+     - block
+     - 521.35 mW
+     - 514.31 mW
+     - 514.48 mW
+   * - Partitions inside their clock window at the tree stage
+     - top
+     - 3 of 8
+     - 6 of 8 (7.2 to 15.9 ps ahead)
+     - 8 of 8 (9.8 to 11.0 ps ahead)
+   * - Partitions ahead of the top's flops on the routed top, FF
+     - top
+     - not read
+     - 15.7 to 21.6 ps
+     - 12.1 to 14.5 ps
+   * - Setup, hold (sign-off)
+     - top
+     - +24.0 ps SS, +12.4 ps FF
+     - +12.5 ps SS, +5.4 ps FF
+     - +4.6 ps SS, +7.9 ps FF
+   * - Flat timing, func
+     - chip
+     - +17.8 ps SS, +10.0 ps FF
+     - +10.3 ps SS, +8.3 ps FF
+     - +0.6 ps SS, +8.3 ps FF
+   * - Worst register clock slew at TT
+     - top
+     - not read
+     - 43.5 ps
+     - 43.1 ps (limit 60)
+   * - SLVT share
+     - chip
+     - 6.8%
+     - 4.6% of 373,597 cells
+     - 4.7% of 373,710 cells
+
+No figure of the before-and-after list is worse than in release 1.0. Against ``release_fce778b`` the top's hold
+cells, cells, area, leakage, idle share and peak power are slightly worse, from the power recovery that was taken
+back and from the inputs that now need more padding with the partitions at the window's middle; the window
+itself holds at the tree stage and on the routed top for the first time. The flat check's setup slack at SS,
++0.6 ps, is the thinnest figure of the run (``ch2_wr_ready`` into ``u_channel_2``, behind its input buffer sized
+to ``HB1xp67``).
+
+Trials after the release run, on the layout of ``win6``, sought the power recovery back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - ``win7``
+     - setup repair in the ECO to the recovery's 12 ps instead of 10 ps
+     - 12.1 ps after it; the recovery ended at 11.1 ps on ``scan_out[391]`` and was taken back whole
+   * - ``win8``
+     - recovery ahead of the leaf sizing, on the route's budgets (+16.5 ps), setup repair after it
+     - the recovery ended at 11.8 ps on ``pwr_sw_good`` into ``iso_en[3]/SETN`` and was taken back whole
+   * - ``win9``
+     - ``win8`` with the fan-out of ``pwr_sw_good`` kept out of the recovery
+     - 6,303 cells resized (732 up, 1,367 down, 4,204 to another threshold voltage); flow +10.3 ps, flat func
+       +10.1 ps; sign-off slack FAIL, -1.5 ps at SS on ``u_channel_4/flush_done`` through its clamp to
+       ``u_power_sequencer.idle_request``, which the flow read at more than 10 ps
+
+``win9`` shows that the recovery can run with the window's construction, but sign-off reads the partitions'
+outputs through the clamps about 12 ps worse than the flow after it, so those paths need to be kept out of the
+recovery too, or a larger margin there. That was not tried in this release and is left to the next one.

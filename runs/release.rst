@@ -1,3 +1,126 @@
+Release run of 752e5e9
+======================
+
+Release 1.1 is now built from commit ``752e5e9``. It adds to ``fce778b`` the partition clock branch set by a
+vernier, the clamp wires held during setup repair, the leaf sizing keyed by the database's names with a setup
+repair on the budgets read again, and final stages at both levels that read the constraints again after the
+extracted wires (run record "Hold recovery for release 1.1", Partition clock window by construction). It was
+cloned afresh into an empty folder, with ``build/`` linked to an empty cache folder, and ``make signoff
+SIGNOFF_FLAGS=--record`` ran with an empty environment apart from ``HOME`` and ``PATH`` (started 2026-12-21
+23:26 UTC, finished 2026-12-22 01:30 UTC, 124 minutes). In the same clone each level was then given ``signoff run
+--release``, the partition first. The run is called ``release_752e5e9`` in the other records and in the
+integration notes. Its final DEFs are byte for byte those of trial ``win6`` (top) and of ``release_fce778b``
+(partition).
+
+Verdicts of make signoff
+------------------------
+
+The verdict table (``build/signoff/verdicts.txt``)::
+
+    partition_layout         PASS    304 s
+    top_layout               PASS    419 s
+    signoff_ecc_channel      PASS   1691 s  SIGNOFF PASS ecc_channel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, fau
+    signoff_ecc_merge        PASS   2993 s  SIGNOFF PASS ecc_merge: 29 passed; not applicable: frozen, antenna, rebuilt, faults, recor
+    handoff                  PASS     64 s  handoff: failed as expected: handoff: FAIL ecc_merge/ecc_merge_TT.lib is empty
+    scan_shift_top           PASS     38 s  scan_trace_top: failed as expected: scan_chains: FAIL chain 323 is broken after 115 flops
+    flat_timing_func         PASS     68 s  flat: no negative slack at SS
+    flat_timing_func_sw_off  PASS     67 s  flat: no negative slack at SS
+    flat_timing_shift        PASS     64 s  flat: no negative slack at SS
+    flat_timing_fault        PASS     63 s
+    isolation                PASS     26 s
+    reset                    PASS     26 s
+    test_mode                PASS      1 s
+    idle_power               PASS   1606 s  idle_power: failed as expected: idle_power: FAIL: idle standard-cell power is 100.35% of f
+    targets                  PASS      4 s
+    finished 2026-12-22 01:30 UTC
+    make signoff: PASS
+
+Sign-off of the top, by check (``ecc_merge``)::
+
+    PASS  lock, placement, size, structure, design, grid, crossings, equiv, macros, rtl, parasitics,
+          electrical (19 of 19), slack (63 of 63), corners, bench, gatesim, coverage, power, routing, ir, lvs,
+          mutants, exceptions, clocks (24 of 24), constrained, sdc, drc, levels, goals
+    N/A   frozen, rebuilt, antenna (the kit has no antenna rules), faults, record
+
+Report lines::
+
+    slack       setup/func/SS 0.004624 ns, ch2_wr_ready to u_channel_2/wr_ready
+                output_setup/func/SS 0.044978 ns, u_power_sequencer.iso_en[3]$_DFF_PP1_/QN to scan_out[427]
+                hold/func/FF 0.007874 ns, ch6_rsp_data[45] to u_channel_6/rsp_data[45]
+    electrical  slew/func/SS: 0 pins over; worst load_slew11430/A 0.2035 ns (at most 0.32)
+    clocks      slew/func/TT 43.088 ps (at most 60), gen_channel[4].u_transport.data[198]$_DFFE_PP_/CLK
+                port_skew/func/FF/clk 0.029985 ns (at most 0.05), u_power_sequencer.iso_en[3]$_DFF_PP1_/CLK
+                at 0.3326, mean 0.3026; 0 of 1642 port registers over
+    power       514.5 mW on the run test=workload, mode func, corner TT; leakage of the top's own cells 0.0488 mW
+    ir          drop/VDD_AO 1.6593 %, drop/VDD_SW 1.9311 %, drop/VSS 1.8469 % (at most 2)
+    drc         deck ran 258 rules on 337 of 1682 windows; 358371 markers in 17 rules that stock blocks
+                break too, not judged; 0 others
+
+Sign-off of the partition (``ecc_channel``): 28 checks pass, with the figures of ``release_fce778b``: setup +13.9
+ps at SS, hold +7.1 ps at FF, IR 0.317% VDD and 0.296% VSS, 62.14 mW, leakage 0.810 mW, worst slew 267.9 ps.
+
+Own checks::
+
+    scan_chains: 458 chains, 104825 flops, lengths 79 to 230
+    flat: ss setup 0.6 ps (func and func_sw_off, on ch2_wr_ready into u_channel_2), 353.8 ps (shift, 10 ns);
+          ff hold 8.3 ps in every mode
+    idle: 4980.0 to 6480.0 ns, standard cells 9.637 mW (clock network 3.495 mW, other 6.142 mW)
+    load: 1462.0 to 4462.0 ns, standard cells 96.562 mW (clock network 31.087 mW, other 65.474 mW)
+    idle/full load 9.98% (limit 15%)
+    pass  static_ir_1p25/VDD_AO: 2.471% at 1.25x load (1.659% top + 0.317% partition, at most 3.0%)
+    pass  static_ir_1p25/VDD_SW: 2.810% at 1.25x load (1.931% top + 0.317% partition, at most 3.0%)
+    pass  static_ir_1p25/VSS: 2.678% at 1.25x load (1.847% top + 0.296% partition, at most 3.0%)
+    pass  slvt_share: 4.7% of 373710 cells (top 5.8%, partition 4.6%; at most 32.0%)
+    pass  channel_width: 9.936 to 9.936 um between partitions (at most 12.0 um)
+    pass  partition_utilization: 54.6% placed (target 54 +- 1%), 57.7% routed
+
+The layout flow's final report of the top, which now reads the constraints after the extracted wires, gives
++1.7 ps setup at SS and +11.1 ps hold at FF, against sign-off's +4.6 and +7.9 ps. The partition's final report
+gives +10.3 ps setup and +7.2 ps hold at FF, against sign-off's +13.9 and +7.1 ps. At the tree stage the eight
+partitions led the top's flops by 9.8 to 11.0 ps at FF (``partition_clocks.rpt``), all inside their window, and
+``make report-port-offsets`` in the trial folder of ``win5``, whose final DEFs are identical, gave 12.1 to 14.5 ps on the
+routed top, with the earliest data 26.6 ps after the partitions' flops at the channel inputs and 55.9 ps at the
+request inputs.
+
+Hold cells (``scripts/hold_cells.tcl`` on the final DEFs): 1,229 (99.8 um2) in the partition and 3,525
+(276.5 um2) in the top, 13,357 in the chip.
+
+The top's power recovery was taken back whole by the router in this run (ECO log: "The repair is taken back (WNS
+10.304, TNS -11.9, area -0.4%)"), since the setup repair ahead of it left the output ports' paths, which the
+recovery keeps as they are, under its 12 ps margin. The top's own leakage is 0.0488 mW against 0.0356 mW in
+``release_fce778b`` (0.0616 mW in 1.0), and its SLVT share 5.8% against 4.3%. Trials ``win7`` to ``win9`` are
+recorded under Partition clock window by construction in the run record of the hold recovery; the last of them
+recovered 6,303 cells but failed sign-off setup by 1.5 ps, and no further attempt fitted in this release.
+
+Release bars
+------------
+
+After the recorded run, ``signoff run signoff/LEVEL.toml --release --out build/release/LEVEL`` in the same
+clone applied the release bars, under which an open item fails, and compared each figure with the record::
+
+    ecc_channel (01:30 to 01:53 UTC)
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS ecc_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    ecc_merge (01:53 to 02:46 UTC)
+    PASS  record       23 of 23 items passed
+    SIGNOFF PASS ecc_merge: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both reports carry ``"release": true`` and the same setup and hold figures as the recorded run (+13.9 and
++7.1 ps for the partition, +4.6 and +7.9 ps for the top).
+
+What was not checked
+--------------------
+
+* Antenna: the kit has no antenna rules.
+* DRC ran on 337 of the top's 1,682 windows and 36 of the partition's 175. 358,371 markers in the top and
+  16,504 in the partition, in rules that the kit's own blocks also break, were not judged.
+* The register files have typical timing views only, and their power is the Liberty's plus 2 mW each, so
+  every figure through them is an estimate.
+* The three SPEF files of each level are one extraction, since the kit's rules hold one corner.
+* ``make report-port-offsets`` and ``scripts/hold_cells.tcl`` ran in the trial folders, on final DEFs that are
+  byte for byte those of this run, not in the release clone.
+
 Release run of fce778b
 ======================
 

@@ -90,3 +90,13 @@ release_6a0cedf,2026-12-21,6a0cedf,both,make signoff,11.9,0.0,5.5,0,0,39454,5115
 tree8,2026-12-21,fce778b,ecc_merge,flat timing,10.3,0.0,8.3,,,,,"leaves by load (400 BUFx4 up to 20 fF, 20 BUFx6f above), 11 leaves of output-port registers kept BUFx12: flat passes in all modes (func +10.3 ps setup SS, +8.3 ps hold FF; shift +29.4 ps setup SS); sign-off slack and electrical pass (+12.5 ps SS, +5.4 ps FF); worst register clock slew 45.6 ps at TT by the timer; ungated tree 3.210 mW"
 release_fce778b,2026-12-21,fce778b,both,make signoff,12.5,0.0,5.4,0,0,39445,5115.8,"partition SIGNOFF PASS (28 checks, layout of release_8ee64cb), top SIGNOFF PASS (29 checks, final DEF equal to tree8); every own check passes and fails on its bad input; idle 9.87% (9.516 of 96.400 mW); top leakage 0.0356 mW; chip hold cells 13,189; flat func +10.3 ps setup, +8.3 ps hold; clock slew 43.5 ps at TT; 121 min on a fresh clone; release bars SIGNOFF PASS at both levels (record 21/21, 23/23)"
 probe_budget_reference,2026-12-21,fce778b,ecc_merge,final report,0.3,,,,,,,"scripts/budget_reference.tcl on the routed top of release_fce778b, setup to pwr_sw_idle at SS: +0.3 ps with the constraints read before the extracted wires in a session of both corners (the final stage's order, reference strb[16] 11.3 ps early), +11.6 ps with the wires first, +11.7 ps in an SS session with sign-off's helper (flat check +11.7), +38.1 ps with the helper in a session of both corners (38.3 ps reconvergence credit)"
+win1,2026-12-22,uncommitted,ecc_merge,final (flow),8.9,0.0,10.9,,,,,"port registers moved ahead of the partition branch, one delay stage per half: one BUFx2 ahead of the top's tree; the western half took no stage (every buffer overshot its 4.1 ps); partitions 14.2 to 14.9 and 9.4 to 10.1 ps ahead at FF after the tree stage, all inside but at the edge; not taken"
+win2,2026-12-22,uncommitted,ecc_merge,eco (flow),-5.8,-90.1,10.6,,,,,"vernier: last top delay BUFx4, halves BUFx12f and BUFx2, 0.7 ps from the middle at most, partitions 9.8 to 11.0 ps ahead at FF; ECO setup -5.8 ps on ch7_wr_data[128] behind two BUFx2_R that setup repair's own hold step put behind the port buffer (18 such on channels 6 and 7)"
+win3,2026-12-22,uncommitted,ecc_merge,eco (flow),-8.0,-259.6,10.2,,,,,"as win2 with the clamp wires held in setup repair: none behind the port buffers; ECO -8.0 ps on iso_en[3] to scan_out[396], the register's leaf sized to BUFx4 although it drives output ports"
+win4,2026-12-22,uncommitted,ecc_merge,eco (flow),0.0,0.0,10.5,,,,,"as win3 with output-port registers matched by the database's names: 46 leaves kept BUFx12 (11 before); ECO 0.0 ps on scan_out[396], at +16.5 ps after the route, since the budgets read again count from a register 16.5 ps earlier"
+win5,2026-12-22,uncommitted,ecc_merge,sign-off (slack),4.6,0.0,7.9,,,,,"as win4 with setup repaired in the ECO on the budgets read again (+10.3 ps, +4.5 ps at the end); sign-off slack and electrical pass; flat func +0.6 ps setup SS (ch2_wr_ready behind an input buffer sized to HB1xp67), +8.3 ps hold FF, func_sw_off and shift pass; clocks pass (24 of 24); idle 9.98% (9.637 of 96.562 mW); 8 threads"
+win6,2026-12-22,uncommitted,both,final (flow),1.7,0.0,11.1,,,,,"win5 with 4 threads and both final stages reading the constraints again after the wires: final DEF equal to win5; top final report +1.7 ps (-9.3 ps before), partition +10.3 ps setup and +7.2 ps hold at FF with its DEF unchanged; routed partitions 12.1 to 14.5 ps ahead at FF; top hold cells 3,525"
+win7,2026-12-22,uncommitted,ecc_merge,eco (flow),4.5,0.0,10.7,,,,,"752e5e9 with the ECO's setup repair to the recovery's 12 ps margin (12.1 ps): the power recovery ended at 11.1 ps on scan_out[391] and was taken back whole, as in release_752e5e9; not taken"
+win8,2026-12-22,uncommitted,ecc_merge,eco (flow),4.5,0.0,10.7,,,,,"power recovery ahead of the leaf sizing, on the route's budgets (+16.5 ps): ended at 11.8 ps on pwr_sw_good to iso_en[3]/SETN and was taken back whole; not taken"
+win9,2026-12-22,uncommitted,ecc_merge,sign-off (slack),-1.5,,7.3,,,,,"win8 with the fan-out of pwr_sw_good kept out of the recovery: 6,303 cells resized, flow +10.3 ps setup, flat func +10.1 ps; sign-off slack FAIL, -1.5 ps at SS on u_channel_4/flush_done through its clamp to idle_request; electrical pass; not taken, left to the next release"
+release_752e5e9,2026-12-22,752e5e9,both,make signoff,4.6,0.0,7.9,0,0,39558,5143.1,"partition SIGNOFF PASS (28 checks, layout of release_fce778b), top SIGNOFF PASS (29 checks, final DEF equal to win6); every own check passes and fails on its bad input; all eight partitions inside their clock window at the tree stage (9.8 to 11.0 ps ahead at FF); idle 9.98% (9.637 of 96.562 mW); top leakage 0.0488 mW (power recovery taken back whole); chip hold cells 13,357; flat func +0.6 ps setup, +8.3 ps hold; 124 min on a fresh clone; release bars SIGNOFF PASS at both levels (record 21/21, 23/23)"
