@@ -14,13 +14,14 @@ while software has them parked.
 The ports, the registers and every ordering rule are given in the interface
 specification, and the park and wake steps in the specification (section Power
 intent). These notes add what the chip must provide around the block. The
-layout figures come from the release run of commit fce778b (release 1.1),
-called ``release_fce778b`` below, which built the final layouts of both levels,
+layout figures come from the release run of commit 752e5e9 (release 1.1),
+called ``release_752e5e9`` below, which built the final layouts of both levels,
 ran sign-off on them and wrote the hand-off views. Both levels pass sign-off in
 that run, the partition on 28 checks and the top on 29. Every figure names its
-run. The earlier release runs of 1.1, ``release_d1bb329`` and
-``release_8ee64cb``, differ from it only in the top's final ECO stage, which
-moves no pin, bump, supply shape or scan stage, and the figures of those that
+run. The earlier release runs of 1.1, ``release_d1bb329``, ``release_8ee64cb``
+and ``release_fce778b``, build the same partition layout and the same top
+placement, and differ from it only in the top's clock tree and later stages,
+which move no pin, bump, supply shape or scan stage. The figures of those that
 were read from them and have not changed still name them.
 The release run of release 1.0, ``release_e081a94``, is named where a result
 has changed since.
@@ -55,8 +56,8 @@ The top routes its signals on M2 to M7, and its supply grid uses every layer up
 to M9. After each global placement, every top cell is moved into the strip,
 north or south, where more of its nets lie. A net whose pins lie more than
 200 um apart in y must cross over the partitions on M7, and such nets are routed
-0.16 um wide on that layer to lower their resistance (41 nets after repair in
-``release_fce778b``). No tracks are reserved over the block for the chip's own
+0.16 um wide on that layer to lower their resistance (40 nets after repair in
+``release_752e5e9``). No tracks are reserved over the block for the chip's own
 wires.
 
 
@@ -181,7 +182,7 @@ Supplies and bumps
 
 Both supplies run at the same voltage, 0.70 V nominal. The timing views are
 characterized at SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C (partition
-views read by ``release_fce778b``). The block has no switch cell and no level
+views read by ``release_752e5e9``). The block has no switch cell and no level
 shifter, so VDD_SW must be at the level of VDD_AO whenever it is on, and it must
 never be on while VDD_AO is off.
 
@@ -306,8 +307,8 @@ VDD_AO.
    :header-rows: 1
 
    * - Net
-     - Top, bumps to partition pins (``release_fce778b``)
-     - Inside a partition (``release_fce778b``)
+     - Top, bumps to partition pins (``release_752e5e9``)
+     - Inside a partition (``release_752e5e9``)
      - Both at 1.25 x peak load
    * - VDD_AO
      - 1.66% (11.6 mV)
@@ -324,7 +325,7 @@ VDD_AO.
 
 The requirement is at most 3% at 1.25 times peak load, from the bumps down.
 The last column is 1.25 times the sum of the other two, from the target check
-(``make check-targets``) of ``release_fce778b``. Any drop in the package and the
+(``make check-targets``) of ``release_752e5e9``. Any drop in the package and the
 board comes on top of these figures.
 
 .. list-table:: Power at TT (estimates, see Limits of the figures)
@@ -334,23 +335,23 @@ board comes on top of these figures.
      - Power
      - Source
    * - Peak load, whole block
-     - 514.3 mW
-     - ``release_fce778b``, workload run of the top bench
+     - 514.5 mW
+     - ``release_752e5e9``, workload run of the top bench
    * - One partition at peak load
      - 62.1 mW, of which 45.2 mW in its register files
-     - ``release_fce778b``
+     - ``release_752e5e9``
    * - VDD_SW at peak load
      - 248.5 mW
-     - four partitions of ``release_fce778b``
+     - four partitions of ``release_752e5e9``
    * - VDD_AO at peak load
-     - 265.8 mW
-     - ``release_fce778b`` less the VDD_SW share
+     - 265.9 mW
+     - ``release_752e5e9`` less the VDD_SW share
    * - Idle with both clocks running, standard cells only
-     - 9.52 mW (9.87% of their 96.40 mW at full load)
-     - ``make check-idle-power`` on the layouts of ``release_fce778b``
+     - 9.64 mW (9.98% of their 96.56 mW at full load)
+     - ``make check-idle-power`` on the layouts of ``release_752e5e9``
 
 The top's sign-off counts each partition with the 62.14 mW of the partition's
-own sign-off, so the whole block is the top's 17.2 mW plus eight times that.
+own sign-off, so the whole block is the top's 17.4 mW plus eight times that.
 Power with channels 4 to 7 parked has not been measured.
 
 
@@ -368,30 +369,35 @@ registers (5,769 of them). The partitions count as macros in that mean. The
 partitions' ``clk`` pins hang on a branch of their own, an H-tree of
 ``BUFx16f_ASAP7_75t_L`` from the clock port with each partition's branch clock
 gate above its pin, so that the partitions' own trees (298.3 ps at SS and
-138.0 ps at FF in their views) bring their flops just ahead of the top's. At
-the clock tree stage of ``release_fce778b`` the pins arrived at 242.4 to
-249.9 ps at SS and 131.0 to 139.7 ps at FF, against the top's mean of 533.3 ps
-and 284.9 ps at that stage. The partitions' flops were then 7.5 to 14.9 ps
-behind the top's mean at SS and 7.2 to 15.9 ps ahead of it at FF, where hold is
-checked (partition clock report of the clock tree stage). On the extracted
-route they lead by 15.7 to 21.6 ps at FF (``make report-port-offsets``), after
-the ECO has sized the tree's leaves (see below). The routed layout moves the
-top's mean, and the figures below are those of sign-off.
+138.0 ps at FF in their views) bring their flops just ahead of the top's. A
+vernier of delay buffers sets the branch to the middle of the window of 5 to
+15 ps ahead of the top's flops at FF that the partitions' hold budgets assume:
+one ``BUFx4_ASAP7_75t_L`` ahead of the top's own root buffer,
+``BUFx12f_ASAP7_75t_L`` ahead of the head of the branch's western half and
+``BUFx2_ASAP7_75t_L`` ahead of that of its eastern half. At the clock tree
+stage of ``release_752e5e9`` the pins arrived at 262.6 to 268.9 ps at SS and
+146.4 to 147.6 ps at FF, against the top's mean of 551.7 ps and 295.4 ps at
+that stage. The partitions' flops were then 9.2 to 15.5 ps behind the top's
+mean at SS and 9.8 to 11.0 ps ahead of it at FF, where hold is checked, all
+eight inside the window (partition clock report of the clock tree stage). On
+the extracted route they lead by 12.1 to 14.5 ps at FF
+(``make report-port-offsets``), after the ECO has sized the tree's leaves (see
+below). The routed layout moves the top's mean, and the figures below are
+those of sign-off.
 
 The tree balances the port registers on placement estimates, and the extracted
 route can clock some of them earlier. The final ECO stage therefore measures
 them again on the extracted route, puts delay buffers ahead of the clock pin of
 every port register clocked more than 30 ps before the mean until it is inside
-that window, and repairs hold behind them. In ``release_fce778b`` it found nine
-registers, 35.0 to 51.4 ps early: the isolation flop ``iso_en[1]`` and the NoC
-response registers ``gen_port[1].u_response.slot_id[44]`` to ``[47]`` and
-``[52]`` to ``[55]``. They took one buffer each, and none was early after the
-round (log of the ECO stage). Before that, the ECO sizes the tree's leaves to
-their load: 400 take ``BUFx4_ASAP7_75t_L`` (up to 20 fF), 20 take
-``BUFx6f_ASAP7_75t_L``, and the 11 leaves of registers that drive output ports,
-and the tree above the leaves, keep ``BUFx12_ASAP7_75t_L``.
+that window, and repairs hold behind them. In ``release_752e5e9`` it found no
+port register clocked early, before or after its round, so no delay buffer
+went ahead of a port register (log of the ECO stage). Before that, the ECO
+sizes the tree's leaves to their load: 361 take ``BUFx4_ASAP7_75t_L`` (up to
+20 fF), 19 take ``BUFx6f_ASAP7_75t_L``, and the 46 leaves of registers that
+drive output ports, and the tree above the leaves, keep
+``BUFx12_ASAP7_75t_L``.
 
-.. list-table:: Clock insertion delay (sign-off ``release_fce778b``)
+.. list-table:: Clock insertion delay (sign-off ``release_752e5e9``)
    :header-rows: 1
 
    * - Clock
@@ -402,27 +408,27 @@ and the tree above the leaves, keep ``BUFx12_ASAP7_75t_L``.
      - Port registers' spread from the mean, SS / TT / FF
    * - ``clk``
      - north, x 287.052 um, M5
-     - 493.9 ps
-     - 368.0 ps
-     - 297.0 ps
-     - 24.6 / 28.9 / 32.5 ps over 1,642 registers
+     - 506.4 ps
+     - 376.0 ps
+     - 302.6 ps
+     - 24.2 / 24.8 / 30.0 ps over 1,642 registers
    * - ``reg_clk``
      - west, y 268.332 um, M4
-     - 375.6 ps
-     - 283.1 ps
-     - 230.4 ps
-     - 20.2 / 10.6 / 6.8 ps over 70 registers
+     - 372.4 ps
+     - 281.2 ps
+     - 229.6 ps
+     - 21.3 / 12.0 / 6.8 ps over 70 registers
 
 The SoC must balance each clock at its pin. In the SoC's tree the pin is one
 sink with the insertion delay above, so the edge reaches the block's registers
 at the same time as it reaches the SoC's registers that drive and capture the
 block's ports. For example, at SS the SoC delivers the ``clk`` edge to the pin
-493.9 ps before it reaches those registers. Sign-off allows the port registers
-50 ps from the mean, and the worst clock-pin slew in the top is 43.5 ps at TT,
-at ``gen_channel[7].u_transport.strb[19]``, against 60 ps allowed
-(``release_fce778b``; 29.2 ps in ``release_8ee64cb``, before the leaves were
+506.4 ps before it reaches those registers. Sign-off allows the port registers
+50 ps from the mean, and the worst clock-pin slew in the top is 43.1 ps at TT,
+at ``gen_channel[4].u_transport.data[198]``, against 60 ps allowed
+(``release_752e5e9``; 29.2 ps in ``release_8ee64cb``, before the leaves were
 sized). The port register furthest from the mean at SS is
-``u_power_sequencer.iso_en[1]``, 24.6 ps early.
+``gen_channel[4].u_transport.data[209]``, 24.2 ps late.
 
 
 Port budgets
@@ -438,28 +444,30 @@ difference between the two arrivals comes out of one side's budget. Sign-off
 times each corner in a session of its own, so each corner picks its own
 reference register, although the same one may win at more than one corner.
 
-.. list-table:: Reference registers (constraints as sign-off read them in ``release_fce778b``)
+.. list-table:: Reference registers (constraints as sign-off read them in ``release_752e5e9``)
    :header-rows: 1
 
    * - Corner
      - ``clk``
      - ``reg_clk``
    * - SS
-     - ``u_error_counters.corr_count[148]``
-     - ``u_reg_port.reg_rdata[22]``
+     - ``gen_channel[0].u_transport.data[1]``
+     - ``u_reg_port.reg_rdata[8]``
    * - TT
-     - ``gen_channel[6].u_transport.data[245]``
-     - ``u_reg_port.reg_rdata[21]``
+     - ``gen_channel[5].u_transport.data[214]``
+     - ``u_reg_port.reg_error``
    * - FF
-     - ``gen_port[1].u_ingress.skid_data[210]``
-     - ``u_reg_port.reg_rdata[31]``
+     - ``gen_port[0].u_ingress.skid_data[23]``
+     - ``u_reg_port.reg_error``
 
 Each is the register whose clock arrives nearest the mean arrival of its clock
-in the table under Clocks; the arrivals of these registers themselves were not
-read out in this run. In ``release_d1bb329`` the ``clk`` references were
+in the table under Clocks. In sign-off the ``clk`` references arrive at 506.4,
+376.0 and 302.6 ps and the ``reg_clk`` ones at 372.3, 281.1 and 229.3 ps. In
+``release_d1bb329`` the ``clk`` references were
 ``gen_port[1].u_ingress.skid_data[49]``, ``gen_channel[4].u_transport.addr[10]``
-and ``gen_channel[7].u_transport.strb[7]``, and the ``reg_clk`` ones the same
-as above, with the ``reg_clk`` registers at 378.5, 284.6 and 232.0 ps. The
+and ``gen_channel[7].u_transport.strb[7]``, and the ``reg_clk`` ones
+``u_reg_port.reg_rdata[22]``, ``[21]`` and ``[31]``, at 378.5, 284.6 and
+232.0 ps. The
 reference moves with any change of the layout, and the SoC should balance to
 the mean arrival rather than to one register.
 
@@ -513,13 +521,13 @@ the edge, and the SoC has 500 ps from the pin to its register. Every minimum
 delay is 0 ps, so the SoC must not change an input before the edge reaches the
 reference register, and the block holds every output until 8 ps after it.
 Outputs are characterized with a 10 fF load and inputs with a
-``BUFx4_ASAP7_75t_R`` driver. In ``release_fce778b`` the worst output has a
-setup slack of +61.2 ps at SS (``u_power_sequencer.idle_request`` to
-``pwr_sw_idle``) and a hold slack of +59.3 ps at FF (``noc0_rsp_id[4]``).
-Over the whole top the worst setup slack is +12.5 ps at SS, from
-``scan_in[440]`` into the scan input of ``gen_channel[2].u_transport.data[9]``.
-The worst hold slack is +5.4 ps at FF, from ``ch0_rsp_data[78]`` into
-``u_channel_0/rsp_data[78]``.
+``BUFx4_ASAP7_75t_R`` driver. In ``release_752e5e9`` the worst output has a
+setup slack of +45.0 ps at SS (the isolation flop
+``u_power_sequencer.iso_en[3]`` through its clamp to ``scan_out[427]``) and a
+hold slack of +57.6 ps at FF (``noc0_rsp_id[4]``). Over the whole top the
+worst setup slack is +4.6 ps at SS, from ``ch2_wr_ready`` into
+``u_channel_2/wr_ready``. The worst hold slack is +7.9 ps at FF, from
+``ch6_rsp_data[45]`` into ``u_channel_6/rsp_data[45]``.
 
 The three asynchronous inputs each feed two-flop synchronizers, and ``rst_n``
 also sets the isolation state. Inside the block each is bounded to 1.0 ns from
@@ -539,19 +547,21 @@ paths from the isolation flops through the clamps failed by up to 32.1 ps at SS
 on 218 endpoints (run record "Own four-state and scan shift checks", section
 Flat timing of the routed top). A flat session must therefore take the
 reference over the top's own registers, or name one of the reference registers
-above. The flat timing check of ``release_fce778b`` takes it over the top's
+above. The flat timing check of ``release_752e5e9`` takes it over the top's
 registers in one session a corner, as sign-off does, and passes with a setup
-slack of +10.3 ps at SS and a hold slack of +8.3 ps at FF in the functional mode
-and with channels 4 to 7 off. At FF the top's own paths have +10.3 ps, the paths
-inside the partitions +8.3 ps and those through the partitions' pins +11.6 ps.
-The flat check's worst setup path of the top is an output, from the
-sequencer's ``idle_request`` to ``pwr_sw_idle``, at +11.7 ps, where sign-off's
-list of output paths reads +61.2 ps. In ``release_6a0cedf``, with a ``BUFx4``
-leaf ahead of ``idle_request``, the same path failed the flat check by 11.3 ps. The flat check times the top on the flow's own
-extraction, which gave about 8% more wire capacitance than sign-off's on
-release 1.0 (run record "Hold recovery for release 1.1"), and that explains
-part of the difference. The rest is not traced, as in release 1.0, and the SoC
-should plan with the lower figure.
+slack of +0.6 ps at SS, from ``ch2_wr_ready`` into ``u_channel_2``, and a hold
+slack of +8.3 ps at FF in the functional mode and with channels 4 to 7 off. At
+FF the top's own paths have +11.1 ps, the paths inside the partitions +8.3 ps
+and those through the partitions' pins +13.1 ps. In the functional mode the
+flat check's worst setup path of the top is an output, from the isolation flop
+``iso_en[3]`` through its clamp to ``scan_out[391]``, at +14.7 ps, where
+sign-off's list of output paths reads +45.1 ps. In ``release_6a0cedf``, with a
+``BUFx4`` leaf ahead of the sequencer's ``idle_request``, its path to
+``pwr_sw_idle`` failed the flat check by 11.3 ps. The flat check times the top
+on the flow's own extraction, which gave about 8% more wire capacitance than
+sign-off's on release 1.0 (run record "Hold recovery for release 1.1"), and
+that explains part of the difference. The rest is not traced, as in release
+1.0, and the SoC should plan with the lower figure.
 
 
 Register port crossing
@@ -563,7 +573,7 @@ through a two-flop synchronizer, the core carries out the access, and its
 acknowledge returns through another synchronizer. Address, write data, read data
 and error are held stable by the handshake and cross as plain registers that are
 loaded on the synchronized level. Each of these paths is bounded to 1.0 ns
-without a hold check, and sign-off lists all 91 crossings (``release_fce778b``).
+without a hold check, and sign-off lists all 91 crossings (``release_752e5e9``).
 
 A third synchronizer brings the core's reset state into ``reg_clk``. It is fed
 by the raw ``rst_n`` together with the core's synchronized reset, so an access
@@ -753,7 +763,7 @@ test enable is on ``scan_en``. Each chain stays within one partition instance or
 the top, on one supply and one clock, with at most 250 flops. The eight
 isolation flops of the sequencer (``iso_en`` and ``parked``) are not scanned.
 
-.. list-table:: Scan chains (scan chain tables of ``release_fce778b``)
+.. list-table:: Scan chains (scan chain tables of ``release_752e5e9``)
    :header-rows: 1
 
    * - Scan ports
@@ -801,7 +811,7 @@ rows from the south, and the chain numbers rise towards the north.
 ``scan_in``, stage k holds the bit applied at ``scan_in`` when k is odd and its
 complement when k is even. A chain of odd length returns its pattern inverted
 at ``scan_out``, and a chain of even length returns it as applied. The scan
-chain tables of ``release_fce778b``, traced in its routed databases, give an
+chain tables of ``release_752e5e9``, traced in its routed databases, give an
 even number of added inverters ahead of every chain and between every two
 neighbouring stages, so all 104,825 stages follow that rule. Of these stages, 33
 are ``SDFHx2`` (four in each partition and one in the top), which also has only
@@ -822,12 +832,12 @@ chain takes 230 shifts. Capture runs with ``scan_en`` low at the same rate and
 is covered by the functional timing. Paths between ``clk`` and ``reg_clk`` have
 no hold check in any mode, so a capture must not depend on them when both clocks
 pulse. Before functional use, lower ``test_mode`` with ``scan_en`` low and apply
-both resets. In ``release_fce778b`` the shift mode has +291.3 ps of setup slack
-at SS, from ``pwr_sw_good`` into its synchronizer, and +5.4 ps of hold slack at
-FF (sign-off).
+both resets. In ``release_752e5e9`` the shift mode has +526.5 ps of setup slack
+at SS, from ``rst_n`` into the register port's synchronizer of the core's reset
+state, and +7.9 ps of hold slack at FF (sign-off).
 
 Shift through all 458 chains was simulated on the routed netlists of
-``release_fce778b``, with the chains taken from its hand-off table, and it
+``release_752e5e9``, with the chains taken from its hand-off table, and it
 passed (longest chain 230 flops, 96 pattern bits each). The simulator takes the
 LVT and SLVT cells as their RVT models. Capture in test mode was checked on the
 RTL only.
@@ -839,23 +849,23 @@ Limits of the figures
 The register files have a typical Liberty view only. Their timing is taken from
 it with a 10% derate at every corner, and their power is their Liberty power
 plus 2 mW each. Every figure that includes them is therefore an estimate: the
-partition's 62.1 mW (45.2 mW of it in the register files), the block's 514.3 mW
+partition's 62.1 mW (45.2 mW of it in the register files), the block's 514.5 mW
 and its split by supply, the IR drops, which take that power as their load, and
 the timing of every path that starts or ends at a register file. Power comes
 from activity simulated without delays, so glitch power is left out. IR is
 static, with ideal supplies at the bumps.
 
-Both levels pass sign-off in ``release_fce778b``, the partition on 28 checks
+Both levels pass sign-off in ``release_752e5e9``, the partition on 28 checks
 and the top on 29, so no item of sign-off is open. The top's worst slew is
-201.0 ps at SS, at ``rebuffer806/A``, against the limit of 320 ps. The top's
-hold slack is +5.4 ps at FF, on ``ch0_rsp_data[78]`` into ``u_channel_0``,
-against +5.1 ps at FF in the layout flow's final report.
+203.5 ps at SS, at ``load_slew11430/A``, against the limit of 320 ps. The top's
+hold slack is +7.9 ps at FF, on ``ch6_rsp_data[45]`` into ``u_channel_6``,
+against +11.1 ps at FF in the layout flow's final report.
 
 The top's mutants pass with 27 of 30 caught (18 of 20 in the control draw),
 the flat timing check passes in all three modes (see Port budgets), and the
 partition's layout places at 54.6% against its 54% target and routes at 57.7%.
 DRC ran on 337 of the top's 1,682 windows and on 36 of the partition's 175, and
-359,293 markers in the top and 16,504 in the partition, in rules that stock
+358,371 markers in the top and 16,504 in the partition, in rules that stock
 blocks of the kit also break, were not judged. The kit has no antenna rules, so
 antenna was not checked.
 

@@ -1075,6 +1075,11 @@ At the top, hold repair leaves the wires from the isolation clamps to the
 channel and scan pins alone. The isolation flops reach those pins through the
 clamps on long wires, so a delay cell there would cost their setup its delay,
 and the partitions' data is padded ahead of the clamps instead.
+Setup repair also pads the hold misses that its own moves make, with
+buffers, outside the hold repair; in a trial top it put 18 of them behind
+the port buffers of channels 6 and 7, and two on ``ch7_wr_data[128]`` took
+84 ps at SS from the path of ``iso_en[3]`` through its clamp. The same wires
+are therefore held during setup repair too.
 
 Release 1.0 took the kit flow's stock don't-use list, whose ``*xp*`` pattern
 also bars the delay cells, so its hold repair padded with ``BUFx2`` and
@@ -1162,18 +1167,40 @@ partition's clock gate, with the tree buffer behind it, stands above the
 partition's clock pin, and the eight gates hang on an H-tree of
 ``BUFx16f_ASAP7_75t_L`` from the clock port, with a head beside the root
 buffer for each half of the die. The partitions stand at an even pitch, so
-every gate sees the same four stages and the same wires. The branch comes out
-behind the top's flops, so delay buffers go ahead of the top's own root buffer
-until the mean offset is as close as it gets to the window's middle (10 ps
-ahead), and a partition still outside the window then has its gate moved to
-an earlier net within 60 um. In a trial on the partition before its power
-recovery the eight came out 9.6 to 10.9 ps ahead at the tree stage (run
-``branch_c2``). With the final partition the branch alone put them 4.2 to 9.0 ps
-ahead, one delay buffer would have overshot the window, and after two gates
-had moved the tree stage's partition clock report gave 7.2 to 15.9 ps ahead,
-six inside the window, and ``u_channel_1`` and ``u_channel_2`` 0.2 and 0.9 ps
-beyond its far side (release run of 1.1). This is the construction that the budgets rest on, and the
-flat hold check of the routed chip still proves them.
+every gate sees the same four stages and similar wires. The four partitions
+of a half came out within 0.7 to 2.5 ps of each other, and the two halves
+about 4 ps apart, before any delay (tree stage of ``release_fce778b``).
+
+The branch is then set against the top's flops by construction, in three
+steps at the tree stage:
+
+1. The registers on port paths move to their leaf nets first (Clock leaf
+   buffers), since those moves shift the mean arrival of the top's flops, from
+   which the window counts.
+2. Delay buffers go ahead of the top's own root buffer while either half of
+   the branch is behind the window's middle (10 ps ahead). A buffer moves the
+   top by about 18 ps at FF, so the last one may overshoot.
+3. A vernier takes the overshoot back. Every buffer of the list moved a half
+   by more than 8 ps at FF (trial ``win1``), close to the window's half
+   width, so no single stage can move a half by less; differences between
+   two buffers can. Each half gets a delay
+   stage ahead of its head, and the master of the last buffer ahead of the
+   top's tree and of each half's stage are chosen together from the LVT
+   buffers ``BUFx2`` to ``BUFx16f``, so that the partition furthest from the
+   middle lands nearest to it. A half may also go without its stage.
+
+A partition still outside the window after that has its gate moved to an
+earlier net within 60 um or gets delay buffers of its own, and the stage
+reports how many partitions are inside the window after its last placement.
+The vernier chose ``BUFx4`` ahead of the top's tree, ``BUFx12f`` ahead of
+the western half and ``BUFx2`` ahead of the eastern half, and the tree stage
+put the eight partitions 9.8 to 11.0 ps ahead of the top's flops at FF, all
+inside the window (run ``release_752e5e9``). On the routed top they lead by
+12.1 to 14.5 ps (``make report-port-offsets``), still inside it, where the
+construction of ``release_fce778b`` gave 7.2 to 15.9 ps at the tree stage,
+with two partitions outside, and 15.7 to 21.6 ps on the routed top.
+The budgets rest on this construction, and the flat hold check of the routed
+chip still proves them.
 
 Scan chain order
 ----------------
@@ -1214,6 +1241,17 @@ about 45 ps tighter than the flow; recovery on them failed flat timing by
 30.7 ps (run ``recover_a2``). Recovery at 12 ps resized 4,876 cells and took
 the top's SLVT cells from 3,025 to 1,764 (run ``recover_a4``).
 
+The router takes a recovery back whole when it ends under its margin. In
+``release_752e5e9`` the ECO's setup repair on the budgets read again after
+the leaf sizing, which runs ahead of the recovery, stopped at the 10 ps
+setup margin on output-port paths that the recovery keeps, and the recovery
+was taken back; the top's own leakage stayed at 0.0488 mW (0.0356 mW in
+``release_fce778b``). Run ahead of the leaf sizing with the fan-out of
+``pwr_sw_good`` kept as well, the recovery resized 6,303 cells, but sign-off
+then read the partitions' outputs through the clamps 1.5 ps under zero
+(run ``win9``). The recovery's order and the cells it keeps are therefore
+open for the next release.
+
 Clock leaf buffers
 ==================
 
@@ -1229,8 +1267,15 @@ partition clock pins only: ``BUFx4`` up to 20 fF of extracted load, where
 its TT slew stays under four fifths of the limit, and ``BUFx6f`` above.
 Leaves of registers that drive output ports keep ``BUFx12``, since the
 slower edge lengthens the launching register's clock-to-output delay
-against a budget that counts from the reference register. The ECO then
-reads the port budgets again before it repairs anything. Sized in place,
+against a budget that counts from the reference register. Those registers
+are matched by the layout database's names, which escape brackets: matched
+by the timer's names, as up to ``release_fce778b``, only 11 leaves were
+kept, and the isolation flops ``iso_en[0]`` to ``iso_en[3]`` got
+``BUFx4``; now 46 are kept. The ECO then reads the port budgets again and
+repairs setup on them to the setup margin before it repairs anything else,
+since the new budgets count from a register that the leaves moved: in a
+trial top the paths from ``iso_en[3]`` through its clamps to ``scan_out``
+fell from +16.5 ps after the route to 0.0 ps without that repair. Sized in place,
 the leaves leave the placement, tree and route of the rest as they were, and
 move the top's flops and the partitions' clock pins together by a few ps,
 so the partition clock window holds. Built into the tree instead, the

@@ -6,13 +6,13 @@ Release 1.1
 ===========
 
 Release 1.1 of ``ecc_merge`` recovers the area and power that release 1.0
-spent on hold padding. It is commit fce778b. The RTL (commit bbf75c9), the
+spent on hold padding. It is commit 752e5e9. The RTL (commit bbf75c9), the
 testbenches, the outline, the pin sides, the channel widths and the die areas
 are those of 1.0, and so are the port budgets, the uncertainties and the
 derates. It was built with ``make signoff`` on a fresh clone of that commit,
 and both levels were then given the sign-off command's release bars in the
-same clone. The run is called ``release_fce778b``, its record is in the run
-records (Hold recovery for release 1.1, Release run of fce778b), and every
+same clone. The run is called ``release_752e5e9``, its record is in the run
+records (Hold recovery for release 1.1, Release run of 752e5e9), and every
 figure below comes from it unless it names another run.
 
 Earlier release runs of 1.1: that of commit d1bb329 (``release_d1bb329``)
@@ -23,7 +23,11 @@ power recovery and was released as 1.1 with the idle share, 10.75% against
 every leaf of the top's clock tree; its release run passed sign-off at both
 levels but failed flat timing by 11.3 ps (``release_6a0cedf``). Commit fce778b
 sizes the leaves by load and keeps those of the registers that drive output
-ports; the partition is the same layout in all of these runs.
+ports; it was released as 1.1 (``release_fce778b``) with two partitions
+0.2 and 0.9 ps outside their clock window at the tree stage. Commit 752e5e9
+sets the partition clock branch to the window's middle by construction and
+mends three faults that its trials showed. The partition is the same layout
+in all of these runs.
 
 What changed in 1.1
 -------------------
@@ -42,16 +46,30 @@ What changed in 1.1
   back to leakage and area: 10 ps at the partition, and 12 ps at the top,
   where the paths to the output ports are kept as they are.
 * The top's partitions hang on a clock branch of their own, an H-tree from the
-  clock port, so that their flops lead the top's by construction.
-* At the top, hold repair leaves the wires from the isolation clamps to the
-  pins alone, and the ECO delays an early port register only into its window,
+  clock port. Delay buffers ahead of the top's tree and a vernier of one
+  delay stage per half of the branch, whose buffers are chosen together, set
+  every partition to the middle of its window: 9.8 to 11.0 ps ahead of the
+  top's flops at FF at the tree stage, and 12.1 to 14.5 ps on the routed top.
+  The port registers move to their leaf nets before the branch is set.
+* At the top, hold repair and setup repair leave the wires from the isolation
+  clamps to the pins alone (setup repair pads the hold misses of its own
+  moves with buffers, and had put 18 behind the clamps' port buffers in a
+  trial), and the ECO delays an early port register only into its window,
   and not where the delay would leave the register's outputs under the setup
   margin while the register stands within 40 ps of the mean (a rule that took
-  one buffer back in trial ``tree7`` and none in the release run).
+  one buffer back in trial ``tree7``; the release run found no port register
+  early).
 * The top's ECO sizes the clock tree's leaves to their load on the routed
-  layout: ``BUFx4`` up to 20 fF (400 leaves), ``BUFx6f`` above (20), and
-  ``BUFx12`` kept on the 11 leaves of registers that drive output ports. This
-  is what brings the idle share under 1.0's.
+  layout: ``BUFx4`` up to 20 fF (361 leaves), ``BUFx6f`` above (19), and
+  ``BUFx12`` kept on the 46 leaves of registers that drive output ports. This
+  is what brings the idle share under 1.0's. The registers are matched by the
+  layout database's names; up to ``release_fce778b`` they were matched by the
+  timer's, which missed every name with brackets, and only 11 leaves were
+  kept. The ECO then repairs setup to the margin on the port budgets read
+  again after the sizing.
+* The final stage of both levels reads the constraints again after the
+  extracted wires, as the ECO stage does, so that its report counts the port
+  budgets from the register that the wires place.
 * The flat timing check runs one session a corner, as sign-off does.
 
 Results of 1.1
@@ -74,37 +92,37 @@ Results of 1.1
      - all pass, each fails on its bad input
    * - Hold buffers, chip
      - 59,225 (4,744 um2)
-     - 13,189 (1,061 um2)
+     - 13,357 (1,075 um2)
    * - Hold buffers, partition and top
      - 5,502 and 15,209
-     - 1,229 and 3,357
+     - 1,229 and 3,525
    * - Routed cells, partition and top
      - 46,044 and 51,979
-     - 41,769 and 39,445
+     - 41,769 and 39,558
    * - Standard-cell area, partition and top
      - 7,959 and 6,263 um2
-     - 7,618 and 5,116 um2
+     - 7,618 and 5,143 um2
    * - Partition utilization, placed and routed
      - 54.6% and 60.2%
      - 54.6% and 57.7%
    * - Leakage at TT, partition and top's own cells
      - 0.822 and 0.0616 mW
-     - 0.810 and 0.0356 mW
+     - 0.810 and 0.0488 mW
    * - Power at peak load (estimate), partition and block
      - 62.7 and 521.4 mW
-     - 62.1 and 514.3 mW
+     - 62.1 and 514.5 mW
    * - Idle standard-cell power
      - 10.48% of full load
-     - 9.87% of full load (9.52 of 96.40 mW)
+     - 9.98% of full load (9.64 of 96.56 mW)
    * - Setup and hold, partition
      - +25.1 ps at SS, +2.0 ps at FF
      - +13.9 ps at SS, +7.1 ps at FF
    * - Setup and hold, top (partitions by their views)
      - +24.0 ps at SS, +12.4 ps at FF
-     - +12.5 ps at SS, +5.4 ps at FF
+     - +4.6 ps at SS, +7.9 ps at FF
    * - Flat timing, func
      - +17.8 ps setup at SS, +10.0 ps hold at FF
-     - +10.3 ps setup at SS, +8.3 ps hold at FF
+     - +0.6 ps setup at SS, +8.3 ps hold at FF
    * - Static IR at peak load, partition
      - 0.251% VDD, 0.263% VSS
      - 0.317% VDD, 0.296% VSS
@@ -113,7 +131,7 @@ Results of 1.1
      - 1.66% VDD_AO, 1.93% VDD_SW, 1.85% VSS
    * - Worst slew, top
      - 261.4 ps
-     - 201.0 ps
+     - 203.5 ps
 
 Known limitations of 1.1
 ------------------------
@@ -122,34 +140,34 @@ Known limitations of 1.1
   gate them, and their clock pins take most of the idle power (5.8 mW of
   10.47 mW in ``release_8ee64cb``, by a one-off power session). Gating them
   needs an RTL change.
-* The top's hold slack at FF is +5.4 ps in sign-off, with 11 ps of margin in
-  the flow, on ``ch0_rsp_data[78]`` into ``u_channel_0``. Sign-off reads the
-  top's inputs up to about 9 ps worse than the flow.
-* At the tree stage the partition clock branch put six partitions inside
-  their window of 5 to 15 ps ahead of the top's flops at FF, and
-  ``u_channel_1`` and ``u_channel_2`` 0.2 and 0.9 ps beyond it. The earliest
-  data still reaches the partitions' inputs well after their budgets, and the
-  flat hold check is the proof.
-* The setup slack of both levels is smaller than in 1.0 (+13.9 and +12.5 ps),
-  because both levels give their slack beyond the recovery margin back to
-  leakage, the top pays for the partition clock branch, and the smaller clock
-  leaves lengthen the top's clock-to-output delays by a few ps.
-* The layout flow's own final report reads the top's setup at +0.3 ps at SS
-  on ``pwr_sw_idle``, which sign-off reads at +61.2 ps and the flat check at
-  +11.7 ps. The final stage reads its constraints before the extracted
-  wires, so the register that the output budgets count from is chosen on
-  arrivals without wire delay, and its clock then arrives 11.3 ps early at
-  SS; read after the wires, the same rule gives +11.6 ps (run
-  ``probe_budget_reference``, in the record of the release run of
-  fce778b). The report is pessimistic only, and reading the constraints
-  again after the extraction, which changes no layout, is left to the
-  next release. The gap to sign-off's +61.2 ps was not traced.
-* The top's clock leaves have slower edges than before: 43.5 ps at TT at the
-  worst register pin, against 29.2 ps in ``release_8ee64cb`` and the limit of
-  60 ps.
-* The top's power recovery leaves the hold cells that setup repair sped up to
-  ``BUFx2_ASAP7_75t_L`` as they are; most of them pad paths to the output
-  ports, whose cones the recovery keeps.
+* The top's setup slack is +4.6 ps at SS in sign-off and +0.6 ps in the flat
+  check, on ``ch2_wr_ready`` into ``u_channel_2``. With the partitions at the
+  middle of their clock window, instead of up to 21.6 ps ahead, the inputs
+  that go straight into a partition need more hold padding, and hold repair
+  sized that input's buffer to ``HB1xp67`` (75.3 ps at SS). Sign-off also
+  reads the top's inputs up to about 9 ps worse than the flow for hold.
+* The top's power recovery was taken back whole in the release run: the
+  setup repair ahead of it stops at the 10 ps setup margin, under the
+  recovery's 12 ps, on output-port paths that the recovery keeps as they
+  are. The top's own leakage is 0.0488 mW (0.0356 mW in ``release_fce778b``,
+  0.0616 mW in 1.0) and its SLVT share 5.8%. A trial that kept the fan-out
+  of ``pwr_sw_good`` out of the recovery and ran it ahead of the leaf sizing
+  recovered 6,303 cells but failed sign-off setup by 1.5 ps on
+  ``u_channel_4/flush_done`` through its clamp (run ``win9``), which the flow
+  read at more than 10 ps. The fix is left to the next release.
+* The partition's setup slack is smaller than in 1.0 (+13.9 ps), because it
+  gives its slack beyond the recovery margin back to leakage.
+* The layout flow's final report of the top reads +1.7 ps of setup at SS,
+  against sign-off's +4.6 ps; the partition's reads +10.3 ps against
+  +13.9 ps. Both now read the constraints after the extracted wires. The
+  gap between the flow's and sign-off's lists of output paths (+61.2 ps in
+  sign-off on ``pwr_sw_idle`` in ``release_fce778b``) was not traced.
+* The top's clock leaves have slower edges than before the leaf sizing:
+  43.1 ps at TT at the worst register pin, against 29.2 ps in
+  ``release_8ee64cb`` and the limit of 60 ps.
+* The top's power recovery, where it runs, leaves the hold cells that setup
+  repair sped up to ``BUFx2_ASAP7_75t_L`` as they are; most of them pad
+  paths to the output ports, whose cones the recovery keeps.
 * The limitations of 1.0 below still hold, except the clock window, which the
   branch replaces.
 
