@@ -396,7 +396,8 @@ except that a core reset withdraws any offer on ``chN_wr_valid``,
 
 ``reg_ack`` rises within 8 ``reg_clk`` cycles of the rise of ``reg_req``. The
 first access after a register port reset that cut an access short may take up
-to 16.
+to 16. A write that takes effect does so at one ``clk`` edge after the rise of
+``reg_req`` and before the rise of ``reg_ack``.
 
 **Static inputs.** ``scan_en`` and ``test_mode`` are 0 in operation.
 ``test_mode`` is held high through shift and capture, and changes only while
@@ -462,7 +463,8 @@ The block sends four kinds of transfer to each channel controller.
 
 A data write carries a complete granule. Its code travels separately, in a
 code-half write, when the coalescer writes the line back or, if no line is
-free, straight behind the data write. A poisoned word is marked only in its
+free, or an earlier direct code-half write is not yet accepted, behind the
+data write, with at most one other write between them. A poisoned word is marked only in its
 check byte there.
 
 Code-half write-back
@@ -475,8 +477,8 @@ a core reset, and after every wake of channels 4 to 7, the lines take places 0,
 1, 2 and so on in the order in which the channel's writes first reach them.
 
 A dirty half is written back when its line's fold window has passed, when the
-channel is flushed for a park, or when a new line needs a place and none is
-free. Halves that are due together leave round robin over the places. The next
+channel is flushed for a park, or when no place is free and no write in flight
+still needs its line. Halves that are due together leave round robin over the places. The next
 write-back takes the lowest due place above the place last written back, and
 wraps to the lowest due place when there is none above. A line with both
 halves dirty sends half 0 first and half 1 when the round comes back to it.
@@ -559,8 +561,8 @@ Register map
      - [2:0]
      - ro
      - 4
-     - Sequencer state: 0 running, 1 draining, 2 flushing, 3 parked,
-       4 waking
+     - Sequencer state: 0 running, 1 draining, 2 flushing, isolating or
+       resetting, 3 parked, 4 waking
    * -
      -
      - [3]
@@ -639,7 +641,8 @@ Errors
      - The word is written poisoned. ``UNCORR_COUNT_N`` + 1 per granule,
        ``IRQ_STATUS[0]`` set.
    * - Uncorrectable read-back word that the writes replaced entirely
-     - The word is written with a good code and is not counted.
+     - The word is written with a good code, is not counted and does not set
+       ``IRQ_STATUS[0]``.
 
 A granule whose read-back had a corrected word is counted even when the new
 bytes replace that word.
@@ -667,7 +670,7 @@ byte that both writes enable ends with the later write's value.
        Until the first conflict after a core reset, port 0 goes first.
    * - Writes from both NoC ports to one granule, accepted in different cycles
      - The order is free, unless the later write was accepted after the
-       response of the earlier one was taken. They are then applied in that
+       response of the earlier one was offered (``nocK_rsp_valid`` high). They are then applied in that
        order.
    * - A partial write to a granule with a partial write pending
      - The two merge. Each byte ends with the value of the last write that
@@ -694,9 +697,10 @@ byte that both writes enable ends with the later write's value.
    * - A data write and the code-half write that carries its new code
      - The data write is accepted first.
    * - Code updates of neighbouring granules
-     - They are folded into one code line. A code-half write carries every
-       update made before it was offered. An update made after that sets the
-       slot dirty again, and the half is written again.
+     - They are folded into one code line. A code-half write carries each
+       slot's code as of the start of its write-back, which can be many cycles
+       before it is offered. An update made after that start sets the slot
+       dirty again, and the half is written again.
    * - Responses of one NoC port
      - Free. The id identifies the write.
    * - NoC writes to channels 4 to 7 and a park request
@@ -704,14 +708,18 @@ byte that both writes enable ends with the later write's value.
        refused. A write accepted earlier may be refused or served, and if it
        is served it is fully written before the channels are isolated.
    * - NoC writes to channels 4 to 7 during a wake
-     - Refused until the sequencer is running. A write accepted after a read
+     - Refused until the sequencer is running. A write accepted up to the
+       edge at which the clamps open may be refused or served, and a later one
+       is served unless a park request is set. A write accepted after a read
        of ``POWER_STATUS`` returned running is served.
    * - Both NoC ports writing to channels 4 to 7 in one cycle while they are
        not running
      - Both are refused, and ``PARKED_ERRORS`` grows by two.
    * - Park request cleared during a park, or set during a wake
      - While draining or flushing, a clear cancels the park and the channels
-       run again at once. From isolation on, the park completes and the wake
+       run again at once. A write accepted between the ``reg_ack`` of the
+       request and that of the clear may then be refused or served, and one
+       accepted after ``reg_ack`` of the clear is served. From isolation on, the park completes and the wake
        follows. A request set during a wake acts once the wake has finished.
    * - Register accesses during park and wake
      - Every register can be read and written as usual. The counters of
@@ -812,9 +820,11 @@ exception. While ``rst_n`` and ``pwr_sw_good`` are both low and ``test_mode`` is
      - A request is taken and answered normally (see Handshakes for the time).
    * - ``rst_n`` alone
      - ``nocK_ready``, ``nocK_rsp_valid``, ``chN_wr_valid``, ``chN_rd_valid``,
-       ``chN_rsp_ready`` and ``pwr_sw_idle`` are 0. Register accesses complete
-       with ``reg_error`` = 1, and one in progress when the reset starts may
-       complete either way.
+       ``chN_rsp_ready`` and ``pwr_sw_idle`` are 0. Register accesses that start
+       at least three ``reg_clk`` cycles after ``rst_n`` falls, and before it
+       rises, complete with ``reg_error`` = 1. One in progress when the reset
+       starts completes either with ``reg_error`` = 1 and no effect, or
+       normally with its effect.
      - A NoC write may be accepted. Writes to channels 0 to 3 are served,
        writes to channels 4 to 7 are refused until the wake finishes. Read
        responses are taken and dropped until ``chN_rd_idle`` has been seen
@@ -855,6 +865,8 @@ The block relies on these, and on nothing else:
    reset.
 6. For channels 4 to 7 it drives valid levels whenever ``pwr_sw_good`` is
    high.
+7. It accepts writes while a read response waits on ``chN_rsp_ready``, so
+   ``chN_wr_ready`` never waits for ``chN_rsp_ready``.
 
 The block places no bound on read latency, on how long ``chN_wr_ready`` or
 ``chN_rd_ready`` stay low, or on how long ``chN_rd_idle`` takes to rise. The

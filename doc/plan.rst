@@ -349,7 +349,7 @@ A code update enters the coalescer when the channel accepts the data write
 (``wr_valid`` and ``wr_ready``). It writes its slot and sets it valid and
 dirty. A line with dirty slots is written back once it has had no
 update for 16 * ``cfg_fold_window`` cycles (at once for 0), while ``flush`` is
-high, or when its place is needed and nothing refers to it. A write-back is a
+high, or when no place is free and nothing refers to it. A write-back is a
 strobed write of each half that has dirty slots, with only the dirty slots'
 bytes enabled.
 
@@ -406,9 +406,10 @@ Hazards
        a bypass.
    * - All 16 lines held
      - A partial that needs a new line stalls at P1. A full granule whose line
-       is not held takes an unreferenced line (written back first if dirty)
-       without a fill. If every line is referenced, its code goes to memory as
-       a strobed code-half write behind its data write. A full write therefore
+       is not held takes a free line without a fill. If no line is free (as
+       Decision 7 of the protocol models defines free), or a direct write is
+       still owed (Decision 6), its code goes to memory as a strobed code-half
+       write behind its data write. A full write therefore
        never waits for a line that only later writes can free.
    * - A write to an address with a read outstanding
      - No write is issued while an earlier read of its address is outstanding.
@@ -550,9 +551,10 @@ enable is forced on while its reset is asserted.
 A partition holding a dirty code line does not report ``idle``, so its branch
 clock keeps running until the fold window has written every dirty line back.
 The window therefore counts real cycles, and no code waits in a stopped
-partition. After the last code update the clock runs for at most
-16 * (``FOLD_WINDOW`` + 1) cycles plus the write-back itself, which is about
-150 cycles at the reset value of 8. A flush still writes every dirty line back
+partition. A dirty half that is the only one due, in a partition with no
+other traffic, is offered at most 16 * (``FOLD_WINDOW`` + 1) + 10 cycles after
+the last data write to its line was accepted (154 cycles at the reset value
+of 8), and the clock runs until then. A flush still writes every dirty line back
 at once.
 
 

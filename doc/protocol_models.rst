@@ -336,6 +336,9 @@ The pipeline model also has no ``rsp_ready`` register. The controller hands over
 when the response register can take it, which the RTL must provide with a registered ``rsp_ready`` and a
 count of free places behind it.
 
+The pipeline model takes a direct code-half write one write earlier than the RTL, straight behind its data
+write, where the RTL lets one other write go between them (Decision 14).
+
 Decisions
 ---------
 
@@ -371,8 +374,10 @@ follow them.
     words in ascending order, so a slot in word 3 is written last.
 13. A second code-half response waits in R0 while the fill holding register is busy. A second holding
     register would remove the wait.
-14. A direct code-half write takes the egress write register in the cycle after its data write is accepted,
-    ahead of Q and write-backs. Between Q and a write-back either may go first.
+14. A direct code-half write is offered from the cycle after its data write is accepted, ahead of Q and
+    write-backs. The egress write register takes its next offer at the edge that accepts the data write, so
+    at most one other write goes between the data write and its direct code-half write. Between Q and a
+    write-back either may go first.
 15. A write-back start and the R0 correction read share the coalescer read port, and R0 has priority.
 16. A code update writes only a line that its write holds referenced, so a line is never replaced in the
     cycle of an update to it. If full writes looked up their line at acceptance instead (``LINE_AT_P1``
