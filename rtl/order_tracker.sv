@@ -315,8 +315,9 @@ module order_tracker
   assign straight_pending = straight_count != '0;
 
   // We offer the straight write of the last accepted granule first, then a write-back half, then the queue
-  // head. A straight write must follow its own data write, and one register is enough because the egress
-  // takes it before any later data write can be accepted.
+  // head. The egress register takes its next offer at the edge that accepts the data write, so one other write
+  // can go out between a data write and its straight write. One register is enough because the straight write
+  // enters the egress register at the edge that accepts that other write.
   assign select_straight_reg = straight_valid;
   assign select_straight_acc = !straight_valid && acc_straight;
   assign select_writeback = !straight_valid && !acc_straight && code_write_valid;

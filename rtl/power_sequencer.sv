@@ -135,8 +135,14 @@ module power_sequencer
           state_next = WAKE_OPEN;
         end
       end
+      // A park request set during the wake goes straight on to draining, so that writes to the upper half
+      // stay refused from its acknowledge on.
       WAKE_OPEN: begin
-        state_next = RUNNING;
+        if (park_request) begin
+          state_next = DRAINING;
+        end else begin
+          state_next = RUNNING;
+        end
       end
       default: begin
         state_next = WAKE_WAIT;
@@ -158,7 +164,9 @@ module power_sequencer
       refuse_upper <= state_next != RUNNING;
       flush_upper <= state_next == FLUSHING;
       hold_reset_upper <= state_next inside {RESETTING, STOPPING, PARKED, WAKE_WAIT, WAKE_POWER, WAKE_RESET};
-      idle_request <= state_next == PARKED;
+      // Decoded from the state, not from state_next, to keep the partitions' flush_done out of its cone
+      // (a setup path at the top)
+      idle_request <= (state == STOPPING) || (state == PARKED && park_request);
     end
   end
 

@@ -1,7 +1,8 @@
 // Register port. The reg_clk side takes a four-phase request, hands it to the core as a level through a
 // synchronizer and waits for the core's acknowledge to come back the same way. Address, data and result
 // words are held stable by the handshake, so they cross as plain registers qualified by the synchronized
-// level. While the core is in reset, the reg_clk side answers by itself with an error.
+// level. While the core is in reset, the reg_clk side answers by itself with an error. The core refuses a
+// request that is already high when it leaves reset, so an access answered with an error never takes effect.
 
 module reg_port (
   input  logic             reg_clk,
@@ -58,9 +59,12 @@ module reg_port (
   logic          core_alive;
   logic          core_ready;
   logic          ack_sync;
+  logic [1:0]    wait_edges;
 
   access_state_t access_state;
   logic          request_sync;
+  logic          request_fresh;
+  logic          refuse;
   logic          core_ack;
   logic          access_write;
   logic [7:0]    access_addr;
@@ -103,12 +107,14 @@ module reg_port (
     if (!reg_reset_n) begin
       request_q <= 1'b0;
       port_state <= PORT_IDLE;
+      wait_edges <= 2'b00;
       to_core <= 1'b0;
       reg_ack <= 1'b0;
       reg_rdata <= '0;
       reg_error <= 1'b0;
     end else begin
       request_q <= reg_req;
+      wait_edges <= {wait_edges[0], port_state == PORT_WAIT};
       case (port_state)
         PORT_IDLE: begin
           if (request_q && !core_ready) begin
@@ -121,16 +127,21 @@ module reg_port (
             port_state <= PORT_WAIT;
           end
         end
+        // core_ready shows the core two edges late. In the first two cycles after the launch, a reset that it
+        // shows may have ended before the core saw the request, so the core may still carry the access out and
+        // we wait for its answer. From the third cycle on, the reset it shows ends after the request has
+        // reached the core, so the core refuses it if it is still high then, and anything the core did
+        // before that reset is undone. We then answer with an error.
         PORT_WAIT: begin
-          if (ack_sync) begin
-            reg_rdata <= core_rdata;
-            reg_error <= core_error;
+          if (wait_edges[1] && !core_ready) begin
+            reg_rdata <= '0;
+            reg_error <= 1'b1;
             reg_ack <= 1'b1;
             to_core <= 1'b0;
             port_state <= PORT_ACK;
-          end else if (!core_ready) begin
-            reg_rdata <= '0;
-            reg_error <= 1'b1;
+          end else if (ack_sync) begin
+            reg_rdata <= core_rdata;
+            reg_error <= core_error;
             reg_ack <= 1'b1;
             to_core <= 1'b0;
             port_state <= PORT_ACK;
@@ -158,9 +169,11 @@ module reg_port (
   end
 
   // Core side
+  // The request synchronizer is not reset, so that a request that stayed high through a core reset is seen
+  // in the first cycle after it.
   sync_2ff u_request_sync (
     .clk      (clk),
-    .reset_n  (rst_n),
+    .reset_n  (1'b1),
     .data_in  (to_core),
     .data_out (request_sync)
   );
@@ -169,7 +182,11 @@ module reg_port (
     if (!rst_n) begin
       access_state <= ACCESS_IDLE;
       core_ack <= 1'b0;
+      request_fresh <= 1'b1;
     end else begin
+      if (!request_sync) begin
+        request_fresh <= 1'b0;
+      end
       case (access_state)
         ACCESS_IDLE: begin
           if (request_sync) begin
@@ -194,16 +211,19 @@ module reg_port (
   end
 
   // Request words, stable since before the request level rose
+  // A request high since before the core left reset is refused, because the reg_clk side may have answered
+  // it with an error already.
   always_ff @(posedge clk) begin
     if (access_state == ACCESS_IDLE && request_sync) begin
       access_write <= hold_write;
       access_addr <= hold_addr;
       access_wdata <= hold_wdata;
+      refuse <= request_fresh;
     end
   end
 
   assign execute = access_state == ACCESS_EXEC;
-  assign write_strobe = execute & access_write;
+  assign write_strobe = execute & access_write & ~refuse;
 
   // Read decode
   always_comb begin
@@ -226,8 +246,8 @@ module reg_port (
   // Result words, held until the next access
   always_ff @(posedge clk) begin
     if (execute) begin
-      core_rdata <= access_write ? 32'd0 : read_data;
-      core_error <= read_error;
+      core_rdata <= (access_write || refuse) ? 32'd0 : read_data;
+      core_error <= read_error || refuse;
     end
   end
 
