@@ -102,17 +102,19 @@ set slew_margin 20
 # The kit's default slew limit, as the final repair counts it
 set max_slew_ps 320
 set cap_margin 10
+# Setup is repaired 25 ps beyond the uncertainty. The router's extraction reads long wires with about a tenth
+# less capacitance than sign-off's, at the same resistance (net436 behind scan_in[455]: 14.7 fF against
+# 16.4 fF), so at a margin of 10 sign-off read the top's port paths up to 26 ps worse than the final stage
+# (run fix2: scan_in[455] +16.2 ps in the flow, -9.4 ps in sign-off at SS). At 25 sign-off read +16.5 ps.
+set setup_margin 25
+# Power recovery on the routed top keeps this much setup slack, 2 ps above the setup margin. The recovery ended
+# under its margin and was taken back whole in the release run of 1.1 and in run fix4.
+set recover_setup_margin 27
 # Hold is padded 11 ps beyond the uncertainty. Sign-off's extraction read the routed top of release 1.0 up to
 # 8.5 ps worse than the flow's (the plan, Hold margins), the layouts of 1.1 read the NoC inputs 9.1 ps worse
 # (run int4), and the ECO's last route takes about 1 ps from them after its repair (run int7). Repair pads only
 # the ends that miss it. Flat timing of the routed chip proves the paths through the partition views, whose
 # insertion delay takes no early derate.
-set setup_margin 10
-# Power recovery on the routed top keeps this much setup slack, 2 ps above the setup margin. Sign-off read the
-# worst top path of release 1.1 7.1 ps worse than the flow's final stage (gen_port[0].u_ingress.skid_data[161]:
-# +16.0 ps in the flow, +8.9 ps in sign-off at SS). At 14 ps the router's recovery ended 1.4 ps under the margin
-# and took every change back; at 12 ps it resized 4,876 cells, and sign-off read the top's setup at +16.3 ps.
-set recover_setup_margin 12
 set hold_margin 11
 # The kit's delay cells pad hold, and no other repair may take them.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
