@@ -1,3 +1,93 @@
+Release run of c50a599
+======================
+
+Release 1.2 is built from commit ``c50a599``, which adds the top's setup margin of 25 ps to the RTL mends of
+``94198eb`` (run record "Park and register-port mends"). It was cloned afresh into an empty folder, with
+``build/`` linked to an empty cache folder, and ``make signoff SIGNOFF_FLAGS=--record`` ran with an empty
+environment apart from ``HOME`` and ``PATH`` (started 2026-12-22 21:32 UTC, finished 23:54 UTC, 142 minutes).
+In the same clone each level was then given ``signoff run --release``, the partition first. The run is called
+``release_c50a599`` in the other records and in the integration notes. Its final DEFs are byte for byte those
+of trial ``fix5`` (top) and of ``release_752e5e9`` (partition).
+
+Verdicts of make signoff
+------------------------
+
+The verdict table (``build/signoff/verdicts.txt``)::
+
+    partition_layout         PASS    295 s
+    top_layout               PASS    457 s
+    signoff_ecc_channel      PASS   1951 s  SIGNOFF PASS ecc_channel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, fau
+    signoff_ecc_merge        PASS   3302 s  SIGNOFF PASS ecc_merge: 29 passed; not applicable: frozen, antenna, rebuilt, faults, recor
+    handoff                  PASS     81 s  handoff: failed as expected: handoff: FAIL ecc_merge/ecc_merge_TT.lib is empty
+    scan_shift_top           PASS     40 s  scan_trace_top: failed as expected: scan_chains: FAIL chain 323 is broken after 115 flops
+    flat_timing_func         PASS     83 s  flat: no negative slack at SS
+    flat_timing_func_sw_off  PASS     75 s  flat: no negative slack at SS
+    flat_timing_shift        PASS     76 s  flat: no negative slack at SS
+    flat_timing_fault        PASS     79 s
+    isolation                PASS     31 s
+    reset                    PASS     30 s
+    test_mode                PASS      2 s
+    idle_power               PASS   2025 s  idle_power: failed as expected: idle_power: FAIL: idle standard-cell power is 100.35% of f
+    targets                  PASS      4 s
+    finished 2026-12-22 23:54 UTC
+    make signoff: PASS
+
+Report lines of the top::
+
+    slack       setup/func/SS 0.007252 ns, u_channel_4/req_ready to gen_port[1].u_ingress.skid_data[124]$_DFFE_PP_/D
+                output_setup/func/SS 0.085568 ns, u_power_sequencer.idle_request$_SDFF_PP0_/QN to pwr_sw_idle
+                hold/func/FF 0.009727 ns, gen_port[1].u_ingress.skid_addr[33]$_DFFE_PP_/QN to
+                gen_channel[4].u_transport.data[172]$_DFFE_PP_/SI
+    electrical  slew/func/SS: 0 pins over; worst rebuffer12295/A 0.2115 ns (at most 0.32)
+    clocks      slew/func/TT 47.814 ps (at most 60), gen_port[0].u_response.error_mask[9]$_SDFF_PP0_/CLK
+                port_skew/func/SS/clk 0.019232 ns (at most 0.05); 0 of 1642 port registers over
+    power       515.5 mW on the run test=workload, mode func, corner TT; leakage of the top's own cells 0.0618 mW
+    ir          drop/VDD_AO 1.6593 %, drop/VDD_SW 1.9311 %, drop/VSS 1.8467 % (at most 2)
+    mutants     27 of 30 caught, control 18 of 20
+    drc         deck ran 258 rules on 337 of 1682 windows; 359971 markers in 16 rules that stock blocks
+                break too, not judged
+
+Sign-off of the partition (``ecc_channel``): 28 checks pass, with the figures of ``release_752e5e9``: setup
++13.9 ps at SS, hold +7.1 ps at FF, IR 0.317% VDD and 0.296% VSS, 62.14 mW, leakage 0.810 mW, mutants 28 of 30.
+
+Own checks::
+
+    flat: ss setup 10.3 ps (func and func_sw_off), 222.6 ps (shift, 10 ns); ff hold 8.3 ps in every mode
+    idle: 4980.0 to 6480.0 ns, standard cells 9.468 mW (clock network 3.296 mW, other 6.172 mW)
+    load: 1462.0 to 4462.0 ns, standard cells 97.552 mW (clock network 30.889 mW, other 66.664 mW)
+    idle/full load 9.71% (limit 15%)
+    pass  static_ir_1p25/VDD_AO: 2.471% at 1.25x load (1.659% top + 0.317% partition, at most 3.0%)
+    pass  static_ir_1p25/VDD_SW: 2.810% at 1.25x load (1.931% top + 0.317% partition, at most 3.0%)
+    pass  static_ir_1p25/VSS: 2.678% at 1.25x load (1.847% top + 0.296% partition, at most 3.0%)
+    pass  slvt_share: 5.2% of 376034 cells (top 10.1%, partition 4.6%; at most 32.0%)
+    pass  channel_width: 9.936 to 9.936 um between partitions (at most 12.0 um)
+    pass  partition_utilization: 54.6% placed (target 54 +- 1%), 57.7% routed
+
+The layout flow's final report of the top gives +22.2 ps setup at SS and +10.2 ps hold at FF, against
+sign-off's +7.3 and +9.7 ps. At the tree stage the eight partitions led the top's flops by 9.7 to 10.7 ps at FF,
+all inside their window. Hold cells (``scripts/hold_cells.tcl`` on the final DEF of the release clone): 4,898
+(378.0 um2) in the top, 14,730 in the chip with the partition's 1,229. The top's power recovery was taken back
+whole (ECO log: "The repair is taken back (WNS 25.751, TNS -1.7, area -1.2%)").
+
+Release bars
+------------
+
+The bars were started in the same clone at 23:54 UTC, the partition first. Their verdicts were not in when
+this record was written.
+
+What was not checked
+--------------------
+
+* Antenna: the kit has no antenna rules.
+* DRC ran on 337 of the top's 1,682 windows and 36 of the partition's 175. 359,971 markers in the top and
+  16,504 in the partition, in rules that the kit's own blocks also break, were not judged.
+* The register files have typical timing views only, and their power is the Liberty's plus 2 mW each, so
+  every figure through them is an estimate.
+* The three SPEF files of each level are one extraction, since the kit's rules hold one corner.
+* ``make report-port-offsets`` was not run on this layout.
+* The release run ran the testbench of ``c50a599``. The two additions of commit ``9bc2bdd`` (two more phases
+  of the 4-cycle reset sweep, the draining check) ran in the simulator on the same RTL, not in this sign-off.
+
 Release run of 752e5e9
 ======================
 

@@ -1,8 +1,10 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit bbf75c9. From here on a change to ``rtl/`` is an ECO, with its RTL as a patch
-and its own sign-off configuration.
+The RTL was frozen at commit bbf75c9. It changed after the freeze once, in commit 94198eb, which mends two
+functional faults at the top (a park request set during a wake, and a register write meeting a core reset) and
+decodes ``idle_request`` from the sequencer's state, and corrects a comment in the order tracker. Both levels were laid out again from the changed RTL,
+with the outline below, rather than by an ECO (run record "Park and register-port mends").
 
 The last changes before the freeze came from the first whole runs of both levels:
 

@@ -100,3 +100,9 @@ win7,2026-12-22,uncommitted,ecc_merge,eco (flow),4.5,0.0,10.7,,,,,"752e5e9 with 
 win8,2026-12-22,uncommitted,ecc_merge,eco (flow),4.5,0.0,10.7,,,,,"power recovery ahead of the leaf sizing, on the route's budgets (+16.5 ps): ended at 11.8 ps on pwr_sw_good to iso_en[3]/SETN and was taken back whole; not taken"
 win9,2026-12-22,uncommitted,ecc_merge,sign-off (slack),-1.5,,7.3,,,,,"win8 with the fan-out of pwr_sw_good kept out of the recovery: 6,303 cells resized, flow +10.3 ps setup, flat func +10.1 ps; sign-off slack FAIL, -1.5 ps at SS on u_channel_4/flush_done through its clamp to idle_request; electrical pass; not taken, left to the next release"
 release_752e5e9,2026-12-22,752e5e9,both,make signoff,4.6,0.0,7.9,0,0,39558,5143.1,"partition SIGNOFF PASS (28 checks, layout of release_fce778b), top SIGNOFF PASS (29 checks, final DEF equal to win6); every own check passes and fails on its bad input; all eight partitions inside their clock window at the tree stage (9.8 to 11.0 ps ahead at FF); idle 9.98% (9.637 of 96.562 mW); top leakage 0.0488 mW (power recovery taken back whole); chip hold cells 13,357; flat func +0.6 ps setup, +8.3 ps hold; 124 min on a fresh clone; release bars SIGNOFF PASS at both levels (record 21/21, 23/23)"
+fix1,2026-12-22,uncommitted,ecc_merge,sign-off (slack),-4.0,,10.0,,,39759,5218.2,"mended RTL (park request during a wake, register write meeting a core reset), setup margin 10: flow +9.5 ps; sign-off slack FAIL on u_channel_4/flush_done through its clamp to idle_request; electrical pass; not taken"
+fix2,2026-12-22,uncommitted,ecc_merge,sign-off (slack),-9.4,,3.1,,,39674,5161.0,"idle_request decoded from the state: flow +9.7 ps; sign-off FAIL on scan_in[455] to uncorr_count[165]/SI in func and func_sw_off; the flow's timer on sign-off's SPEF reads the same -9.4 ps (+16.2 on its own): the router's extraction reads long wires about a tenth light; not taken"
+fix3,2026-12-22,uncommitted,ecc_merge,final (flow),9.7,0.0,11.1,,,39674,5161.0,"fix2 with the platform's via resistances set on the cut layers before extraction: the router's SPEF byte for byte unchanged; not taken"
+fix4,2026-12-22,uncommitted,ecc_merge,sign-off (slack),16.5,,4.9,,,40326,5268.9,"setup margin 25, recovery 27, first register-port mend (request held until the core refuses it): flow +12.2 ps; slack and electrical pass; merge_tb then found 8 accesses answered after 9 reg_clk cycles; not taken"
+fix5,2026-12-22,uncommitted,ecc_merge,sign-off (slack),7.3,,9.7,,,41882,5349.7,"setup margin 25 with the final register-port mend: flow +22.2 ps setup, +10.2 ps hold at FF; slack and electrical pass; flat func +10.3 ps setup, +28.6 ps hold at SS; the release run of c50a599 built this top byte for byte"
+release_c50a599,2026-12-22,c50a599,both,make signoff,7.3,0.0,9.7,0,0,41882,5349.7,"release 1.2: partition SIGNOFF PASS (28 checks, layout of release_752e5e9), top SIGNOFF PASS (29 checks, final DEF equal to fix5); every own check passes and fails on its bad input; flat func +10.3 ps setup, +8.3 ps hold; idle 9.71% (9.468 of 97.552 mW); top leakage 0.0618 mW (recovery taken back whole); top hold cells 4,898, chip 14,730; SLVT 5.2% (top 10.1%); 142 min on a fresh clone"

@@ -26,16 +26,16 @@ ecc_merge,bench_load_granules_per_cycle,0.996
 ecc_merge,bench_load_start_ns,1462
 ecc_merge,bench_partial_granules_per_cycle,0.64
 ecc_merge,bench_partial_granules_per_cycle_latency95,0.6255
-ecc_merge,cell_area_um2,5143.11
+ecc_merge,cell_area_um2,5349.66
 ecc_merge,core_area_um2,164347
 ecc_merge,die_area_um2,164780
 ecc_merge,excepted_endpoints,498
 ecc_merge,exceptions,18
-ecc_merge,hold_slack_ns,0.007874
+ecc_merge,hold_slack_ns,0.009727
 ecc_merge,max_delays_ns,1
 ecc_merge,period_ns,1
-ecc_merge,power_mw,514.481
-ecc_merge,setup_slack_ns,0.004624
-ecc_merge,synth_cells,23817
-ecc_merge,timed_endpoints,56996
-ecc_merge,wire_length_um,639080
+ecc_merge,power_mw,515.463
+ecc_merge,setup_slack_ns,0.007252
+ecc_merge,synth_cells,23968
+ecc_merge,timed_endpoints,57020
+ecc_merge,wire_length_um,643465
