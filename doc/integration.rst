@@ -14,15 +14,19 @@ while software has them parked.
 The ports, the registers and every ordering rule are given in the interface
 specification, and the park and wake steps in the specification (section Power
 intent). These notes add what the chip must provide around the block. The
-layout figures come from the release run of commit 752e5e9 (release 1.1),
-called ``release_752e5e9`` below, which built the final layouts of both levels,
-ran sign-off on them and wrote the hand-off views. Both levels pass sign-off in
+layout figures come from the release run of commit c50a599 (release 1.2), called
+``release_c50a599`` below, which built the final layouts of both levels, ran
+sign-off on them and wrote the hand-off views. Both levels pass sign-off in
 that run, the partition on 28 checks and the top on 29. Every figure names its
-run. The earlier release runs of 1.1, ``release_d1bb329``, ``release_8ee64cb``
-and ``release_fce778b``, build the same partition layout and the same top
-placement, and differ from it only in the top's clock tree and later stages,
-which move no pin, bump, supply shape or scan stage. The figures of those that
-were read from them and have not changed still name them.
+run. The partition's layout in that run is byte for byte that of
+``release_752e5e9``, the release run of release 1.1. The top was laid out again
+from mended RTL on the same floorplan, bumps and supply pins, which moved some
+of its signal pins and changed its own scan chains. The earlier release runs of
+1.1, ``release_d1bb329``, ``release_8ee64cb``, ``release_fce778b`` and
+``release_752e5e9``, build the same partition layout and the same top
+placement, and differ from each other only in the top's clock tree and later
+stages, which move no pin, bump, supply shape or scan stage. The figures of
+those that were read from them and have not changed still name them.
 The release run of release 1.0, ``release_e081a94``, is named where a result
 has changed since.
 
@@ -56,8 +60,8 @@ The top routes its signals on M2 to M7, and its supply grid uses every layer up
 to M9. After each global placement, every top cell is moved into the strip,
 north or south, where more of its nets lie. A net whose pins lie more than
 200 um apart in y must cross over the partitions on M7, and such nets are routed
-0.16 um wide on that layer to lower their resistance (40 nets after repair in
-``release_752e5e9``). No tracks are reserved over the block for the chip's own
+0.16 um wide on that layer to lower their resistance (43 nets after repair in
+``release_c50a599``). No tracks are reserved over the block for the chip's own
 wires.
 
 
@@ -67,12 +71,12 @@ Pins
 Every signal pin touches the die edge. North and south pins are on M3
 (0.018 x 0.037 um) and M5 (0.024 x 0.084 um), west pins on M4
 (0.084 x 0.024 um) and M6 (0.069 x 0.032 um), and the east edge has none. The
-positions below are those of the routed DEF of ``release_d1bb329``. Only
+positions below are those of the routed DEF of ``release_c50a599``. Only
 ``clk`` is fixed by the floorplan, and the pin placer may move the others
 along their edges in a later layout, as it did between ``release_e081a94``
-and this run.
+and ``release_d1bb329`` and again between ``release_752e5e9`` and this run.
 
-.. list-table:: Pins by edge (routed DEF of ``release_d1bb329``, in um)
+.. list-table:: Pins by edge (routed DEF of ``release_c50a599``, in um)
    :header-rows: 1
    :widths: 10 42 10 38
 
@@ -83,7 +87,7 @@ and this run.
    * - North
      - ``noc0_*`` and ``noc1_*``, interleaved
      - 676
-     - x 220.524 to 332.460
+     - x 220.545 to 333.945
    * - North
      - ``clk``
      - 1
@@ -91,7 +95,7 @@ and this run.
    * - North
      - ``scan_en``, ``test_mode``
      - 2
-     - x 291.897 and 351.564
+     - x 292.113 and 353.313
    * - North
      - ``scan_in`` and ``scan_out`` [54 N to 54 N + 53] of partition N
      - 108 each
@@ -107,7 +111,7 @@ and this run.
    * - North
      - ``scan_out[432]`` to ``scan_out[457]``
      - 26
-     - x 258.345 to 261.225
+     - x 253.809 to 258.633
    * - South
      - ``ch0_*``
      - 617
@@ -127,27 +131,27 @@ and this run.
    * - South
      - ``ch4_*``
      - 617
-     - x 294.828 to 351.084
+     - x 294.849 to 351.153
    * - South
      - ``ch5_*``
      - 617
-     - x 366.348 to 422.937
+     - x 366.417 to 423.009
    * - South
      - ``ch6_*``
      - 617
-     - x 438.345 to 494.577
+     - x 437.985 to 494.721
    * - South
      - ``ch7_*``
      - 617
-     - x 507.177 to 566.361
+     - x 507.177 to 566.289
    * - West
      - ``pwr_sw_idle``, ``pwr_sw_good``, ``rst_n``, ``irq``
      - 4
-     - y 261.900, 262.380, 263.052 and 268.236
+     - y 262.416, 262.800, 263.820 and 268.688
    * - West
      - ``reg_clk``, ``reg_rst_n``
      - 2
-     - y 268.332 and 267.852
+     - y 269.388 and 269.580
    * - West
      - ``reg_req``, ``reg_ack``, ``reg_write``, ``reg_addr``,
        ``reg_wdata``, ``reg_rdata``, ``reg_error``
@@ -182,7 +186,7 @@ Supplies and bumps
 
 Both supplies run at the same voltage, 0.70 V nominal. The timing views are
 characterized at SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C (partition
-views read by ``release_752e5e9``). The block has no switch cell and no level
+views read by ``release_c50a599``). The block has no switch cell and no level
 shifter, so VDD_SW must be at the level of VDD_AO whenever it is on, and it must
 never be on while VDD_AO is off.
 
@@ -307,8 +311,8 @@ VDD_AO.
    :header-rows: 1
 
    * - Net
-     - Top, bumps to partition pins (``release_752e5e9``)
-     - Inside a partition (``release_752e5e9``)
+     - Top, bumps to partition pins (``release_c50a599``)
+     - Inside a partition (``release_c50a599``)
      - Both at 1.25 x peak load
    * - VDD_AO
      - 1.66% (11.6 mV)
@@ -325,7 +329,7 @@ VDD_AO.
 
 The requirement is at most 3% at 1.25 times peak load, from the bumps down.
 The last column is 1.25 times the sum of the other two, from the target check
-(``make check-targets``) of ``release_752e5e9``. Any drop in the package and the
+(``make check-targets``) of ``release_c50a599``. Any drop in the package and the
 board comes on top of these figures.
 
 .. list-table:: Power at TT (estimates, see Limits of the figures)
@@ -335,23 +339,23 @@ board comes on top of these figures.
      - Power
      - Source
    * - Peak load, whole block
-     - 514.5 mW
-     - ``release_752e5e9``, workload run of the top bench
+     - 515.5 mW
+     - ``release_c50a599``, workload run of the top bench
    * - One partition at peak load
      - 62.1 mW, of which 45.2 mW in its register files
-     - ``release_752e5e9``
+     - ``release_c50a599``
    * - VDD_SW at peak load
      - 248.5 mW
-     - four partitions of ``release_752e5e9``
+     - four partitions of ``release_c50a599``
    * - VDD_AO at peak load
-     - 265.9 mW
-     - ``release_752e5e9`` less the VDD_SW share
+     - 266.9 mW
+     - ``release_c50a599`` less the VDD_SW share
    * - Idle with both clocks running, standard cells only
-     - 9.64 mW (9.98% of their 96.56 mW at full load)
-     - ``make check-idle-power`` on the layouts of ``release_752e5e9``
+     - 9.47 mW (9.71% of their 97.55 mW at full load)
+     - ``make check-idle-power`` on the layouts of ``release_c50a599``
 
 The top's sign-off counts each partition with the 62.14 mW of the partition's
-own sign-off, so the whole block is the top's 17.4 mW plus eight times that.
+own sign-off, so the whole block is the top's 18.4 mW plus eight times that.
 Power with channels 4 to 7 parked has not been measured.
 
 
@@ -365,7 +369,7 @@ has no required relation to ``clk``. Both are characterized as driven by
 ``BUFx4_ASAP7_75t_R``.
 
 The insertion delay of each clock is its mean arrival over the top's own
-registers (5,769 of them). The partitions count as macros in that mean. The
+registers (5,773 of them). The partitions count as macros in that mean. The
 partitions' ``clk`` pins hang on a branch of their own, an H-tree of
 ``BUFx16f_ASAP7_75t_L`` from the clock port with each partition's branch clock
 gate above its pin, so that the partitions' own trees (298.3 ps at SS and
@@ -373,31 +377,33 @@ gate above its pin, so that the partitions' own trees (298.3 ps at SS and
 vernier of delay buffers sets the branch to the middle of the window of 5 to
 15 ps ahead of the top's flops at FF that the partitions' hold budgets assume:
 one ``BUFx4_ASAP7_75t_L`` ahead of the top's own root buffer,
-``BUFx12f_ASAP7_75t_L`` ahead of the head of the branch's western half and
-``BUFx2_ASAP7_75t_L`` ahead of that of its eastern half. At the clock tree
-stage of ``release_752e5e9`` the pins arrived at 262.6 to 268.9 ps at SS and
-146.4 to 147.6 ps at FF, against the top's mean of 551.7 ps and 295.4 ps at
-that stage. The partitions' flops were then 9.2 to 15.5 ps behind the top's
-mean at SS and 9.8 to 11.0 ps ahead of it at FF, where hold is checked, all
-eight inside the window (partition clock report of the clock tree stage). On
-the extracted route they lead by 12.1 to 14.5 ps at FF
-(``make report-port-offsets``), after the ECO has sized the tree's leaves (see
-below). The routed layout moves the top's mean, and the figures below are
-those of sign-off.
+``BUFx6f_ASAP7_75t_L`` ahead of the head of the branch's western half and
+``BUFx4f_ASAP7_75t_L`` ahead of that of its eastern half (``release_c50a599``).
+At the clock tree stage of ``release_c50a599`` the pins arrived at 258.0 to
+260.4 ps at SS and 144.1 to 145.1 ps at FF, against the top's mean of 527.2 ps
+and 292.8 ps at that stage. The partitions' flops were then 29.1 to 31.5 ps
+behind the top's mean at SS and 9.7 to 10.7 ps ahead of it at FF, where hold is
+checked, all eight inside the window (partition clock report of the clock tree
+stage). On the extracted route of ``release_752e5e9`` they led by 12.1 to
+14.5 ps at FF (``make report-port-offsets``), after the ECO had sized the
+tree's leaves (see below). That lead was not measured in ``release_c50a599``.
+The routed layout moves the top's mean, and the figures below are those of
+sign-off.
 
 The tree balances the port registers on placement estimates, and the extracted
 route can clock some of them earlier. The final ECO stage therefore measures
 them again on the extracted route, puts delay buffers ahead of the clock pin of
 every port register clocked more than 30 ps before the mean until it is inside
-that window, and repairs hold behind them. In ``release_752e5e9`` it found no
-port register clocked early, before or after its round, so no delay buffer
-went ahead of a port register (log of the ECO stage). Before that, the ECO
-sizes the tree's leaves to their load: 361 take ``BUFx4_ASAP7_75t_L`` (up to
-20 fF), 19 take ``BUFx6f_ASAP7_75t_L``, and the 46 leaves of registers that
-drive output ports, and the tree above the leaves, keep
-``BUFx12_ASAP7_75t_L``.
+that window, and repairs hold behind them. In ``release_c50a599`` it found the
+four isolation flops, ``u_power_sequencer.iso_en[0]`` to ``[3]``, clocked 46.8
+to 54.6 ps early. They took six delay buffers, two each on ``iso_en[0]`` and
+``[1]`` and one each on ``[2]`` and ``[3]``, and none was early after the round
+(log of the ECO stage). Before that, the ECO sizes the tree's leaves to their
+load: 366 take ``BUFx4_ASAP7_75t_L`` (up to 20 fF), 6 take
+``BUFx6f_ASAP7_75t_L``, and the 49 leaves of registers that drive output
+ports, and the tree above the leaves, keep ``BUFx12_ASAP7_75t_L``.
 
-.. list-table:: Clock insertion delay (sign-off ``release_752e5e9``)
+.. list-table:: Clock insertion delay (sign-off ``release_c50a599``)
    :header-rows: 1
 
    * - Clock
@@ -408,27 +414,27 @@ drive output ports, and the tree above the leaves, keep
      - Port registers' spread from the mean, SS / TT / FF
    * - ``clk``
      - north, x 287.052 um, M5
-     - 506.4 ps
-     - 376.0 ps
-     - 302.6 ps
-     - 24.2 / 24.8 / 30.0 ps over 1,642 registers
+     - 472.0 ps
+     - 355.3 ps
+     - 289.5 ps
+     - 19.2 / 16.3 / 16.7 ps over 1,642 registers
    * - ``reg_clk``
-     - west, y 268.332 um, M4
-     - 372.4 ps
-     - 281.2 ps
-     - 229.6 ps
-     - 21.3 / 12.0 / 6.8 ps over 70 registers
+     - west, y 269.388 um, M4
+     - 297.3 ps
+     - 226.3 ps
+     - 186.1 ps
+     - 20.1 / 13.2 / 9.1 ps over 70 registers
 
 The SoC must balance each clock at its pin. In the SoC's tree the pin is one
 sink with the insertion delay above, so the edge reaches the block's registers
 at the same time as it reaches the SoC's registers that drive and capture the
 block's ports. For example, at SS the SoC delivers the ``clk`` edge to the pin
-506.4 ps before it reaches those registers. Sign-off allows the port registers
-50 ps from the mean, and the worst clock-pin slew in the top is 43.1 ps at TT,
-at ``gen_channel[4].u_transport.data[198]``, against 60 ps allowed
-(``release_752e5e9``; 29.2 ps in ``release_8ee64cb``, before the leaves were
+472.0 ps before it reaches those registers. Sign-off allows the port registers
+of ``clk`` 50 ps from the mean (250 ps for ``reg_clk``), and the worst clock-pin slew in the top is 47.8 ps at TT,
+at ``gen_port[0].u_response.error_mask[9]``, against 60 ps allowed
+(``release_c50a599``; 29.2 ps in ``release_8ee64cb``, before the leaves were
 sized). The port register furthest from the mean at SS is
-``gen_channel[4].u_transport.data[209]``, 24.2 ps late.
+``gen_channel[0].u_transport.data[147]``, 19.2 ps early.
 
 
 Port budgets
@@ -444,25 +450,25 @@ difference between the two arrivals comes out of one side's budget. Sign-off
 times each corner in a session of its own, so each corner picks its own
 reference register, although the same one may win at more than one corner.
 
-.. list-table:: Reference registers (constraints as sign-off read them in ``release_752e5e9``)
+.. list-table:: Reference registers (constraints as sign-off read them in ``release_c50a599``)
    :header-rows: 1
 
    * - Corner
      - ``clk``
      - ``reg_clk``
    * - SS
-     - ``gen_channel[0].u_transport.data[1]``
-     - ``u_reg_port.reg_rdata[8]``
+     - ``gen_channel[0].u_transport.data[56]``
+     - ``u_reg_port.reg_rdata[27]``
    * - TT
-     - ``gen_channel[5].u_transport.data[214]``
-     - ``u_reg_port.reg_error``
+     - ``gen_channel[0].u_transport.data[57]``
+     - ``u_reg_port.reg_rdata[27]``
    * - FF
-     - ``gen_port[0].u_ingress.skid_data[23]``
-     - ``u_reg_port.reg_error``
+     - ``gen_channel[0].u_transport.data[202]``
+     - ``u_reg_port.reg_rdata[27]``
 
 Each is the register whose clock arrives nearest the mean arrival of its clock
-in the table under Clocks. In sign-off the ``clk`` references arrive at 506.4,
-376.0 and 302.6 ps and the ``reg_clk`` ones at 372.3, 281.1 and 229.3 ps. In
+in the table under Clocks. In sign-off the ``clk`` references arrive at 472.0,
+355.3 and 289.5 ps and the ``reg_clk`` one at 300.0, 227.6 and 186.6 ps. In
 ``release_d1bb329`` the ``clk`` references were
 ``gen_port[1].u_ingress.skid_data[49]``, ``gen_channel[4].u_transport.addr[10]``
 and ``gen_channel[7].u_transport.strb[7]``, and the ``reg_clk`` ones
@@ -521,13 +527,13 @@ the edge, and the SoC has 500 ps from the pin to its register. Every minimum
 delay is 0 ps, so the SoC must not change an input before the edge reaches the
 reference register, and the block holds every output until 8 ps after it.
 Outputs are characterized with a 10 fF load and inputs with a
-``BUFx4_ASAP7_75t_R`` driver. In ``release_752e5e9`` the worst output has a
-setup slack of +45.0 ps at SS (the isolation flop
-``u_power_sequencer.iso_en[3]`` through its clamp to ``scan_out[427]``) and a
-hold slack of +57.6 ps at FF (``noc0_rsp_id[4]``). Over the whole top the
-worst setup slack is +4.6 ps at SS, from ``ch2_wr_ready`` into
-``u_channel_2/wr_ready``. The worst hold slack is +7.9 ps at FF, from
-``ch6_rsp_data[45]`` into ``u_channel_6/rsp_data[45]``.
+``BUFx4_ASAP7_75t_R`` driver. In ``release_c50a599`` the worst output has a
+setup slack of +85.6 ps at SS (``u_power_sequencer.idle_request`` to
+``pwr_sw_idle``) and a hold slack of +53.6 ps at FF (``noc0_rsp_id[1]``). Over
+the whole top the worst setup slack is +7.3 ps at SS, from
+``u_channel_4/req_ready`` into ``gen_port[1].u_ingress.skid_data[124]``. The
+worst hold slack is +9.7 ps at FF, from ``gen_port[1].u_ingress.skid_addr[33]``
+into the scan input of ``gen_channel[4].u_transport.data[172]``.
 
 The three asynchronous inputs each feed two-flop synchronizers, and ``rst_n``
 also sets the isolation state. Inside the block each is bounded to 1.0 ns from
@@ -547,21 +553,25 @@ paths from the isolation flops through the clamps failed by up to 32.1 ps at SS
 on 218 endpoints (run record "Own four-state and scan shift checks", section
 Flat timing of the routed top). A flat session must therefore take the
 reference over the top's own registers, or name one of the reference registers
-above. The flat timing check of ``release_752e5e9`` takes it over the top's
+above. The flat timing check of ``release_c50a599`` takes it over the top's
 registers in one session a corner, as sign-off does, and passes with a setup
-slack of +0.6 ps at SS, from ``ch2_wr_ready`` into ``u_channel_2``, and a hold
-slack of +8.3 ps at FF in the functional mode and with channels 4 to 7 off. At
-FF the top's own paths have +11.1 ps, the paths inside the partitions +8.3 ps
-and those through the partitions' pins +13.1 ps. In the functional mode the
-flat check's worst setup path of the top is an output, from the isolation flop
-``iso_en[3]`` through its clamp to ``scan_out[391]``, at +14.7 ps, where
-sign-off's list of output paths reads +45.1 ps. In ``release_6a0cedf``, with a
+slack of +10.3 ps at SS, inside the partitions (``u_order.straight_count[4]``
+of each), and a hold slack of +8.3 ps at FF in the functional mode and with
+channels 4 to 7 off. At FF the top's own paths have +10.2 ps, the paths inside
+the partitions +8.3 ps and those through the partitions' pins +13.2 ps. In the
+functional mode the flat check's worst setup path of the top is an input, from
+``noc1_data[24]`` into ``gen_port[1].u_ingress.out_data[24]``, at +43.3 ps.
+Its worst path through the partitions' pins runs from ``ch3_wr_ready`` into
+``u_channel_3`` at +22.0 ps, where sign-off reads +7.3 ps on the path from
+``u_channel_4/req_ready`` given above. In ``release_6a0cedf``, with a
 ``BUFx4`` leaf ahead of the sequencer's ``idle_request``, its path to
 ``pwr_sw_idle`` failed the flat check by 11.3 ps. The flat check times the top
-on the flow's own extraction, which gave about 8% more wire capacitance than
-sign-off's on release 1.0 (run record "Hold recovery for release 1.1"), and
-that explains part of the difference. The rest is not traced, as in release
-1.0, and the SoC should plan with the lower figure.
+on the flow's own extraction. That gave about 8% more wire capacitance than
+sign-off's on release 1.0 (run record "Hold recovery for release 1.1"), but it
+reads the long wires of the mended top about a tenth light (run record "Park
+and register-port mends", section Extraction), and that explains part of the
+difference. The rest is not traced, as in release 1.0, and the SoC should plan
+with the lower figure.
 
 
 Register port crossing
@@ -573,16 +583,22 @@ through a two-flop synchronizer, the core carries out the access, and its
 acknowledge returns through another synchronizer. Address, write data, read data
 and error are held stable by the handshake and cross as plain registers that are
 loaded on the synchronized level. Each of these paths is bounded to 1.0 ns
-without a hold check, and sign-off lists all 91 crossings (``release_752e5e9``).
+without a hold check, and sign-off lists all 91 crossings (``release_c50a599``).
 
 A third synchronizer brings the core's reset state into ``reg_clk``. It is fed
 by the raw ``rst_n`` together with the core's synchronized reset, so an access
-during a core reset ends with ``reg_error`` = 1 even while ``clk`` is stopped.
-With ``clk`` stopped and ``rst_n`` high, however, an access waits until ``clk``
-runs again, so the SoC must keep ``clk`` running, or hold ``rst_n`` low,
-whenever software may use the port. The bound of 8 ``reg_clk`` cycles per access
-assumes ``clk`` at its rated 1.0 GHz, and a slower ``clk`` lengthens the core's
-share.
+that starts during a core reset ends with ``reg_error`` = 1 even while ``clk``
+is stopped (interface specification, section Resets). An access already
+launched when the reset starts is answered with an error by the port itself
+only from the third ``reg_clk`` cycle after the launch. Before that, the reset
+that the synchronizer shows may have ended before the request reached the core,
+so the port waits for the core's answer. The core refuses a request that is
+already high when it leaves reset, with ``reg_error`` = 1 and no effect, so an
+access answered with an error never takes effect. With ``clk`` stopped and
+``rst_n`` high, however, an access waits until ``clk`` runs again, so the SoC
+must keep ``clk`` running, or hold ``rst_n`` low, whenever software may use the
+port. The bound of 8 ``reg_clk`` cycles per access assumes ``clk`` at its rated
+1.0 GHz, and a slower ``clk`` lengthens the core's share.
 
 
 Resets and power sequences
@@ -763,7 +779,7 @@ test enable is on ``scan_en``. Each chain stays within one partition instance or
 the top, on one supply and one clock, with at most 250 flops. The eight
 isolation flops of the sequencer (``iso_en`` and ``parked``) are not scanned.
 
-.. list-table:: Scan chains (scan chain tables of ``release_752e5e9``)
+.. list-table:: Scan chains (scan chain tables of ``release_c50a599``)
    :header-rows: 1
 
    * - Scan ports
@@ -795,12 +811,12 @@ isolation flops of the sequencer (``iso_en`` and ``parked``) are not scanned.
      - VDD_AO
      - ``reg_clk``
      - 1
-     - 79
+     - 81
 
 That makes 458 chains (``SCAN_CHAINS_TOTAL``), 457 of them on ``clk`` and one on
-``reg_clk``, with 104,825 flops. A partition holds 12,383 flops on its 54 chains
+``reg_clk``, with 104,829 flops. A partition holds 12,383 flops on its 54 chains
 (``CHANNEL_SCAN_CHAINS``), 37 chains of 229 and 17 of 230, and the top holds
-5,761 on its 26 (``TOP_SCAN_CHAINS``). Chain i of partition N is on
+5,765 on its 26 (``TOP_SCAN_CHAINS``). Chain i of partition N is on
 ``scan_in[54 N + i]`` and ``scan_out[54 N + i]``. Within a partition the
 flops follow the clock tree, so that flops under one leaf buffer are
 neighbours, and the chains are cut from that walk in order of their numbers.
@@ -811,9 +827,9 @@ rows from the south, and the chain numbers rise towards the north.
 ``scan_in``, stage k holds the bit applied at ``scan_in`` when k is odd and its
 complement when k is even. A chain of odd length returns its pattern inverted
 at ``scan_out``, and a chain of even length returns it as applied. The scan
-chain tables of ``release_752e5e9``, traced in its routed databases, give an
+chain tables of ``release_c50a599``, traced in its routed databases, give an
 even number of added inverters ahead of every chain and between every two
-neighbouring stages, so all 104,825 stages follow that rule. Of these stages, 33
+neighbouring stages, so all 104,829 stages follow that rule. Of these stages, 33
 are ``SDFHx2`` (four in each partition and one in the top), which also has only
 QN.
 
@@ -832,12 +848,12 @@ chain takes 230 shifts. Capture runs with ``scan_en`` low at the same rate and
 is covered by the functional timing. Paths between ``clk`` and ``reg_clk`` have
 no hold check in any mode, so a capture must not depend on them when both clocks
 pulse. Before functional use, lower ``test_mode`` with ``scan_en`` low and apply
-both resets. In ``release_752e5e9`` the shift mode has +526.5 ps of setup slack
-at SS, from ``rst_n`` into the register port's synchronizer of the core's reset
-state, and +7.9 ps of hold slack at FF (sign-off).
+both resets. In ``release_c50a599`` the shift mode has +507.0 ps of setup slack
+at SS, from ``pwr_sw_good`` into its synchronizer, and +9.7 ps of hold slack at
+FF (sign-off).
 
 Shift through all 458 chains was simulated on the routed netlists of
-``release_752e5e9``, with the chains taken from its hand-off table, and it
+``release_c50a599``, with the chains taken from its hand-off table, and it
 passed (longest chain 230 flops, 96 pattern bits each). The simulator takes the
 LVT and SLVT cells as their RVT models. Capture in test mode was checked on the
 RTL only.
@@ -849,23 +865,24 @@ Limits of the figures
 The register files have a typical Liberty view only. Their timing is taken from
 it with a 10% derate at every corner, and their power is their Liberty power
 plus 2 mW each. Every figure that includes them is therefore an estimate: the
-partition's 62.1 mW (45.2 mW of it in the register files), the block's 514.5 mW
+partition's 62.1 mW (45.2 mW of it in the register files), the block's 515.5 mW
 and its split by supply, the IR drops, which take that power as their load, and
 the timing of every path that starts or ends at a register file. Power comes
 from activity simulated without delays, so glitch power is left out. IR is
 static, with ideal supplies at the bumps.
 
-Both levels pass sign-off in ``release_752e5e9``, the partition on 28 checks
+Both levels pass sign-off in ``release_c50a599``, the partition on 28 checks
 and the top on 29, so no item of sign-off is open. The top's worst slew is
-203.5 ps at SS, at ``load_slew11430/A``, against the limit of 320 ps. The top's
-hold slack is +7.9 ps at FF, on ``ch6_rsp_data[45]`` into ``u_channel_6``,
-against +11.1 ps at FF in the layout flow's final report.
+211.5 ps at SS, at ``rebuffer12295/A``, against the limit of 320 ps. The top's
+hold slack is +9.7 ps at FF, on the scan input of
+``gen_channel[4].u_transport.data[172]``, against +10.2 ps at FF in the layout
+flow's final report.
 
 The top's mutants pass with 27 of 30 caught (18 of 20 in the control draw),
 the flat timing check passes in all three modes (see Port budgets), and the
 partition's layout places at 54.6% against its 54% target and routes at 57.7%.
 DRC ran on 337 of the top's 1,682 windows and on 36 of the partition's 175, and
-358,371 markers in the top and 16,504 in the partition, in rules that stock
+359,971 markers in the top and 16,504 in the partition, in rules that stock
 blocks of the kit also break, were not judged. The kit has no antenna rules, so
 antenna was not checked.
 
@@ -883,7 +900,8 @@ folder for ``ecc_channel`` and one for ``ecc_merge``. Every view is taken from
 the final folders of the routed run (``build/ecc_channel/final`` and
 ``build/ecc_merge/final``), and no layout stage is run again. The views of a
 corner or a mode are written in sessions of their own, four at a time with two
-threads each, and the whole target takes under a minute. It fails when a final
+threads each, and the whole target takes about a minute and a half (81 s with
+its bad input in ``release_c50a599``). It fails when a final
 folder is incomplete, when a view is missing or empty or does not read as its
 format, and when a final folder changes during the run.
 
@@ -985,9 +1003,9 @@ supply and clock of its flops, its length and the inversions between
 Unload cycle k is the bit at ``scan_out`` after k shift clocks (0 is the bit
 before the first one). In a chain of n flops it comes from the flop at position
 n - 1 - k, whose captured state is the bit XOR its polarity. For example,
-chain 323 is held by ``u_channel_5`` on ``VDD_SW`` and has 230 flops, so a
-failing bit at unload cycle 115 belongs to position 114,
-``u_channel_5/u_ingress.g_skid[0].data[146]$_DFF_P_``, whose polarity is 0.
+chain 323 is held by ``u_channel_5`` on ``VDD_SW`` and has 229 flops, so a
+failing bit at unload cycle 115 belongs to position 113,
+``u_channel_5/u_egress.wr_addr[14]$_DFF_P_``, whose polarity is 0.
 A bit shifted in reaches the flop at position i inverted by the chain's input
 inversions plus the inversions of positions 0 to i - 1.
 

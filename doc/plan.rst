@@ -1155,6 +1155,18 @@ both. After the tree, the partition's flow now counts the budgets from the
 register nearest the mean at FF, among those that are no later than the mean
 at SS, so that neither corner's hold reads better than in sign-off.
 
+Setup margin
+------------
+
+Setup is repaired 10 ps beyond the uncertainty at the partition and 25 ps at
+the top. The router's extraction reads long wires with about a tenth less
+capacitance than sign-off's, at the same resistance, and the top has the long
+wires. With 10 ps, sign-off read a scan input of the top at -9.4 ps where the
+flow's final stage read +16.2 ps on the same layout, and the flow's own timer
+read -9.4 ps as soon as it was given sign-off's parasitics (run ``fix2``).
+With 25 ps, sign-off read the top at +7.3 ps (run ``fix5``). The partition
+keeps 10 ps, because sign-off reads it +13.9 ps.
+
 Partition clock window
 ----------------------
 
@@ -1234,9 +1246,8 @@ The partition recovers down to its 10 ps setup margin. At 8 ps the
 recovery resized about 3% more cells and took 0.4% more leakage (run
 ``recover_ch``), too little for the setup slack it costs.
 
-The top recovers down to 12 ps, 2 ps above its setup margin, because
-sign-off read its worst path 7.1 ps worse than the flow's final stage
-(release run of ``d1bb329``), and keeps every cell in the fan-in of its
+The top recovers down to 27 ps, 2 ps above its setup margin (Setup
+margin), and keeps every cell in the fan-in of its
 output ports out of the recovery. Flat timing counts those ports' budgets
 from the reference register at SS with its derated clock and reads them
 about 45 ps tighter than the flow; recovery on them failed flat timing by
@@ -1251,8 +1262,9 @@ was taken back; the top's own leakage stayed at 0.0488 mW (0.0356 mW in
 ``release_fce778b``). Run ahead of the leaf sizing with the fan-out of
 ``pwr_sw_good`` kept as well, the recovery resized 6,303 cells, but sign-off
 then read the partitions' outputs through the clamps 1.5 ps under zero
-(run ``win9``). The recovery's order and the cells it keeps are therefore
-open for the next release.
+(run ``win9``). With the setup margin of 25 ps the recovery at 27 ps ended
+under its margin as well and was taken back (release run of ``c50a599``).
+The recovery's order and the cells it keeps are therefore open.
 
 Clock leaf buffers
 ==================

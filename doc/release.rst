@@ -2,6 +2,114 @@
 Release notes
 =============
 
+Release 1.2
+===========
+
+Release 1.2 of ``ecc_merge`` mends two functional faults of release 1.1 at
+the top's ports. It is commit c50a599. The RTL changes in commit 94198eb, the
+only change since the RTL freeze, and the top's setup margin changes in
+c50a599. The outline, pin sides, channel widths, die areas, port budgets,
+uncertainties and derates are those of 1.1, and so is the partition's layout,
+byte for byte. It was built with ``make signoff`` on a fresh clone of that
+commit, and both levels were then given the sign-off command's release bars
+in the same clone. The run is called ``release_c50a599``, its record is in
+the run records (Park and register-port mends, Release run of c50a599), and
+every figure below comes from it unless it names another run.
+
+What changed in 1.2
+-------------------
+
+* A park request written during a wake now acts as soon as the wake has
+  finished: the sequencer goes from its last wake step straight to draining,
+  so every write to channels 4 to 7 accepted after ``reg_ack`` of the request
+  is refused. In 1.1 the channels ran for one cycle between the wake and the
+  park, and the writes that left the NoC input registers in that cycle were
+  served.
+* A register access that meets a core reset is answered with an error only if
+  it has no effect. The register port answers an access by itself only from
+  the third ``reg_clk`` cycle after handing it to the core, when the reset
+  that it sees must end after the request reached the core, and the core
+  refuses a request that is already high when it leaves reset. In 1.1 a write
+  handed over just after a short reset took effect and was answered with
+  ``reg_error`` = 1.
+* ``idle_request`` is decoded from the sequencer's state, which keeps the
+  partitions' ``flush_done`` out of its cone (same function).
+* The top repairs setup to 25 ps beyond the uncertainty (10 ps in 1.1), and
+  its power recovery keeps 27 ps. The router's extraction reads the top's long
+  wires about a tenth lighter than sign-off's, and sign-off read a scan input
+  26 ps worse than the flow with the margin of 1.1.
+* ``merge_tb`` tests both faults: a park requested during a wake with writes
+  offered around the clamps' opening and waiting in an input register, and
+  register accesses swept against core resets of 4, 7 and 100 cycles.
+* The interface specification, the plan and the protocol models were
+  corrected where they said something at the ports that the block does not
+  do, or left it open.
+
+Results of 1.2
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - Sign-off, partition and top
+     - SIGNOFF PASS, 28 and 29 checks
+     - SIGNOFF PASS, 28 and 29 checks
+   * - Release bars, partition and top
+     - SIGNOFF PASS, 29 and 30 checks
+     - see Release run of c50a599 in the run records
+   * - Own checks of the routed chip
+     - all pass, each fails on its bad input
+     - all pass, each fails on its bad input
+   * - Hold buffers, partition and top
+     - 1,229 and 3,525
+     - 1,229 and 4,898
+   * - Routed cells, partition and top
+     - 41,769 and 39,558
+     - 41,769 and 41,882
+   * - Standard-cell area, partition and top
+     - 7,618 and 5,143 um2
+     - 7,618 and 5,350 um2
+   * - Leakage at TT, partition and top's own cells
+     - 0.810 and 0.0488 mW
+     - 0.810 and 0.0618 mW
+   * - Power at peak load (estimate), partition and block
+     - 62.1 and 514.5 mW
+     - 62.1 and 515.5 mW
+   * - Idle standard-cell power
+     - 9.98% of full load (9.64 of 96.56 mW)
+     - 9.71% of full load (9.47 of 97.55 mW)
+   * - Setup and hold, top (partitions by their views)
+     - +4.6 ps at SS, +7.9 ps at FF
+     - +7.3 ps at SS, +9.7 ps at FF
+   * - Flat timing, func
+     - +0.6 ps setup at SS, +8.3 ps hold at FF
+     - +10.3 ps setup at SS, +8.3 ps hold at FF
+   * - Worst slew, top
+     - 203.5 ps
+     - 211.5 ps
+   * - Clock slew at register pins, top
+     - 43.1 ps at TT
+     - 47.8 ps at TT
+
+Known limitations of 1.2
+------------------------
+
+* The top's own leakage (0.0618 mW) is 0.0002 mW above 1.0's, and its hold
+  cells rose from 3,525 to 4,898 and its SLVT share from 5.8% to 10.1%. The
+  larger setup repair speeds up more paths, and the power recovery, which would give the slack back, ended under
+  its margin and was taken back whole, as in 1.1.
+* The router's extraction still reads long wires light. Sign-off reads the
+  top's worst path 15 ps worse than the flow's final stage (+22.2 ps), and the
+  partition's final stage keeps the 10 ps margin, covered by its +13.9 ps in
+  sign-off.
+* The register port answers with an error an access that starts up to about
+  four ``reg_clk`` cycles after ``rst_n`` rises, while its view of the core
+  still shows the reset. The interface specification gives no tighter figure.
+* The limitations of 1.1 below still hold, except the top's setup slack.
+
 Release 1.1
 ===========
 

@@ -14,94 +14,86 @@ notes for chip integration.
 
 <img src="doc/images/ecc_merge.png" width="600" alt="Layout of ecc_merge: eight ecc_channel partitions in a row, VDD_SW over channels 4 to 7">
 
-## Release 1.1
+## Release 1.2
 
-This is release 1.1, commit `752e5e9`. It recovers the area and power that release 1.0 (commit `e081a94`,
-still buildable from that commit) spent on hold padding: hold is padded with the kit's delay cells only where
-an end misses its margin, the margins come from a measurement of sign-off's extraction, the partition's scan
-chains follow its clock tree, and the partitions hang on a clock branch of their own that a vernier of delay
-buffers sets to the middle of their clock window. The partition gives its spare setup slack back to leakage,
-and the top's clock leaves are sized to their load. The RTL (`bbf75c9`), testbenches, constraints' budgets,
-outline and die are those of 1.0. [doc/release.rst](doc/release.rst) lists the changes, and the work is recorded
-in [runs/hold_recovery.rst](runs/hold_recovery.rst). Earlier release runs of 1.1: `d1bb329` left the top's own
-leakage and the idle share worse than 1.0's; `8ee64cb` added the top's power recovery and was released with the
-idle share as a listed miss (10.75%); `6a0cedf` put `BUFx4` on every clock leaf and failed flat timing by 11.3 ps
-on `pwr_sw_idle`; `fce778b` sized the leaves by load and was released with two partitions 0.2 and 0.9 ps outside
-their clock window at the tree stage. `752e5e9` puts all eight inside it by construction.
+This is release 1.2, commit `c50a599`. It mends two functional faults that release 1.1 (commit `752e5e9`)
+had at its ports: a park request written during a wake let writes to channels 4 to 7 through for one cycle,
+and a register write launched just after a short core reset took effect while it was answered with an error.
+Both are mended in the RTL (commit `94198eb`, the only change since the RTL freeze at `bbf75c9`) and tested
+in `merge_tb`. Both levels were laid out again from the changed RTL. The partition's layout is that of 1.1
+byte for byte. The top now repairs setup to 25 ps beyond the uncertainty, because the router's extraction
+reads the top's long wires about a tenth lighter than sign-off's. [doc/release.rst](doc/release.rst) lists
+the changes, and the runs are recorded in [runs/park_and_register_mends.rst](runs/park_and_register_mends.rst).
+Releases 1.0 (`e081a94`) and 1.1 (`752e5e9`) stay buildable from their commits.
 
-`make signoff SIGNOFF_FLAGS=--record` on a fresh clone of `752e5e9` (the release run, `release_752e5e9`, recorded
-in [runs/release.rst](runs/release.rst) and `runs/signoff.csv`) took 124 minutes and gave:
+`make signoff SIGNOFF_FLAGS=--record` on a fresh clone of `c50a599` (the release run, `release_c50a599`, recorded
+in [runs/release.rst](runs/release.rst) and `runs/signoff.csv`) took 142 minutes and gave:
 
 - **Partition `ecc_channel`: SIGNOFF PASS**, 28 checks: timing in both modes at SS, TT and FF, clocks,
   electrical, power, IR, DRC, LVS, gate-level simulation, equivalence of the routed netlist, crossings,
-  mutants and coverage. The partition is the same layout as in the release runs of `d1bb329`, `8ee64cb` and
-  `fce778b`.
+  mutants and coverage.
 - **Top `ecc_merge`: SIGNOFF PASS**, 29 checks: timing in all three modes at SS, TT and FF, clocks,
   electrical, IR on VDD_AO, VDD_SW and VSS, power, DRC, LVS, routing, gate-level simulation, equivalence,
   rtl, crossings, mutants, coverage, sdc and levels.
-- **Release bars**: `signoff run --release` in the same clone then gave SIGNOFF PASS at both levels (29 and 30
-  checks, with every recorded figure compared: 21 of 21 and 23 of 23).
+- **Release bars**: `signoff run --release` was started in the same clone after the recorded run, and its
+  verdicts are in [runs/release.rst](runs/release.rst).
 - **Own checks** of the routed chip: every one passes, and each fails as it must on its bad input: scan
   shift through all 458 chains, flat timing in func, func_sw_off and shift (one session a corner), four-state
   isolation and reset on the routed netlists, test mode, idle power, IR at 1.25 times peak load, SLVT share,
   placed utilization and channel widths.
-- **Partition clock window**: at the tree stage all eight partitions lead the top's flops by 9.8 to 11.0 ps
-  at FF, inside the window of 5 to 15 ps that their hold budgets assume, and 12.1 to 14.5 ps on the routed top.
-- **Hold buffers**: 13,357 in the chip (1,229 in each partition and 3,525 in the top), against 59,225 in 1.0
-  and the aim of at most 30,000.
-- **Idle share**: 9.98% of full-load standard-cell power (9.64 of 96.56 mW), against 10.48% in 1.0.
-- **Open**: nothing in [signoff/pending](signoff/pending), and no figure of the before-and-after table is worse
-  than in 1.0. The release note lists the known limitations, among them the top's setup slack (+4.6 ps in
-  sign-off, +0.6 ps in the flat check) and the top's power recovery, which the router took back whole in this
-  run, so that the top's own leakage is 0.0488 mW against 0.0356 mW in `release_fce778b`.
+- **Open**: nothing in [signoff/pending](signoff/pending). The top's own leakage (0.0618 mW) is 0.0002 mW over
+  release 1.0's, because its power recovery is still taken back whole, and the top has 4,898 hold cells against
+  3,525 in 1.1 and an SLVT share of 10.1% against 5.8%. The release note lists the known limitations.
 
-The commits after `752e5e9` hold records and documents only; the flow, constraints and RTL are those of
-`752e5e9`.
+The testbench at commits after `c50a599` adds two phases to the register port's reset sweep and a check of
+the draining state (commit `9bc2bdd`); the release run ran the testbench of `c50a599`. The other commits after
+it hold records and documents only.
 
 ### Before and after
 
-Every figure comes from the sign-off reports and routed layouts of `release_e081a94`, `release_fce778b` and
-`release_752e5e9`. The chip counts eight partitions and the top; the partition is the same layout in the last two.
+Every figure comes from the sign-off reports and routed layouts of `release_e081a94`, `release_752e5e9` and
+`release_c50a599`. The chip counts eight partitions and the top; the partition is the same layout in the last two.
 
-| figure | level | release 1.0 | 1.1 as released at `fce778b` | release 1.1 (`752e5e9`) |
+| figure | level | release 1.0 | release 1.1 (`752e5e9`) | release 1.2 (`c50a599`) |
 |---|---|---|---|---|
 | Hold buffers (count, area) | partition | 5,502, 434.4 um2 | 1,229, 99.8 um2 | 1,229, 99.8 um2 |
-| | top | 15,209, 1,268.5 um2 | 3,357, 262.4 um2 | 3,525, 276.5 um2 |
-| | chip | 59,225, 4,743.7 um2 | 13,189, 1,060.8 um2 | 13,357, 1,074.9 um2 |
+| | top | 15,209, 1,268.5 um2 | 3,525, 276.5 um2 | 4,898, 378.0 um2 |
+| | chip | 59,225, 4,743.7 um2 | 13,357, 1,074.9 um2 | 14,730, 1,176.4 um2 |
 | Routed cells | partition | 46,044 | 41,769 | 41,769 |
-| | top | 51,979 | 39,445 | 39,558 |
-| | chip | 420,331 | 373,597 | 373,710 |
+| | top | 51,979 | 39,558 | 41,882 |
+| | chip | 420,331 | 373,710 | 376,034 |
 | Standard-cell area | partition | 7,959.4 um2 | 7,618.0 um2 | 7,618.0 um2 |
-| | top | 6,263.3 um2 | 5,115.8 um2 | 5,143.1 um2 |
-| | chip | 69,938.8 um2 | 66,059.5 um2 | 66,086.8 um2 |
+| | top | 6,263.3 um2 | 5,143.1 um2 | 5,349.7 um2 |
+| | chip | 69,938.8 um2 | 66,086.8 um2 | 66,293.4 um2 |
 | Partition utilization, routed (placed) | partition | 60.2% (54.6%) | 57.7% (54.6%) | 57.7% (54.6%) |
 | Leakage at TT | partition | 0.822 mW | 0.810 mW | 0.810 mW |
-| | top's own cells | 0.0616 mW | 0.0356 mW | 0.0488 mW |
-| | chip | 6.638 mW | 6.512 mW | 6.525 mW |
-| Idle standard-cell power over full load | chip | 10.48% (10.56 of 100.75 mW) | 9.87% (9.52 of 96.40 mW) | 9.98% (9.64 of 96.56 mW) |
+| | top's own cells | 0.0616 mW | 0.0488 mW | 0.0618 mW |
+| | chip | 6.638 mW | 6.525 mW | 6.538 mW |
+| Idle standard-cell power over full load | chip | 10.48% (10.56 of 100.75 mW) | 9.98% (9.64 of 96.56 mW) | 9.71% (9.47 of 97.55 mW) |
 | Power at peak load (estimate) | partition | 62.65 mW | 62.14 mW | 62.14 mW |
-| | block | 521.35 mW | 514.31 mW | 514.48 mW |
-| Partitions inside their clock window (tree stage) | top | 3 of 8 | 6 of 8 | 8 of 8 |
+| | block | 521.35 mW | 514.48 mW | 515.46 mW |
+| Partitions inside their clock window (tree stage) | top | 3 of 8 | 8 of 8 | 8 of 8 |
+| Top setup slack, sign-off and flat | top | see release 1.0 | +4.6 ps, +0.6 ps | +7.3 ps, +10.3 ps |
 
 ## Targets and results
 
-Every figure comes from the release run of `752e5e9` unless its row names another run.
+Every figure comes from the release run of `c50a599` unless its row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | Setup, partition, SS, 5% OCV, 30 ps | >= 0 | +13.9 ps, TNS 0 | sign-off, partition |
 | Hold, partition, SS, TT and FF, 8 ps | >= 0 | +7.1 ps at FF, +13.8 ps at TT, +20.4 ps at SS | sign-off, partition |
-| Setup and hold, top (partitions by their views), three modes | >= 0 | +4.6 ps at SS, +7.9 ps at FF | sign-off, top |
-| Flat timing, top with routed partitions | >= 0 | func +0.6 ps setup at SS, +8.3 ps hold at FF; func_sw_off the same; shift +353.8 ps setup and +25.8 ps hold at SS, +8.3 ps hold at FF (10 ns) | `make check-flat-timing` |
-| Slew, top | <= 320 ps | 203.5 ps worst | sign-off, top |
-| Clock slew at register pins, top | <= 60 ps at TT | 43.1 ps | sign-off clocks, top |
-| Port registers from the mean clock arrival, top | <= 50 ps | 24.2 ps at SS, 24.8 ps at TT, 30.0 ps at FF | sign-off clocks, top |
+| Setup and hold, top (partitions by their views), three modes | >= 0 | +7.3 ps at SS, +9.7 ps at FF | sign-off, top |
+| Flat timing, top with routed partitions | >= 0 | func +10.3 ps setup at SS, +8.3 ps hold at FF; func_sw_off the same; shift +222.6 ps setup and +28.6 ps hold at SS, +8.3 ps hold at FF (10 ns) | `make check-flat-timing` |
+| Slew, top | <= 320 ps | 211.5 ps worst | sign-off, top |
+| Clock slew at register pins, top | <= 60 ps at TT | 47.8 ps | sign-off clocks, top |
+| Port registers from the mean clock arrival, top | <= 50 ps | 19.2 ps at SS, 16.3 ps at TT, 16.7 ps at FF | sign-off clocks, top |
 | DRC, both levels | none judged | 0 (top: 337 of 1,682 windows) | sign-off |
 | Partial-write throughput, 64 entries, 100-cycle round trip | >= 0.64 | 0.640 partition, 0.640 top (0.627 and 0.626 at 95 cycles) | benches in sign-off |
 | Full-granule write latency | <= 11 cycles | 8 cycles | `merge_tb +test=latency` |
 | Scattered-address and full-stream rates (stated) | 0.16, 0.89 | 0.1395, 0.8883 | `channel_tb +test=scatter` |
-| Hold buffers, chip | <= 30,000 | 13,357 | routed databases, `scripts/hold_cells.tcl` |
-| SLVT share | <= 32% | 4.7% of 373,710 cells (top 5.8%, partition 4.6%) | `make check-targets` |
+| Hold buffers, chip | <= 30,000 | 14,730 | routed databases, `scripts/hold_cells.tcl` |
+| SLVT share | <= 32% | 5.2% of 376,034 cells (top 10.1%, partition 4.6%) | `make check-targets` |
 | Utilization, partition (placed, before the tree and hold repair) | 54 +- 1% | 54.6% placed, 57.7% routed | `make check-targets` |
 | Outline goals | <= 15,000 um2, <= 166,000 um2 | 14,928 um2, 164,780 um2 | sign-off goals |
 | Channels between partitions | <= 12 um | 9.936 um | `make check-targets` |
@@ -109,21 +101,21 @@ Every figure comes from the release run of `752e5e9` unless its row names anothe
 | Static IR at peak load, partition | <= 0.4% | 0.317% VDD, 0.296% VSS | sign-off, partition |
 | Static IR at peak load, top (bumps to partition pins) | <= 2.0% | 1.66% VDD_AO, 1.93% VDD_SW, 1.85% VSS | sign-off, top |
 | Static IR at 1.25 x peak, VDD_AO, VDD_SW, VSS | <= 3% | 2.47%, 2.81%, 2.68% (both levels' drops added) | `make check-targets` |
-| Idle standard-cell power | <= 15% of full load | 9.98% (9.64 of 96.56 mW, TT) | `make check-idle-power` |
-| Power at peak load (estimate) | (stated) | 62.1 mW a partition (45.2 mW of it register files); 514.5 mW the block | sign-off power |
+| Idle standard-cell power | <= 15% of full load | 9.71% (9.47 of 97.55 mW, TT) | `make check-idle-power` |
+| Power at peak load (estimate) | (stated) | 62.1 mW a partition (45.2 mW of it register files); 515.5 mW the block | sign-off power |
 | No unknown past the clamps, four-state | none | none, RTL and routed netlists | `make check-isolation` |
 | Mutants, partition | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off mutants |
 | Mutants, top | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | sign-off mutants |
 | Coverage, partition and top | 90% lines and branches | partition 100%, 100%; top 99.2%, 98.3% | sign-off coverage |
 
-**RTL freeze.** The RTL is frozen at commit `bbf75c9` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)) and has
-not changed since. The partition die is 61.776 x 241.650 um (14,928 um2 against the outline goal of 15,000)
-and the top die 574.128 x 287.010 um (164,780 um2 against 166,000), with eight partitions in a row and
-9.936 um channels.
+**RTL freeze.** The RTL was frozen at commit `bbf75c9` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)) and has
+changed since only by the mends of commit `94198eb`. The partition die is 61.776 x 241.650 um (14,928 um2
+against the outline goal of 15,000) and the top die 574.128 x 287.010 um (164,780 um2 against 166,000), with
+eight partitions in a row and 9.936 um channels.
 
 Sizes: the partition has 35,622 synthesized cells and 12,383 flops at `TRACKER_ENTRIES` = 64 and routes at
-41,769 cells, 1,229 of them hold cells. The top has 23,817 synthesized cells of its own and routes at 39,558
-cells, 3,525 of them hold cells. All register-file timing and power figures rest on the kit's typical-only
+41,769 cells, 1,229 of them hold cells. The top has 23,968 synthesized cells of its own and routes at 41,882
+cells, 4,898 of them hold cells. All register-file timing and power figures rest on the kit's typical-only
 fake register-file Liberty and are estimates; the register files count their Liberty power plus 2 mW each.
 The closure that led to release 1.0 is recorded in [runs/closure.rst](runs/closure.rst).
 
