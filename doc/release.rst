@@ -59,7 +59,7 @@ Results of 1.2
      - SIGNOFF PASS, 28 and 29 checks
    * - Release bars, partition and top
      - SIGNOFF PASS, 29 and 30 checks
-     - see Release run of c50a599 in the run records
+     - SIGNOFF PASS, 29 and 30 checks
    * - Own checks of the routed chip
      - all pass, each fails on its bad input
      - all pass, each fails on its bad input

@@ -72,8 +72,18 @@ whole (ECO log: "The repair is taken back (WNS 25.751, TNS -1.7, area -1.2%)").
 Release bars
 ------------
 
-The bars were started in the same clone at 23:54 UTC, the partition first. Their verdicts were not in when
-this record was written.
+After the recorded run, ``signoff run signoff/LEVEL.toml --release --out build/release/LEVEL`` in the same
+clone applied the release bars, under which an open item fails, and compared each figure with the record::
+
+    ecc_channel (23:54 to 00:22 UTC)
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS ecc_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    ecc_merge (00:22 to 01:13 UTC)
+    PASS  record       23 of 23 items passed
+    SIGNOFF PASS ecc_merge: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's bars report the same setup and hold figures as the recorded run (+7.3 and +9.7 ps).
 
 What was not checked
 --------------------

@@ -35,8 +35,8 @@ in [runs/release.rst](runs/release.rst) and `runs/signoff.csv`) took 142 minutes
 - **Top `ecc_merge`: SIGNOFF PASS**, 29 checks: timing in all three modes at SS, TT and FF, clocks,
   electrical, IR on VDD_AO, VDD_SW and VSS, power, DRC, LVS, routing, gate-level simulation, equivalence,
   rtl, crossings, mutants, coverage, sdc and levels.
-- **Release bars**: `signoff run --release` was started in the same clone after the recorded run, and its
-  verdicts are in [runs/release.rst](runs/release.rst).
+- **Release bars**: `signoff run --release` in the same clone then gave SIGNOFF PASS at both levels (29 and 30
+  checks, with every recorded figure compared: 21 of 21 and 23 of 23).
 - **Own checks** of the routed chip: every one passes, and each fails as it must on its bad input: scan
   shift through all 458 chains, flat timing in func, func_sw_off and shift (one session a corner), four-state
   isolation and reset on the routed netlists, test mode, idle power, IR at 1.25 times peak load, SLVT share,
