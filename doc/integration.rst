@@ -594,8 +594,8 @@ only from the third ``reg_clk`` cycle after the launch. Before that, the reset
 that the synchronizer shows may have ended before the request reached the core,
 so the port waits for the core's answer. The core refuses a request that is
 already high when it leaves reset, with ``reg_error`` = 1 and no effect, so an
-access answered with an error never takes effect. With ``clk`` stopped and
-``rst_n`` high, however, an access waits until ``clk`` runs again, so the SoC
+access answered with an error never takes effect after the reset. With ``clk``
+stopped and ``rst_n`` high, however, an access waits until ``clk`` runs again, so the SoC
 must keep ``clk`` running, or hold ``rst_n`` low, whenever software may use the
 port. The bound of 8 ``reg_clk`` cycles per access assumes ``clk`` at its rated
 1.0 GHz, and a slower ``clk`` lengthens the core's share.

@@ -823,13 +823,16 @@ exception. While ``rst_n`` and ``pwr_sw_good`` are both low and ``test_mode`` is
        ``chN_rsp_ready`` and ``pwr_sw_idle`` are 0. Register accesses that start
        at least three ``reg_clk`` cycles after ``rst_n`` falls, and before it
        rises, complete with ``reg_error`` = 1. One in progress when the reset
-       starts completes either with ``reg_error`` = 1 and no effect, or
-       normally with its effect.
+       starts completes either normally with its effect, or with
+       ``reg_error`` = 1, and then nothing it did outlasts the reset (it may
+       have acted before the reset took effect).
      - A NoC write may be accepted. Writes to channels 0 to 3 are served,
        writes to channels 4 to 7 are refused until the wake finishes. Read
        responses are taken and dropped until ``chN_rd_idle`` has been seen
        high, and a partial write waits for that before its reads go out.
-       Registers hold their reset values.
+       Registers hold their reset values. A register access that starts less
+       than four ``reg_clk`` cycles after ``rst_n`` rises may complete with
+       ``reg_error`` = 1 and no effect. A later one is answered normally.
 
 A core reset loses the following:
 

@@ -26,10 +26,10 @@ What changed in 1.2
   park, and the writes that left the NoC input registers in that cycle were
   served.
 * A register access that meets a core reset is answered with an error only if
-  it has no effect. The register port answers an access by itself only from
-  the third ``reg_clk`` cycle after handing it to the core, when the reset
-  that it sees must end after the request reached the core, and the core
-  refuses a request that is already high when it leaves reset. In 1.1 a write
+  nothing it did outlasts the reset. The register port answers an access by
+  itself only from the third ``reg_clk`` cycle after handing it to the core,
+  when the reset that it sees must end after the request reached the core, and
+  the core refuses a request that is already high when it leaves reset. In 1.1 a write
   handed over just after a short reset took effect and was answered with
   ``reg_error`` = 1.
 * ``idle_request`` is decoded from the sequencer's state, which keeps the
@@ -105,9 +105,10 @@ Known limitations of 1.2
   top's worst path 15 ps worse than the flow's final stage (+22.2 ps), and the
   partition's final stage keeps the 10 ps margin, covered by its +13.9 ps in
   sign-off.
-* The register port answers with an error an access that starts up to about
+* The register port may answer with an error an access that starts less than
   four ``reg_clk`` cycles after ``rst_n`` rises, while its view of the core
-  still shows the reset. The interface specification gives no tighter figure.
+  still shows the reset (interface specification, section Resets, row
+  ``rst_n`` alone).
 * The limitations of 1.1 below still hold, except the top's setup slack.
 
 Release 1.1

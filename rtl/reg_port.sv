@@ -2,7 +2,8 @@
 // synchronizer and waits for the core's acknowledge to come back the same way. Address, data and result
 // words are held stable by the handshake, so they cross as plain registers qualified by the synchronized
 // level. While the core is in reset, the reg_clk side answers by itself with an error. The core refuses a
-// request that is already high when it leaves reset, so an access answered with an error never takes effect.
+// request that is already high when it leaves reset, so an access answered with an error never takes effect
+// after the reset.
 
 module reg_port (
   input  logic             reg_clk,
