@@ -4,7 +4,9 @@ RTL freeze
 The RTL was frozen at commit bbf75c9. It changed after the freeze once, in commit 94198eb, which mends two
 functional faults at the top (a park request set during a wake, and a register write meeting a core reset) and
 decodes ``idle_request`` from the sequencer's state, and corrects a comment in the order tracker. Both levels were laid out again from the changed RTL,
-with the outline below, rather than by an ECO (run record "Park and register-port mends").
+with the outline below, rather than by an ECO (run record "Park and register-port mends"). Commit ac4c4d9
+changes only the register port's opening comment: the top synthesized from it (run ``synth_ac4c4d9``) gives a
+netlist byte for byte that of release 1.2, so no layout run follows.
 
 The last changes before the freeze came from the first whole runs of both levels:
 

@@ -106,3 +106,4 @@ fix3,2026-12-22,uncommitted,ecc_merge,final (flow),9.7,0.0,11.1,,,39674,5161.0,"
 fix4,2026-12-22,uncommitted,ecc_merge,sign-off (slack),16.5,,4.9,,,40326,5268.9,"setup margin 25, recovery 27, first register-port mend (request held until the core refuses it): flow +12.2 ps; slack and electrical pass; merge_tb then found 8 accesses answered after 9 reg_clk cycles; not taken"
 fix5,2026-12-22,uncommitted,ecc_merge,sign-off (slack),7.3,,9.7,,,41882,5349.7,"setup margin 25 with the final register-port mend: flow +22.2 ps setup, +10.2 ps hold at FF; slack and electrical pass; flat func +10.3 ps setup, +28.6 ps hold at SS; the release run of c50a599 built this top byte for byte"
 release_c50a599,2026-12-22,c50a599,both,make signoff,7.3,0.0,9.7,0,0,41882,5349.7,"release 1.2: partition SIGNOFF PASS (28 checks, layout of release_752e5e9), top SIGNOFF PASS (29 checks, final DEF equal to fix5); every own check passes and fails on its bad input; flat func +10.3 ps setup, +8.3 ps hold; idle 9.71% (9.468 of 97.552 mW); top leakage 0.0618 mW (recovery taken back whole); top hold cells 4,898, chip 14,730; SLVT 5.2% (top 10.1%); 142 min on a fresh clone; release bars SIGNOFF PASS at both levels (record 21/21, 23/23)"
+synth_ac4c4d9,2026-12-23,ac4c4d9,ecc_merge,synthesis,,,,,,23976,,"register port comment only: top synthesis rerun on a copy of the release_c50a599 build; synth.v byte for byte that of release_c50a599 (23,976 cells, 5,773 registers); the partition's synthesis was not redone, its inputs unchanged"

@@ -109,7 +109,8 @@ Every figure comes from the release run of `c50a599` unless its row names anothe
 | Coverage, partition and top | 90% lines and branches | partition 100%, 100%; top 99.2%, 98.3% | sign-off coverage |
 
 **RTL freeze.** The RTL was frozen at commit `bbf75c9` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)) and has
-changed since only by the mends of commit `94198eb`. The partition die is 61.776 x 241.650 um (14,928 um2
+changed since only by the mends of commit `94198eb` and a comment in the register port (`ac4c4d9`), after which
+the top's synthesized netlist is byte for byte that of release 1.2 (run `synth_ac4c4d9`). The partition die is 61.776 x 241.650 um (14,928 um2
 against the outline goal of 15,000) and the top die 574.128 x 287.010 um (164,780 um2 against 166,000), with
 eight partitions in a row and 9.936 um channels.
 
